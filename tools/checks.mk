@@ -7,5 +7,8 @@ SIMULATOR := poppy
 SIMULATE_RTL := $(SIMULATOR) sim --threads 2 --seed 1 -DFUNCTIONAL
 SIMULATE_NETLIST := $(SIMULATOR) sim --threads 2 --seed 1 -DFUNCTIONAL -nospecify
 
+# The testbench's top module, as the simulator takes it
+simulation_top = --top $(1)
+
 # OpenROAD scripts on the flow's databases, which only the layout tool reads
 RUN_LAYOUT_SCRIPT := $(LAYOUT) -exit

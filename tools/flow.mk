@@ -31,7 +31,7 @@ endef
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan scan pdn place_global stitch place picture flow equiv cts route_global route route_picture \
-  finish finish-check gds
+  eco finish finish-check gds
 
 $(SYNTH_DIR)/inputs.sha: tools/synth.tcl $(RTL_FILES) $(SDC_FILES) FORCE
 	$(stamp)
@@ -120,8 +120,18 @@ $(FLOW_DIR)/routed.png: $(FLOW_DIR)/10_route.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(PICTURE) -exit flow/picture.tcl > $(FLOW_DIR)/routed_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/routed_picture.log; exit 1)
 	@test -s $@
 
+# Timing ECO on the routed database: the last misses on the router's extraction, repaired in place
+$(FLOW_DIR)/10_eco.sha: $(FLOW_DIR)/10_route.odb flow/eco.tcl $(CLOCKED_COMMON) FORCE
+	$(stamp)
+
+$(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha
+	$(call layout_stage,flow/eco.tcl,10_eco)
+	@head -4 $(FLOW_DIR)/eco_summary.rpt
+
+$(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
+
 # Spares, decap and fill on the routed design, then the GDS, outside make flow
-$(FLOW_DIR)/11_finish.sha: $(FLOW_DIR)/10_route.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
+$(FLOW_DIR)/11_finish.sha: $(FLOW_DIR)/10_eco.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/11_finish.odb: $(FLOW_DIR)/11_finish.sha
@@ -187,6 +197,7 @@ flow: place picture
 cts: $(FLOW_DIR)/8_cts.odb
 route_global: $(FLOW_DIR)/9_groute.odb
 route: $(FLOW_DIR)/10_route.odb
+eco: $(FLOW_DIR)/10_eco.odb
 route_picture: $(FLOW_DIR)/routed.png
 finish: $(FLOW_DIR)/11_finish.odb
 gds: $(FLOW_DIR)/final.gds
