@@ -66,9 +66,20 @@ module clock_reset (
 
   // A port's soft reset holds its MAC and its side of the frame FIFO
   for (genvar port = 0; port < 2; port++) begin : g_port
+    logic port_hold;
     logic port_arst_n;
 
-    assign port_arst_n = rst_n & ~port_soft_reset[port] & ~datapath_reset;
+    // The two reset requests are joined in a flop, so that the asynchronous reset of the
+    // RMII side never sees a glitch of the gate that joins them
+    always_ff @(posedge clk or negedge core_rst_n) begin
+      if (!core_rst_n) begin
+        port_hold <= 1'b1;
+      end else begin
+        port_hold <= port_soft_reset[port] | datapath_reset;
+      end
+    end
+
+    assign port_arst_n = rst_n & ~port_hold;
 
     reset_sync u_rmii_reset (
       .clk(rmii_clk),

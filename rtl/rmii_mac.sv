@@ -105,10 +105,21 @@ module rmii_mac
     end
   end
 
+  // The enable is a gate of two core flops, registered before it crosses
+  logic enable_core;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable_core <= 1'b0;
+    end else begin
+      enable_core <= enable;
+    end
+  end
+
   sync_bit u_enable_sync (
     .clk(rmii_clk),
     .rst_n(rmii_rst_n),
-    .d(enable),
+    .d(enable_core),
     .q(enable_seen)
   );
 
