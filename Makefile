@@ -49,8 +49,8 @@ readme-picture: $(PLACED_DEF)
 clean-flow:
 	rm -rf build/synth build/flow
 
-# Project checks on the latest layout (make checks): scan shift through every chain, reset from an unknown
-# state, and the clock trees of the routed database. Results go to build/checks/*.rpt.
+# Project checks on the finished layout (make checks): scan shift through every chain, reset from an unknown
+# state, the clock trees, and the SFD-to-timestamp latency. Results go to build/checks/*.rpt.
 include tools/checks.mk
 
 CHECK_DIR := build/checks
@@ -62,17 +62,19 @@ KIT_SRAM_MODELS := $(addprefix $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
 CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 
-# The latest netlist: the flow's routed one, else one written from the routed database, else the placed one
-CHECK_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/10_route.v),$(FLOW_DIR)/10_route.v,$(if $(wildcard $(FLOW_DIR)/10_route.odb),$(CHECK_DIR)/10_route.v,$(FLOW_DIR)/7_place.v))
+# The final netlist, written from the finished database
+FINAL_DB := $(FLOW_DIR)/final.odb
+CHECK_NETLIST ?= $(CHECK_DIR)/final.v
 
 # The checks take the layout as it stands and never start the flow
-.PHONY: checks scan-sim reset-sim clock-check check-netlist
-checks: scan-sim reset-sim clock-check
+.PHONY: checks scan-sim reset-sim clock-check sfd-latency check-netlist
+checks: scan-sim reset-sim clock-check sfd-latency
 
 check-netlist:
 	@mkdir -p $(CHECK_DIR)
-	@if [ "$(CHECK_NETLIST)" = "$(CHECK_DIR)/10_route.v" ] && ! [ $(CHECK_NETLIST) -nt $(FLOW_DIR)/10_route.odb ]; then \
-	  NETLIST_DB=$(FLOW_DIR)/10_route.odb NETLIST_OUT=$(CHECK_NETLIST) $(RUN_LAYOUT_SCRIPT) scripts/write_netlist.tcl \
+	@test -s $(FINAL_DB) || { echo "no finished database $(FINAL_DB)"; exit 1; }
+	@if ! [ $(CHECK_NETLIST) -nt $(FINAL_DB) ]; then \
+	  NETLIST_DB=$(FINAL_DB) NETLIST_OUT=$(CHECK_NETLIST) $(RUN_LAYOUT_SCRIPT) scripts/write_netlist.tcl \
 	    > $(CHECK_DIR)/netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/netlist.log; echo "no netlist written"; exit 1; }; \
 	fi
 	@test -s $(CHECK_NETLIST) || { echo "no netlist $(CHECK_NETLIST)"; exit 1; }
@@ -83,16 +85,16 @@ scan-sim: check-netlist
 	@rm -f $(CHECK_DIR)/scan/observed.txt
 	python3 scripts/scan_shift.py prepare $(CHECK_NETLIST) $(CHECK_LIBERTY) --out $(CHECK_DIR)/scan \
 	  --flow-report $(FLOW_DIR)/scan_chains.rpt
-	$(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv --top scan_shift_tb \
+	$(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/scan_shift_tb.sv $(call simulation_top,scan_shift_tb) \
 	  +patterns=$(CHECK_DIR)/scan/patterns.txt > $(CHECK_DIR)/scan/observed.txt 2> $(CHECK_DIR)/scan/simulation.log \
 	  || { tail -5 $(CHECK_DIR)/scan/simulation.log; echo "scan-sim: FAIL (the simulation stopped)"; exit 1; }
 	python3 scripts/scan_shift.py compare --out $(CHECK_DIR)/scan --report $(CHECK_DIR)/scan_shift.rpt
 
 reset-sim: check-netlist
 	@rm -f $(CHECK_DIR)/reset_rtl.log $(CHECK_DIR)/reset_netlist.log
-	$(SIMULATE_RTL) tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) tb/reset_check_tb.sv --top reset_check_tb \
+	$(SIMULATE_RTL) tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) tb/reset_check_tb.sv $(call simulation_top,reset_check_tb) \
 	  > $(CHECK_DIR)/reset_rtl.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_rtl.log; echo "reset-sim: FAIL (the RTL simulation stopped)"; exit 1; }
-	$(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/reset_check_tb.sv --top reset_check_tb \
+	$(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/reset_check_tb.sv $(call simulation_top,reset_check_tb) \
 	  > $(CHECK_DIR)/reset_netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_netlist.log; echo "reset-sim: FAIL (the netlist simulation stopped)"; exit 1; }
 	python3 scripts/reset_check.py --log rtl=$(CHECK_DIR)/reset_rtl.log --log netlist=$(CHECK_DIR)/reset_netlist.log \
 	  --report $(CHECK_DIR)/reset.rpt
@@ -100,7 +102,7 @@ reset-sim: check-netlist
 # Every mode at the slow and fast corners; each mode's constraints decide whether clock slew is limited
 clock-check:
 	@mkdir -p $(CHECK_DIR)
-	@test -s $(FLOW_DIR)/10_route.odb && test -s $(FLOW_DIR)/10_route.spef || { echo "clock-check: FAIL (no routed database)"; exit 1; }
+	@test -s $(FINAL_DB) && test -s $(FLOW_DIR)/11_finish.spef || { echo "clock-check: FAIL (no finished database)"; exit 1; }
 	@status=0; for mode in func shift mbist; do \
 	  rm -f $(CHECK_DIR)/clock_$$mode.rpt; \
 	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$$mode.rpt \
@@ -110,3 +112,13 @@ clock-check:
 	done; \
 	cat $(CHECK_DIR)/clock_func.rpt $(CHECK_DIR)/clock_shift.rpt $(CHECK_DIR)/clock_mbist.rpt > $(CHECK_DIR)/clock_tree.rpt 2>/dev/null; \
 	if [ $$status = 0 ]; then echo "clock-check: PASS"; else echo "clock-check: FAIL"; exit 1; fi
+
+# SFD-to-timestamp latency of both receive ports, on the RTL, since the bench finds the stamp entry by its
+# RTL name
+sfd-latency:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/sfd_latency.log $(CHECK_DIR)/sfd_latency_simulation.log $(CHECK_DIR)/sfd_latency.rpt
+	$(SIMULATE_RTL) tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) tb/sfd_latency_tb.sv $(call simulation_top,sfd_latency_tb) \
+	  > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
+	  || { tail -5 $(CHECK_DIR)/sfd_latency_simulation.log; echo "sfd-latency: FAIL (the RTL simulation stopped)"; exit 1; }
+	python3 scripts/sfd_latency.py $(CHECK_DIR)/sfd_latency.log --report $(CHECK_DIR)/sfd_latency.rpt

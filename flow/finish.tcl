@@ -4,7 +4,7 @@ source flow/load.tcl
 source flow/checks.tcl
 source flow/clocked.tcl
 
-open_clocked_stage 10_route
+open_clocked_stage 10_eco
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 
@@ -24,8 +24,8 @@ proc sram_hold {} {
   lindex [sum_slacks $log] 0
 }
 
-# Timing of the routed design as the routing stage left it
-read_spef $build/10_route.spef
+# Timing of the routed design as the ECO stage left it
+read_spef $build/10_eco.spef
 set routed_timing [timing_summary]
 set routed_sram_hold [sram_hold]
 

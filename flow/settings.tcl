@@ -121,6 +121,11 @@ set antenna_margin 30
 # Detailed route starts only from global routes within this setup slack
 set detail_route_slack_floor -0.1
 
+# The ECO on the routed design repairs every endpoint within these margins of the router's extraction,
+# which reads up to about 50 ps more optimistic than sign-off's
+set eco_setup_margin 0.05
+set eco_hold_margin 0.03
+
 # Spare groups, decap and fill, after detailed routing. A grid of 220 um leaves 150 um from a site to
 # the nearest point, and the rest of the 200 um covers the groups moved off the macros.
 set spare_cells {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_mux2_1 sg13g2_sdfrbp_1}

@@ -1,4 +1,4 @@
-# Clock trees of the routed design in one mode: insertion delay and skew at the registers, and the slew
+# Clock trees of the finished design in one mode: insertion delay and skew at the registers, and the slew
 # at every pin of each tree, at the slow and fast corners
 
 source flow/load.tcl
@@ -10,12 +10,12 @@ set report_file $::env(CHECK_REPORT)
 set corners {slow fast}
 
 read_corners
-read_db $build/10_route.odb
+read_db $build/final.odb
 foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-read_spef $build/10_route.spef
+read_spef $build/11_finish.spef
 
 # Slew limits on clock paths, read from the constraints themselves and from the files they source
 proc sdc_lines {file} {
@@ -130,7 +130,7 @@ proc register_arrival {pin clock scene half_period} {
   return ""
 }
 
-set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/10_route.odb with $build/10_route.spef\n\n"
+set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/final.odb with $build/11_finish.spef\n\n"
 append text "Insertion delay is the late arrival of the active edge at each register's clock pin, with the\n"
 append text "constraints' derates; skew is the spread of those arrivals (latest less earliest).\n\n"
 append text [format "%-9s %-5s %7s %9s %9s %9s %9s  %s\n" clock corner sinks min mean max skew "latest register"]

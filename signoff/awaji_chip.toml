@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/awaji_chip.v"
-def = "build/flow/10_route.def"
+def = "build/flow/final.def"
+gds = "build/flow/final.gds"
 
 # The pad cells' own views, beside the standard cells
 [[corner]]
@@ -127,3 +128,54 @@ lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
 [[macro]]
 name = "sg13g2_Filler10000"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "jtag_trst_n"]
+reason = "board and JTAG resets: asserted at once, released through a two-flop synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_core.u_clock_reset.g_port[*].port_hold", "u_core.u_mbist.datapath_reset"]
+reason = "a port's soft reset and the datapath reset after a memory test, each one core flop into the reset synchronizers of its domains"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ptp.stamp_gray", "u_core.g_port[*].u_mac.tx_complete_gray", "u_core.g_port[*].u_mac.u_rx_fifo.write_gray", "u_core.g_port[*].u_mac.u_rx_fifo.read_gray", "u_core.g_port[*].u_mac.u_tx_fifo.write_gray", "u_core.g_port[*].u_mac.u_tx_fifo.read_gray"]
+reason = "Gray-coded counts and FIFO pointers, one synchronizer a bit; their skew is bounded by a maximum delay in the constraints"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_port[*].u_mac.enable_core", "u_core.g_port[*].u_mac.tx_sent_toggle", "u_core.g_port[*].u_mac.tx_stamp_toggle", "u_core.u_mbist.busy", "u_core.u_mbist.done"]
+reason = "single-bit levels and toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_cfg_ring.u_config_core.acknowledge", "u_core.u_cfg_ring.u_config_tck.request", "u_core.u_cfg_ring.u_mbist_core.acknowledge", "u_core.u_cfg_ring.u_mbist_tck.request", "u_core.u_cfg_ring.u_status_core.acknowledge", "u_core.u_cfg_ring.u_status_tck.request", "u_core.u_cfg_ring.u_template_core.acknowledge", "u_core.u_cfg_ring.u_template_tck.request"]
+reason = "four-phase request and acknowledge between the TAP and the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.g_jitter_bank[*].u_ram.u_collar.bist_fail", "u_core.g_tx_bank[*].u_ram.u_collar.bist_fail", "u_core.g_port[*].u_fifo_ram.u_collar.bist_fail", "u_core.u_template_ram.u_collar.bist_fail"]
+reason = "memory test fail flags, sticky until the next test, read through the TAP"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.u_global_segment.stage", "u_core.u_cfg_ring.g_rx_segment[*].u_segment.stage", "u_core.u_cfg_ring.g_tx_segment[*].u_segment.stage", "u_core.u_cfg_ring.mbist_group_stage", "u_core.u_cfg_ring.template_command", "u_core.u_cfg_ring.template_fields"]
+reason = "configuration shifted in on TCK and held while the core takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_cfg_ring.status_hold", "u_core.u_cfg_ring.template_data"]
+reason = "status and template words held in the core while the TAP takes them on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_mac.tx_stamp_captured"]
+reason = "egress timestamp held on the RMII side until the core takes it on the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.g_port[*].u_mac.u_rx_fifo.g_entry[*].entry", "u_core.g_port[*].u_mac.u_tx_fifo.g_entry[*].entry"]
+reason = "FIFO words, read only behind the synchronized Gray write pointer"
