@@ -18,6 +18,25 @@ proc open_clocked_stage {name} {
   time_with_tree
 }
 
+# Parasitics of a routed stage at each corner: the kit's nominal extraction, with its capacitance scaled as
+# sign-off scales it for maximum and minimum RC
+proc extract_corners {name} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::build/$name.spef
+  read_corner_parasitics $name
+}
+
+proc read_corner_parasitics {name} {
+  set arguments {}
+  foreach corner {slow fast} {
+    lappend arguments [dict get $::extraction_scale $corner] $::build/${name}_$corner.spef
+  }
+  puts [exec python3 flow/scale_spef.py $::build/$name.spef {*}$arguments]
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::build/${name}_$corner.spef
+  }
+}
+
 # The constraints are read again once the tree stands, so that port budgets follow it
 proc time_with_tree {} {
   set ::clock_tree_built 1

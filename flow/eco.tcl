@@ -10,9 +10,9 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 
 set block [ord::get_db_block]
 
-proc failing_endpoints {} {
+proc failing_endpoints {checks} {
   set count 0
-  foreach {delay corner margin} [list max slow $::eco_setup_margin min fast $::eco_hold_margin min slow $::eco_hold_margin] {
+  foreach {delay corner margin} $checks {
     with_output_to_variable log {
       report_checks -path_delay $delay -corner $corner -group_path_count 100000 -endpoint_path_count 1 \
         -format end -slack_max $margin -digits 3
@@ -22,11 +22,24 @@ proc failing_endpoints {} {
   return $count
 }
 
-# Repair reads the router's extraction; nets that it changes are estimated from their global routes
+set func_checks [list max slow $eco_setup_margin min fast $eco_hold_margin min slow $eco_hold_margin]
+set shift_checks [list min fast $eco_hold_margin min slow $eco_hold_margin]
+
+# In scan shift one clock drives every tree, so its hold is counted as well
+proc shift_endpoints {} {
+  read_sdc $::shift_sdc_file
+  set_propagated_clock [all_clocks]
+  set count [failing_endpoints $::shift_checks]
+  time_with_tree
+  return $count
+}
+
+# Repair reads the routed extraction; nets that it changes are estimated from their global routes
 estimate_parasitics -global_routing
-read_spef $build/10_route.spef
+read_corner_parasitics 10_route
 set routed_timing [timing_summary]
-set failing [failing_endpoints]
+set failing [failing_endpoints $func_checks]
+set shift_failing [shift_endpoints]
 
 # Master and place of every cell, to find what the repair touched
 set before {}
@@ -34,7 +47,7 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-if {$failing > 0} {
+if {$failing + $shift_failing > 0} {
   # Routed cells keep their places; only new and resized cells are legalized
   set routed_cells {}
   foreach inst [$block getInsts] {
@@ -47,6 +60,11 @@ if {$failing > 0} {
   global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
+  read_sdc $shift_sdc_file
+  set_propagated_clock [all_clocks]
+  repair_timing -hold -hold_margin $eco_hold_margin
+  time_with_tree
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   detailed_placement
 
   foreach inst $routed_cells {
@@ -102,14 +120,14 @@ check_supply_pins
 # The database and DEF are written ahead of extraction, which drops the router's patches
 save_stage 10_eco
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_eco.spef
-read_spef $build/10_eco.spef
+extract_corners 10_eco
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -corner slow -digits 3
   report_checks -path_delay min -group_path_count 5 -corner fast -digits 3
 }
-set summary "endpoints within the margins before the ECO $failing\ncells added, resized or moved $changed\n"
+set summary "endpoints within the margins before the ECO: $failing in func, $shift_failing in shift\n"
+append summary "after it: [failing_endpoints $func_checks] in func, [shift_endpoints] in shift\n"
+append summary "cells added, resized or moved $changed\n"
 append summary "router violations $drc_count\nantenna violations $antenna_faults\n"
 append summary "Routed design\n$routed_timing\nAfter the ECO, extracted wires\n[timing_summary]"
 write_report eco_summary.rpt $summary

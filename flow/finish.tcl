@@ -25,7 +25,7 @@ proc sram_hold {} {
 }
 
 # Timing of the routed design as the ECO stage left it
-read_spef $build/10_eco.spef
+read_corner_parasitics 10_eco
 set routed_timing [timing_summary]
 set routed_sram_hold [sram_hold]
 
@@ -207,9 +207,7 @@ foreach inst [$block getInsts] {
 # The database and DEF are written ahead of extraction, which drops the router's patches
 save_stage 11_finish
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/11_finish.spef
-read_spef $build/11_finish.spef
+extract_corners 11_finish
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -corner slow -digits 3
   report_checks -path_delay min -group_path_count 5 -corner fast -digits 3

@@ -32,9 +32,7 @@ check_supply_pins
 # The database and DEF are written ahead of extraction, which drops the router's patches
 save_stage 10_route
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/10_route.spef
-read_spef $build/10_route.spef
+extract_corners 10_route
 with_output_to_variable wire { report_wire_length -detailed_route -summary }
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -corner slow -digits 3

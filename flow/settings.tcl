@@ -87,6 +87,10 @@ set strap_pitch 90
 set strap_margin 15
 set rail_width 0.44
 set sram_strap_width 2
+# Supply pads of the north and south sides reach the ring over TopMetal1 straps as wide as two ring lines,
+# kept 6 um from the other net's TopMetal1, over the 5 um that wide lines need beside a long run
+set pad_stub_width 20
+set pad_stub_clearance 6
 set sram_strap_pitch 12
 
 # Placement. At 0.62 the cells packed the middle channel between the bank columns and left the south
@@ -121,8 +125,11 @@ set antenna_margin 30
 # Detailed route starts only from global routes within this setup slack
 set detail_route_slack_floor -0.1
 
-# The ECO on the routed design repairs every endpoint within these margins of the router's extraction,
-# which reads up to about 50 ps more optimistic than sign-off's
+# Routed stages time each corner on the kit's nominal extraction with its capacitance scaled, 1.12 times
+# at the slow corner and 0.88 times at the fast one, as sign-off does for maximum and minimum RC
+set extraction_scale {slow 1.12 fast 0.88}
+
+# The ECO on the routed design repairs every endpoint within these margins
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
 

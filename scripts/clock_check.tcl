@@ -15,7 +15,7 @@ foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-read_spef $build/11_finish.spef
+read_corner_parasitics 11_finish
 
 # Slew limits on clock paths, read from the constraints themselves and from the files they source
 proc sdc_lines {file} {
@@ -130,7 +130,7 @@ proc register_arrival {pin clock scene half_period} {
   return ""
 }
 
-set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/final.odb with $build/11_finish.spef\n\n"
+set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/final.odb with $build/11_finish.spef scaled for each corner\n\n"
 append text "Insertion delay is the late arrival of the active edge at each register's clock pin, with the\n"
 append text "constraints' derates; skew is the spread of those arrivals (latest less earliest).\n\n"
 append text [format "%-9s %-5s %7s %9s %9s %9s %9s  %s\n" clock corner sinks min mean max skew "latest register"]
