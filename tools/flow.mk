@@ -126,7 +126,7 @@ $(FLOW_DIR)/10_eco.sha: $(FLOW_DIR)/10_route.odb flow/eco.tcl $(CLOCKED_COMMON) 
 
 $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha
 	$(call layout_stage,flow/eco.tcl,10_eco)
-	@head -4 $(FLOW_DIR)/eco_summary.rpt
+	@head -5 $(FLOW_DIR)/eco_summary.rpt
 
 $(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
 
