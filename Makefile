@@ -12,7 +12,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/bondpad_70x70.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: ci test model model-test bench signoff-function early floorplan-check readme-picture clean-flow
+.PHONY: ci test model model-test bench signoff-function early floorplan-check readme-picture clean-flow signoff
 
 # The checks that every landing passes
 ci test:
@@ -29,6 +29,11 @@ model:
 # The testbench in Verilator, every run
 bench:
 	$(MAKE) -f tb/bench.mk bench
+
+# The layout to GDS, the project's own checks on it and a whole sign-off run; sign-off's reports go to
+# build/signoff/awaji_chip
+signoff:
+	bash scripts/signoff.sh
 
 # Sign-off's function checks on the RTL and the testbench, coverage and mutants included
 signoff-function:
@@ -50,7 +55,8 @@ clean-flow:
 	rm -rf build/synth build/flow
 
 # Project checks on the finished layout (make checks): scan shift through every chain, reset from an unknown
-# state, the clock trees, and the SFD-to-timestamp latency. Results go to build/checks/*.rpt.
+# state, the clock trees, the SFD-to-timestamp latency and IR drop with each MBIST group running. Results go
+# to build/checks/*.rpt.
 include tools/checks.mk
 
 CHECK_DIR := build/checks
@@ -67,8 +73,8 @@ FINAL_DB := $(FLOW_DIR)/final.odb
 CHECK_NETLIST ?= $(CHECK_DIR)/final.v
 
 # The checks take the layout as it stands and never start the flow
-.PHONY: checks scan-sim reset-sim clock-check sfd-latency check-netlist
-checks: scan-sim reset-sim clock-check sfd-latency
+.PHONY: checks scan-sim reset-sim clock-check sfd-latency ir-mbist check-netlist
+checks: scan-sim reset-sim clock-check sfd-latency ir-mbist
 
 check-netlist:
 	@mkdir -p $(CHECK_DIR)
@@ -122,3 +128,25 @@ sfd-latency:
 	  > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
 	  || { tail -5 $(CHECK_DIR)/sfd_latency_simulation.log; echo "sfd-latency: FAIL (the RTL simulation stopped)"; exit 1; }
 	python3 scripts/sfd_latency.py $(CHECK_DIR)/sfd_latency.log --report $(CHECK_DIR)/sfd_latency.rpt
+
+# Static IR drop of the finished layout with each MBIST group running, from netlist simulations of a window
+# of each group's March test
+IR_DIR := build/ir
+IR_GROUPS := 0 1 2 3
+
+ir-mbist: check-netlist
+	@mkdir -p $(IR_DIR)
+	@for group in $(IR_GROUPS); do \
+	  rm -f $(IR_DIR)/group$$group.vcd; \
+	  echo "simulating MBIST group $$group"; \
+	  $(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/mbist_power_tb.sv \
+	    $(call simulation_top,mbist_power_tb) +group=$$group +vcd=$(IR_DIR)/group$$group.vcd > $(IR_DIR)/group$$group.log 2>&1 \
+	    || { tail -5 $(IR_DIR)/group$$group.log; echo "ir-mbist: FAIL (the simulation of group $$group stopped)"; exit 1; }; \
+	done
+	@rm -f $(CHECK_DIR)/ir_mbist.rpt
+	@IR_ACTIVITY="$(foreach group,$(IR_GROUPS),group$(group)=$(IR_DIR)/group$(group).vcd)" IR_WORK=$(IR_DIR) \
+	  IR_REPORT=$(CHECK_DIR)/ir_mbist.rpt $(RUN_LAYOUT_SCRIPT) scripts/ir_mbist.tcl > $(IR_DIR)/ir_mbist.log 2>&1; \
+	  status=$$?; \
+	  if [ -s $(CHECK_DIR)/ir_mbist.rpt ]; then sed -n '/^activity/,/^$$/p;/ drops \| annotates \|^ir-mbist/p' $(CHECK_DIR)/ir_mbist.rpt; \
+	  else tail -5 $(IR_DIR)/ir_mbist.log; echo "ir-mbist: FAIL (no report)"; fi; \
+	  exit $$status

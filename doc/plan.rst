@@ -76,7 +76,12 @@ Resets
 domain: the core, the datapath (which MBIST can also reset), and each port's RMII and
 core sides. ``jtag_trst_n`` resets the TCK domain alone. A port's soft reset, a bit of
 the configuration, resets that MAC's RMII side, its CDC FIFOs and its side of the
-frame FIFO alone. In test mode every synchronizer is bypassed from ``rst_n``.
+frame FIFO alone. The soft reset and the MBIST datapath reset are joined in one core flop
+per port (``port_hold``) ahead of that port's reset synchronizers, so that the
+asynchronous input never sees a glitch of the gate between them. For the same reason a
+port's enable, a configuration bit gated by the MBIST hold, is registered in the core
+domain before its synchronizer into the RMII side. In test mode every synchronizer is
+bypassed from ``rst_n``.
 
 ====================  ======================  ===============================================
 reset                 minimum low time        what it clears and what the others see
@@ -419,8 +424,16 @@ Power
 
 The core grid uses TopMetal1 (vertical) and TopMetal2 (horizontal) straps with a ring on
 both, Metal1 rails, and Metal5 straps over every SRAM across its Metal4 supply pins. The
-core is fed from its six VDD and six VSS pads only. TopMetal2 lines wider than 5 um keep
-5 um apart where they run side by side for over 50 um, in the rings too.
+core is fed from its six VDD and six VSS pads only. The ring meets the pad ring's supply
+bus directly on the west and east sides. Each supply pad of the north and south sides
+gets a 20 um strap from its core-side bus to its ring line, on TopMetal2 for the net of
+the outer line and on TopMetal1 for the inner one, which crosses the outer line below
+it. Without those straps the north and south pads fed the core through the pad ring's
+own bus around the corners. TopMetal2 lines wider than 5 um keep 5 um apart where they
+run side by side for over 50 um, in the rings too.
+
+Each signal port is drawn on its bond pad's Metal5, within the bond pad's stack from
+Metal2 to TopMetal2, so that no signal shape of the top lies above Metal5.
 
 The static drop limit is 2% at 1.25 times the peak power, so the limit at the peak power
 itself is 2/1.25 = 1.6%, measured at the typical corner. Peak power is the workload run:

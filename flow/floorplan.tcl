@@ -93,6 +93,24 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 -70.0] u_pad_*
 remove_io_rows
 
+# Each signal port stands on its bond pad's Metal5 rather than its TopMetal2, so that no signal shape lies above
+# the top signal layer; the bond pad's own stack joins the two
+set metal5 [[ord::get_db_tech] findLayer Metal5]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    set boxes [lmap box [$bpin getBoxes] { list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    if {[llength $boxes] != 1 || [lindex $boxes 0 0] ne "TopMetal2"} {
+      error "port [$bterm getName] is not one TopMetal2 shape on its bond pad: $boxes"
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $metal5 {*}[lrange [lindex $boxes 0] 1 end]
+    $bpin setPlacementStatus $status
+  }
+}
+
 
 source flow/macros.tcl
 
