@@ -96,10 +96,13 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
 
-# The pad ring's corner, filler and bond pad cells, which have no Liberty view
+# The pad ring's corner, filler and bond pad cells. The kit has no Liberty view or model of the bond pad,
+# so the project gives it a pin without arcs
 [[macro]]
 name = "bondpad_70x70"
 lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+lib = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.v"]
 
 [[macro]]
 name = "sg13g2_Corner"

@@ -88,6 +88,7 @@ OpenROAD draws the pictures, and `rumur` (from Debian) checks the protocol model
 | `flow/` | one layout script per stage, and the flow's settings |
 | `scripts/` | the CI steps and the floorplan and scan check |
 | `signoff/` | the sign-off configuration and the specification's limits |
+| `views/` | the bond pad's Liberty view and model, which the kit lacks |
 | `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review, the verification plan |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout and equivalence tools |
