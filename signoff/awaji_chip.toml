@@ -96,6 +96,11 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain changes clock tree"
 
+# The kit's extra DRC rules run on one core for over an hour on this die, and a release of over 10,000 cells
+# leaves them out as well
+[decks]
+extra_rules = false
+
 # The pad ring's corner, filler and bond pad cells. The kit has no Liberty view or model of the bond pad,
 # so the project gives it a pin without arcs
 [[macro]]
