@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in it 
 saw only the requirements and the plan. Each finding below came with a failing case,
 and the plan was changed before the RTL was written. A second reading of the plan and
 the requirements added the rows S1 to S6, and the rows P1 onward were found later, by
-the protocol models, the reference model, the unit benches and the first synthesis.
+the protocol models, the reference model, the unit benches, the first synthesis and the
+layout runs.
 
 The last column names the testbench run (``+test=NAME``), model or flow run that covers
 the row. A row marked open is not yet covered and stands in the open list of the README.
@@ -86,12 +87,12 @@ Findings of the plan review
      - serious
      - 10 pF board loads break the output pads' stated 2 pF limits.
      - The outside pins are held to the pads' table range instead.
-     - sign-off electrical check, open
+     - sign-off electrical check (28 of 28 items passed in the first whole run)
    * - R14
      - moderate
      - March C- on all eleven macros draws two to three times the functional peak.
      - MBIST in groups of at most three macros.
-     - IR at the MBIST group's activity, open
+     - ``make ir-mbist``: each group simulated on the final netlist, static drop from the supply pads alone, 0.79% at worst against 1.6%
 
 Second reading of the plan
 --------------------------
@@ -208,3 +209,18 @@ Later findings
      - A frame-count reload that moves the count back onto the periods of a transmit packet still being sent lets the new frame's slot writes overwrite samples that packet has not read yet.
      - Open. The specification says only that such a packet completes; no run exercises the case.
      - open
+   * - P13
+     - moderate
+     - A port's soft reset and the MBIST datapath reset met in a gate ahead of the RMII side's reset synchronizer, and the port enable met the MBIST hold in a gate ahead of its synchronizer. Either gate can glitch when its two core flops change in one cycle, which resets the port or lets it take a frame.
+     - Both gates are registered in the core domain before they cross (``port_hold``, ``enable_core``).
+     - sign-off crossing check, with the reset and synchronizer entries of the configuration
+   * - P14
+     - moderate
+     - The power grid met the pad ring's supply bus on the west and east sides only, so the eight supply pads of the north and south fed the core around the corners. From the north pads alone the MBIST drop was 38 mV, twice the limit.
+     - A 20 um strap from each of those pads to its ring line (TopMetal2 for the outer net, TopMetal1 for the inner one).
+     - ``make ir-mbist``; the power stage's TopMetal2 spacing check
+   * - P15
+     - minor
+     - The signal ports stood on the bond pads' TopMetal2, above Metal5, the top signal layer.
+     - Each port is drawn on its bond pad's Metal5.
+     - sign-off routing check

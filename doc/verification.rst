@@ -190,6 +190,53 @@ second. Some lengths are set by the chip's own timers. The ``window`` run needs 
 the 64 periods of the resynchronization. The PTP runs lock about 0.6 ms after the
 configuration write.
 
+Layout checks
+-------------
+
+Sign-off judges timing, crossings, the grid, IR drop at the workload's power, DRC and
+LVS. The targets that it does not measure have checks of our own, which ``make signoff``
+runs on the finished layout before sign-off itself. Each was seen to fail once on a bad
+input, listed in the last column.
+
+======================  ==================================================  ===================================================
+check                   what it measures and when it fails                  seen to fail on
+======================  ==================================================  ===================================================
+TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the ring spacing cut from 6 to 4 um: the stage
+                        than 5 um that run side by side for over 50 um      stopped with both ring corners listed
+                        closer than 5 um, supply rings and straps included
+``floorplan-check``     core aspect, utilization, macro places, gaps and    a placement with a 39.8 um gap between two macros
+                        halos, pad order and sides on the placed design
+``finish-check``        decap share of the free sites (at least 50%),       DEFs with decap removed, a spare group thinned out,
+                        spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
+                        within 200 um of a whole spare group
+``clock-check``         insertion delay and skew of each clock at the       a constraint limiting core_clk's clock-path slew to
+                        registers, and the slew at every clock-tree pin     0.2 ns: two pins over it, 0.255 and 0.335 ns
+                        at both corners in every mode, against any slew
+                        limit that the mode's constraints set
+``scan-sim``            a pattern shifted through every chain of the final  the first routed layout, whose reset synchronizers
+                        netlist in test mode, read at the scan outputs      reset from scan flops in test mode (chain 0)
+``reset-sim``           four-state simulation of the RTL and the final      a log with ``status[1]`` unknown after the reset
+                        netlist from an unknown state: every output pad
+                        known from 100 ns after both resets are asserted
+``sfd-latency``         REF_CLK cycles from the last SFD dibit at the pads  logs with one frame at 5 cycles, with two latencies,
+                        to the stamp entry, on both ports over 40 frames    and cut short; RTL copies with one and three extra
+                        each at all phases of the core clock: at most 4,    flops ahead of the stamp
+                        constant, and the stamp equal to the count at that
+                        edge
+``ir-mbist``            each MBIST group simulated on the final netlist,    a limit of 0.8%, the sources cut to the north pads,
+                        a 3 us window of its March test as activity,        and a dump of the top level only
+                        static drop with the supply pads as the only
+                        sources, against 1.6%
+======================  ==================================================  ===================================================
+
+The SFD latency is measured on the RTL, since the bench finds the stamp entry by its RTL
+name; the equivalence proof carries it to the layout. Its zero-delay simulation shows no
+metastability, so the stamp offset of 0 holds one core cycle early or late in silicon,
+and the latency is constant by construction on the RMII side. The IR script takes the
+macros' read and write power as the power engine combines their enables, about 60 pJ a
+cycle for a 512x64 macro where the march draws about 75. With the corrected figure the
+worst group still drops 11 mV against 19.2.
+
 Not covered
 -----------
 
