@@ -71,15 +71,27 @@ module frame_fifo
   logic [FIFO_ADDR_BITS-1:0] words_before;
   logic [10:0]               frame_length;
 
+  // The port's reset is asserted asynchronously, so both sides take it as a condition only through
+  // this flop, never straight into the gates ahead of the SRAM and the clock gate
+  logic port_running;
+
+  always_ff @(posedge clk or negedge port_rst_n) begin
+    if (!port_rst_n) begin
+      port_running <= 1'b0;
+    end else begin
+      port_running <= 1'b1;
+    end
+  end
+
   assign word_start = in_valid && in_first;
   assign word_continue = in_valid && !in_first && in_frame;
-  assign word_write = port_rst_n && (word_start || word_continue) && room;
-  assign word_overflow = port_rst_n && (word_start || word_continue) && !room;
-  assign desc_write = port_rst_n && desc_pending;
+  assign word_write = port_running && (word_start || word_continue) && room;
+  assign word_overflow = port_running && (word_start || word_continue) && !room;
+  assign desc_write = port_running && desc_pending;
   assign used = write_ptr - read_ptr;
 
   // A first word that finds an open frame drops that frame
-  assign frame_abandoned = word_start && in_frame && port_rst_n;
+  assign frame_abandoned = word_start && in_frame && port_running;
   assign frame_bad = word_write && in_last && !in_good;
 
   // The descriptor sits at the commit pointer
@@ -100,7 +112,7 @@ module frame_fifo
       rx_frames <= '0;
       rx_errors <= '0;
       rx_overflows <= '0;
-    end else if (!port_rst_n) begin
+    end else if (!port_running) begin
       write_ptr <= commit_ptr;
       in_frame <= 1'b0;
       room <= 1'b0;
@@ -142,7 +154,7 @@ module frame_fifo
 
   clock_gate u_desc_gate (
     .clk(clk),
-    .enable(port_rst_n & word_write & in_last & in_good),
+    .enable(word_write & in_last & in_good),
     .test_enable(scan_en),
     .gated_clk(desc_clk)
   );
@@ -212,12 +224,12 @@ module frame_fifo
   assign mem_busy = desc_write || word_write;
 
   // A new frame starts only when the last one has left the buffer
-  assign start_frame = read_state == READ_IDLE && port_rst_n && !flush_request && !frame_active
+  assign start_frame = read_state == READ_IDLE && port_running && !flush_request && !frame_active
                     && outstanding == 3'd0 && read_ptr != commit_ptr;
   assign read_word = read_state == READ_DATA && read_ptr != frame_end && credit;
   assign read_issue = !mem_busy && (start_frame || read_word);
   assign skip = out_skip && frame_active;
-  assign flush_now = read_state == READ_IDLE && port_rst_n && flush_request && !frame_active
+  assign flush_now = read_state == READ_IDLE && port_running && flush_request && !frame_active
                   && outstanding == 3'd0;
 
   // Memory port, writes first
@@ -243,7 +255,7 @@ module frame_fifo
     if (!rst_n) begin
       flush_request <= 1'b0;
       flush_target <= '0;
-    end else if (!port_rst_n) begin
+    end else if (!port_running) begin
       flush_request <= 1'b1;
       flush_target <= commit_ptr;
     end else if (flush_now) begin

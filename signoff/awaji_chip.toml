@@ -145,8 +145,8 @@ reason = "board and JTAG resets: asserted at once, released through a two-flop s
 
 [[crossing]]
 scheme = "reset"
-from = ["u_core.u_clock_reset.g_port[*].port_hold", "u_core.u_mbist.datapath_reset"]
-reason = "a port's soft reset and the datapath reset after a memory test, each one core flop into the reset synchronizers of its domains"
+from = ["u_core.u_clock_reset.g_port[*].port_hold"]
+reason = "a port's soft reset joined with the datapath reset after a memory test, one core flop into the port's RMII reset synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
