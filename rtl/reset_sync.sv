@@ -11,9 +11,16 @@ module reset_sync (
   logic second_stage;
   logic flop_rst_n;
 
-  // In test mode the synchronizer's own flops take the pad reset too, since the
-  // other reset sources are scan flops that change while the chains shift
-  assign flop_rst_n = test_mode ? test_rst_n : arst_n;
+  // Both test selects are kit muxes, so that synthesis can't fold the pad reset into the
+  // functional path, where it would bypass the two stages even with test_mode held low.
+  // In test mode the synchronizer's own flops take the pad reset too, since the other reset
+  // sources are scan flops that change while the chains shift.
+  sg13g2_mux2_2 u_flop_reset_mux (
+    .A0(arst_n),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(flop_rst_n)
+  );
 
   always_ff @(posedge clk or negedge flop_rst_n) begin
     if (!flop_rst_n) begin
@@ -26,6 +33,11 @@ module reset_sync (
   end
 
   // Scan needs the reset straight from the pad
-  assign rst_n = test_mode ? test_rst_n : second_stage;
+  sg13g2_mux2_2 u_reset_mux (
+    .A0(second_stage),
+    .A1(test_rst_n),
+    .S(test_mode),
+    .X(rst_n)
+  );
 
 endmodule
