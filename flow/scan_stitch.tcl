@@ -152,6 +152,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {$flop ne "NULL"} {
     lappend order [list $flop [clock_tree [$flop findITerm CLK]]]
   }
+
+  # A synchronizer's first stage must feed nothing but flops, and a lockup latch is none, so a first
+  # stage that would end a run of its tree moves to the head of that run
+  for {set index 0} {$index < [llength $order] - 1} {incr index} {
+    lassign [lindex $order $index] inst tree
+    if {![string match *first_stage* [$inst getName]] || [lindex $order $index+1 1] eq $tree} continue
+    set head $index
+    while {$head > 0 && [lindex $order $head-1 1] eq $tree} {
+      incr head -1
+    }
+    if {$head == $index} {
+      error "[$inst getName] is alone in its run of chain $chain, so a lockup latch would follow it"
+    }
+    set order [linsert [lreplace $order $index $index] $head [lindex $order $index]]
+    incr index -1
+  }
   lappend chains $order
 }
 
