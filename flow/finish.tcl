@@ -221,3 +221,6 @@ append summary "Routed design\n$routed_timing\nFinished design, extracted wires\
 write_report finish_summary.rpt $summary
 write_report finish_timing.rpt $paths
 puts $summary
+if {$drc_count > 0 || $antenna_faults > 0} {
+  error "the finished design has $drc_count router violations and $antenna_faults antenna violations"
+}

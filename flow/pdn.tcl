@@ -50,8 +50,8 @@ pdngen
 
 # The ring reaches the supply pads of the west and east sides on TopMetal2 only. Those of the north and
 # south sides get a strap from the ring to their core-side bus. The outer ring line's net runs it on
-# TopMetal2 straight into both; the inner line's net runs it on TopMetal1 across the outer line, with the
-# ring's corner vias where it meets its own line. Each strap keeps clear of the other net.
+# TopMetal2 straight into both; the inner line's net runs it on TopMetal1 across the outer line, with one
+# of the ring's corner vias where it meets its own line. Each strap keeps clear of the other net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tech [[ord::get_db] getTech]
@@ -146,9 +146,18 @@ foreach inst [$block getInsts] {
   set y0 [expr {$side eq "north" ? [lindex $ring 1] : $bus_y1}]
   set y1 [expr {$side eq "north" ? $bus_y0 : [lindex $ring 3]}]
 
-  # Nothing of the other net on the strap's layer may lie across its run
+  # Nothing of the other net on the strap's layer may lie across its run, nor a strap of its own net
+  # that would stand just beside it
   set blocked {}
-  foreach shape [concat [net_shapes $other $layer_name] [pin_shapes $inst [string tolower $other_name] $layer_name]] {
+  set own_straps {}
+  foreach shape [net_shapes $net $layer_name] {
+    lassign $shape x0 y0_own x1 y1_own
+    if {$x0 > [$core xMin] || $x1 < [$core xMax]} {
+      lappend own_straps $shape
+    }
+  }
+  foreach shape [concat [net_shapes $other $layer_name] [pin_shapes $inst [string tolower $other_name] $layer_name] \
+      $own_straps] {
     lassign $shape x0 y0_other x1 y1_other
     if {$y1_other + $stub_clearance > $y0 && $y0_other - $stub_clearance < $y1} {
       lappend blocked [list [expr {$x0 - $stub_clearance}] [expr {$x1 + $stub_clearance}]]
@@ -180,11 +189,7 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire [$tech findLayer $layer_name] $x0 $y0 $x1 $y1 STRIPE
   if {!$outer} {
-    set step [expr {round($ring_width * $dbu)}]
-    set via_y [expr {([lindex $ring 1] + [lindex $ring 3]) / 2}]
-    for {set x [expr {$x0 + $step / 2}]} {$x + $step / 2 <= $x1} {incr x $step} {
-      odb::dbSBox_create $swire $ring_via $x $via_y STRIPE
-    }
+    odb::dbSBox_create $swire $ring_via [expr {($x0 + $x1) / 2}] [expr {([lindex $ring 1] + [lindex $ring 3]) / 2}] STRIPE
   }
   incr stubs
 }
