@@ -447,7 +447,21 @@ Test
 Full scan with six balanced chains, stitched by placement. Scan inputs are
 ``tdm_din[3:0]``, ``tdm_bclk`` and ``tdm_fsync``; scan outputs are ``tdm_dout[3:0]`` and
 ``status[1:0]``, whose functional output flops end the chains. A chain changes clock tree
-only through a lockup latch, and no chain ends on a synchronizer's first stage. Scan
+only through a lockup latch, no lockup latch follows a synchronizer's first stage, and no
+chain ends on one. Scan
 shift through every chain and an MBIST run are simulated on the final netlist. Spare
 groups (gates, a mux and a scan flop, inputs tied) make about 1% of instances, with every
 site within 200 um of one. Decap fills at least half of the free site area after routing.
+
+Fill
+----
+
+The GDS takes metal fill on Metal1 to TopMetal2 from the kit's fill script, then fill of
+our own on Metal2 to Metal5, because the kit's squares need a free cell of their whole
+pitch on a fixed grid and leave the slots between routed wires nearly empty. Our fill
+tops up each 100 um tile below 35% to 35%, with rectangles of 1 to 5 um kept 0.42 um
+from any metal, and enters an SRAM's outline only on Metal5, which the SRAMs do not
+draw. The 800 um windows then stay above the kit's 25%. Activ and GatPoly fill lie in
+the band between the core and the pad cells, since decap covers most free sites of the
+core. The metal fill is drawn in the GDS alone, so the extracted timing does not see it;
+it keeps the kit's fill spacing from every wire.

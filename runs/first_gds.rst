@@ -57,6 +57,6 @@ Not checked
 
 The full deck has not been run on ``build/flow/final.gds`` as it now stands. Its
 density run was on the same streaming of the earlier routed design. The window misses
-over the bank columns have no fix yet. The metal fill cannot enter the SRAMs, whose
-own metal is below 25% on Metal2 to Metal5. The off-grid pins and Pad.fR lie in the
-kit's own layouts. LVS, the antenna deck and sign-off have not been run on the GDS.
+over the bank columns had no fix in this run (the record of the sign-off runs gives
+their cause and fix). The off-grid pins and Pad.fR lie in the kit's own layouts. LVS,
+the antenna deck and sign-off have not been run on the GDS.
