@@ -190,6 +190,35 @@ second. Some lengths are set by the chip's own timers. The ``window`` run needs 
 the 64 periods of the resynchronization. The PTP runs lock about 0.6 ms after the
 configuration write.
 
+Mutants
+-------
+
+Sign-off draws 30 mutants over all modules and 20 more in control logic. On the RTL of
+e58928f its draw left survivors 8, 10, 13 and 19 of the first set and 92 and 94 of the
+second (26 of 30 and 18 of 20 caught, against 26 and 14). Survivor 10, a frame FIFO's
+``frame_abandoned`` stuck at 1, counts a receive error in every cycle, which no run read.
+The ``workload`` run now reads both ports' frame, error and overflow counters, and a copy
+of the RTL with that mutant fails it with 53,376 errors a port. The others stand:
+
+=========  ============================================================  ====================================================
+survivor   mutant                                                        why no run sees it
+=========  ============================================================  ====================================================
+8          ``request_last`` inverted in the MBIST handshake's            the memory test starts one cycle later, which the
+           ``request_rise``                                              interface gives only as "about"
+13         ``bist_addr[8]`` stuck at 0 in the March state                an address bit that matters only in a faulty macro
+19         ``low_carry[2]`` of the wallclock inverted                    4 ns at the second's rollover, below the one-cycle
+                                                                         resolution of the timestamps at the pins
+92         the capture condition of ``config_ignored`` stuck at 1, so    only a CONFIG scan that begins while a transfer is
+           the flag follows the handshake's busy state in every TCK      pending and outlives it; no run starts one then
+           cycle
+94         ``burst_step[2]`` stuck at 1 in the playout's ``fill_now``    the frame buffer is also written in the first half of
+                                                                         each burst, and the second half overwrites those
+                                                                         words before the serializers load them
+=========  ============================================================  ====================================================
+
+Survivor 92 is a gap of the testbench: a CONFIG scan overlapping the end of a transfer is
+not driven.
+
 Layout checks
 -------------
 
