@@ -47,9 +47,9 @@ early: $(PLACED_DEF)
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/settings.tcl $(FLOORPLAN_LEFS)
 
-# The README's small picture of the placed design, drawn by flow/picture.tcl
-readme-picture: $(PLACED_DEF)
-	PICTURE_DEF=$< PICTURE_PNG=doc/placed.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/readme_picture.log; exit 1)
+# The README's small picture of the finished design, drawn by flow/picture.tcl
+readme-picture: $(FLOW_DIR)/final.def
+	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/readme_picture.log; exit 1)
 
 clean-flow:
 	rm -rf build/synth build/flow
