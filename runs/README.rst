@@ -10,6 +10,9 @@ router's capacity after the layer cuts, and DRC counts the router's violations.
 Area is the standard-cell area placed (macros take 1.453 mm2 more). A dash means
 the stage did not produce that figure. Runs 6 to 11 were made with intermediate
 settings of the scripts that landed in 9a986ff; their records give the settings.
+From run 16 on, the figures are sign-off's own: setup and hold are the worst over every
+mode and corner on its extraction, DRC counts the markers of the kit's deck that it
+counts, and area is its placed cell area, spares included.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -29,4 +32,6 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 13   e8a7476  spares, grid 250 um         -0.082    -0.082    0.036      -         0    1.337       ``finish.rst``
 14   e8a7476  spares, decap and fill      -0.071    -0.088    0.052      -         0    1.330       ``finish.rst``
 15   e8a7476  GDS, seal ring and fill     -0.071    -0.088    0.052      -         -    1.330       ``first_gds.rst``
+16   2a280fa  whole sign-off run          met       0.000     -0.010     -         33   -           ``signoff_runs.rst``
+17   9ff21ff  ``make signoff``            0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
