@@ -61,7 +61,7 @@ the sign-off reports are in `runs/signoff_runs.rst`.
 
 ## Open list
 
-- All twelve testbench runs pass; `tb/pending` and `signoff/pending` are empty.
+- All twelve testbench runs pass; `tb/pending` is empty, and nothing is pending in sign-off (no `signoff/pending`).
 - The flow's own extraction puts 1.62 pF of pad and bond-pad metal on each output pad's
   net, on top of the 10 pF board load, and so reads the TDO path 0.13 ns short, where
   sign-off's timing of the same layout meets it with +0.219 ns. The ECO stage tries it
