@@ -34,4 +34,5 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 15   e8a7476  GDS, seal ring and fill     -0.071    -0.088    0.052      -         -    1.330       ``first_gds.rst``
 16   2a280fa  whole sign-off run          met       0.000     -0.010     -         33   -           ``signoff_runs.rst``
 17   9ff21ff  ``make signoff``            0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
+18   de4a6ff  sign-off with ``--record``  0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

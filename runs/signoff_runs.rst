@@ -110,6 +110,22 @@ at worst, group 2 on VSS). A stricter copy of the kit's antenna deck, without th
 allowance for a diode that only a higher metal joins, found no marker on the same GDS in
 38 minutes.
 
+Recorded run
+------------
+
+A third whole run, ``signoff run signoff/awaji_chip.toml -j 8 --record`` in the same clone
+at de4a6ff (the same layout; the workload run now reads the port counters), wrote the 17
+main figures to ``runs/signoff.csv`` and passed in 77 minutes:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 3206 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS awaji_chip: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Mutants were 27 of 30 and 18 of 20 caught, the workload's power 44.3 mW, and every other
+figure as in the second run. Later runs compare their figures with that file.
+
 Not checked
 -----------
 

@@ -13,8 +13,9 @@ tested through JTAG. The die has 64 pads and 11 SRAM macros.
 The picture is drawn by `make readme-picture` from the finished DEF of run 17 (9ff21ff).
 
 The layout runs from the RTL to a GDS with seal ring and fill, and a whole sign-off run
-on it (run 17, 9ff21ff) passed every check but the record of its own figures, which a
-first run has to write (run 18). The RTL is frozen (see below).
+on it ends `SIGNOFF PASS awaji_chip: 29 passed` (run 18, de4a6ff, which also wrote
+`runs/signoff.csv`). The run before it (run 17, 9ff21ff, the same layout) passed the same
+checks and stopped only at the missing record. The RTL is frozen (see below).
 
 ## RTL freeze
 
@@ -39,6 +40,7 @@ The figures are those of the whole sign-off run 17 (9ff21ff); detailed placement
 | standard cells (logic cells) | about 32,000; ceiling 64,000 x 1.5 | 42,597 (45,746 with buffers and ties) | run 17 (sign-off), 9ff21ff |
 | stream contexts | 4 to 12, nearest 32,000 cells | 4 | run 4 (trial synthesis), 6634ce5 |
 | core outline, utilization | 1.3:1, 53% | 2575.20 x 1980.72 um, 52.99% placed | run 17, 9ff21ff |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending | run 18, de4a6ff |
 | setup and hold, every mode and corner, extracted | no negative slack | setup +0.219 ns (func, slow), hold +0.068 ns (shift, fast) | run 17, 9ff21ff |
 | clock trees, slow corner, func | (own check) | insertion 2.23 to 2.48 ns and skew 0.25 ns on core_clk, 0.24 ns on rmii_clk, 0.34 ns on tck | run 17, 9ff21ff |
 | router violations, DRC, LVS | none, clean, clean | 0, 0 (863 Pad.fR of the kit's bond pads noted by sign-off), clean | run 17, 9ff21ff |
@@ -52,7 +54,7 @@ The figures are those of the whole sign-off run 17 (9ff21ff); detailed placement
 | decap share of free sites | at least 50% | 80.5% | run 17, 9ff21ff |
 | spares | about 1% of instances, every site within 200 um | 0.95%, 185.1 um | run 17, 9ff21ff |
 | RTL coverage by the bench | 90% of lines and branches | lines 96.8%, branches 95.2% | run 17, 9ff21ff |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | run 17, 9ff21ff |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 18, de4a6ff |
 | receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 17, 9ff21ff |
 | FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 17, 9ff21ff |
 
