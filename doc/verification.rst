@@ -233,8 +233,9 @@ check                   what it measures and when it fails                  seen
 TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the ring spacing cut from 6 to 4 um: the stage
                         than 5 um that run side by side for over 50 um      stopped with both ring corners listed
                         closer than 5 um, supply rings and straps included
-``floorplan-check``     core aspect, utilization, macro places, gaps and    a placement with a 39.8 um gap between two macros
-                        halos, pad order and sides on the placed design
+``floorplan-check``     the frozen core and die, core aspect, utilization   a placement with a 39.8 um gap between two macros,
+                        against 53% within 1.5 points, macro places, gaps   and a placed DEF whose die was 0.48 um wider
+                        and halos, pad order and sides on the placed design
 ``finish-check``        decap share of the free sites (at least 50%),       DEFs with decap removed, a spare group thinned out,
                         spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
                         within 200 um of a whole spare group

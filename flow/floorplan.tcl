@@ -1,4 +1,4 @@
-# Floorplan: outline from the synthesized area, pad ring, tracks and macros
+# Floorplan: the frozen outline, pad ring, tracks and macros
 
 source flow/load.tcl
 source flow/checks.tcl
@@ -31,16 +31,13 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set sized_area $cell_area
-if {$cell_area < 0.5 * $plan_cell_area} {
-  puts "Note: synthesis gives [format %.0f $cell_area] um2 of cells, under half the plan's estimate, so the outline uses [format %.0f $plan_cell_area] um2"
-  set sized_area $plan_cell_area
-}
 
-# Core 1.3:1 at the utilization target, on the site and row grid
-set core_area [expr {($sized_area * (1.0 + $repair_growth) + $macro_area) / $core_utilization}]
-set core_width [expr {round(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $core_aspect) / $row_height) * $row_height}]
+# The frozen core must sit on the site and row grid
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6 ||
+    abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  puts "Error: the core of $core_width x $core_height um is off the site and row grid"
+  exit 1
+}
 
 # Core origin on the site and row grid, which the Metal1 to Metal5 tracks share
 set margin [expr {$io_offset + $io_depth + $core_margin}]
@@ -51,8 +48,9 @@ set die_height [expr {2 * $core_y + $core_height}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
-puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, %.1f%% utilization before scan" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 # Tracks on the cells' grid for Metal1 to Metal5, the kit's pitches on the top metals
 foreach layer $signal_layers {

@@ -27,14 +27,12 @@ set shift_sdc_file constraints/shift.sdc
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_ebufn_* sg13g2_einvn_* \
   sg13g2_antennanp sg13g2_fill_* sg13g2_decap_*}
 
-# Floorplan: the core is 1.3 times as wide as high, at 53% standard-cell plus macro area
-set core_aspect 1.3
+# Floorplan: the outline fixed at RTL freeze, a core 1.3 times as wide as high at 53% standard-cell
+# plus macro area of the frozen netlist. The floorplan stage prints the utilization that the netlist
+# it reads gives in this core, and the floorplan check holds it to 53% within 1.5 points.
+set core_width 2575.20
+set core_height 1980.72
 set core_utilization 0.53
-# Placement and repair buffers on top of the scan netlist's area
-set repair_growth 0.05
-# Units that are still stubs give no real area: the plan's estimate of 0.7 mm2 stands in until synthesis
-# reaches half of it
-set plan_cell_area 700000
 set site_width 0.48
 set row_height 3.78
 

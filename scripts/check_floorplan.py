@@ -15,6 +15,9 @@ ASPECT = 1.3
 ASPECT_TOLERANCE = 0.02
 UTILIZATION = 0.53
 UTILIZATION_TOLERANCE = 0.015
+# Outline fixed at RTL freeze
+FROZEN_CORE_UM = (2575.20, 1980.72)
+FROZEN_DIE_UM = (3335.52, 2744.28)
 MACRO_GAP_UM = 40.0
 MACRO_HALO_UM = 5.0
 CORNER_KEEPOUT_UM = 60.0
@@ -141,6 +144,13 @@ def main():
     aspect = width / height
     report("core aspect", abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
            f"{width:.1f} x {height:.1f} um, {aspect:.3f} against {ASPECT}")
+    die_width = (design["die"][2] - design["die"][0]) / dbu
+    die_height = (design["die"][3] - design["die"][1]) / dbu
+    report("frozen outline",
+           abs(width - FROZEN_CORE_UM[0]) < 0.005 and abs(height - FROZEN_CORE_UM[1]) < 0.005
+           and abs(die_width - FROZEN_DIE_UM[0]) < 0.005 and abs(die_height - FROZEN_DIE_UM[1]) < 0.005,
+           f"core {width:.2f} x {height:.2f} um, die {die_width:.2f} x {die_height:.2f} um against "
+           f"{FROZEN_CORE_UM[0]:.2f} x {FROZEN_CORE_UM[1]:.2f} and {FROZEN_DIE_UM[0]:.2f} x {FROZEN_DIE_UM[1]:.2f}")
 
     cell_area = 0.0
     macro_area = 0.0
@@ -165,7 +175,7 @@ def main():
     utilization = (cell_area + macro_area) / (width * height)
     report("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
            f"{100 * utilization:.2f}% (cells {cell_area / 1e6:.3f} mm2, macros {macro_area / 1e6:.3f} mm2) "
-           f"against {100 * UTILIZATION:.0f}%")
+           f"against {100 * UTILIZATION:.0f}% within {100 * UTILIZATION_TOLERANCE:.1f} points")
 
     # Macros: count, orientation, gaps, corners, halos and places by function
     report("macro count", len(macros) == 11, f"{len(macros)} macros")
