@@ -12,7 +12,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/bondpad_70x70.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: ci test model model-test bench signoff-function early floorplan-check readme-picture clean-flow signoff
+.PHONY: ci test model model-test bench signoff-function early floorplan-check readme-picture clean-flow signoff unit-share
 
 # The checks that every landing passes
 ci test:
@@ -46,6 +46,10 @@ early: $(PLACED_DEF)
 # Floorplan and scan targets held against the placed design and the flow's settings
 floorplan-check: $(PLACED_DEF)
 	python3 scripts/check_floorplan.py $(PLACED_DEF) flow/settings.tcl $(FLOORPLAN_LEFS)
+
+# Each unit's share of the synthesized netlist, the table in the specification's section Size
+unit-share: $(SYNTH_DIR)/awaji_chip.v
+	python3 scripts/unit_share.py $< --rst doc/unit_share.rst
 
 # The README's small picture of the finished design, drawn by flow/picture.tcl
 readme-picture: $(FLOW_DIR)/final.def

@@ -347,10 +347,22 @@ the read is issued.
 Size
 ----
 
-The estimates of the units add up to about 37,000 cells at ``CONTEXTS`` = 8. The trial
-synthesis counts the real figure (sign-off's logic cells of the synthesized netlist), and
-``CONTEXTS`` is then set within 4 to 12 to come nearest 32,000. The counts are recorded
-in the run records.
+The first estimate was about 32,000 cells, and the estimates of the units added up to
+about 37,000 at ``CONTEXTS`` = 8. The trial synthesis counts the real figure (sign-off's
+logic cells of the synthesized netlist, without buffers and ties), and ``CONTEXTS`` is set
+within 4 to 12 to come nearest 32,000. Even at 4, the lowest accepted setting, the design
+has 42,597 logic cells, so 4 it is, and 42,600 logic cells is the planned size from the
+RTL freeze on. The sign-off limit on synthesized cells is 1.5 times a setting of 64,000.
+
+The units' shares of the frozen netlist are below. Flip-flops, latches and clock gates are counted where they stand;
+a gate is shared equally among the units whose registers, macro inputs or pads it feeds
+through other gates, which is how ``make unit-share`` counts them in the flat netlist.
+
+.. include:: unit_share.rst
+
+The MACs, the jitter buffer's valid maps and the PTP slave's timestamp arithmetic are the
+largest units. The configuration ring is mostly registers, one per configuration bit of
+every context, plus the status snapshot.
 
 Floorplan
 ---------

@@ -106,9 +106,7 @@ The project's checks in the same ``make signoff``: floorplan (52.99%), finish (d
 spares 0.95% within 185.1 um), clock trees (core_clk insertion 2.23 to 2.48 ns and skew
 0.25 ns at the slow corner), scan shift through six chains of 2,140 flops, the four-state
 reset, the SFD latency (2 REF_CLK cycles on both ports), and IR at MBIST activity (0.76%
-at worst, group 2 on VSS). A stricter copy of the kit's antenna deck, without the kit's
-allowance for a diode that only a higher metal joins, found no marker on the same GDS in
-38 minutes.
+at worst, group 2 on VSS).
 
 Recorded run
 ------------

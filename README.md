@@ -37,14 +37,14 @@ The figures are those of the whole sign-off run 17 (9ff21ff); detailed placement
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| standard cells (logic cells) | about 32,000; ceiling 64,000 x 1.5 | 42,597 (45,746 with buffers and ties) | run 17 (sign-off), 9ff21ff |
+| standard cells (logic cells) | about 32,000 first estimated; 42,600 planned from the trial synthesis at `CONTEXTS` = 4 (the specification's section Size) | 42,597 (45,746 with buffers and ties) | run 17 (sign-off), 9ff21ff |
 | stream contexts | 4 to 12, nearest 32,000 cells | 4 | run 4 (trial synthesis), 6634ce5 |
 | core outline, utilization | 1.3:1, 53% | 2575.20 x 1980.72 um, 52.99% placed | run 17, 9ff21ff |
 | sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending | run 18, de4a6ff |
 | setup and hold, every mode and corner, extracted | no negative slack | setup +0.219 ns (func, slow), hold +0.068 ns (shift, fast) | run 17, 9ff21ff |
 | clock trees, slow corner, func | (own check) | insertion 2.23 to 2.48 ns and skew 0.25 ns on core_clk, 0.24 ns on rmii_clk, 0.34 ns on tck | run 17, 9ff21ff |
 | router violations, DRC, LVS | none, clean, clean | 0, 0 (863 Pad.fR of the kit's bond pads noted by sign-off), clean | run 17, 9ff21ff |
-| antennas | none | sign-off's check clean; a stricter copy of the kit's antenna deck found no marker | run 17, 9ff21ff |
+| antennas | none | sign-off's antenna check clean | run 17, 9ff21ff |
 | metal and active density | the kit's density rules | met (sign-off's DRC with density rules) | run 17, 9ff21ff |
 | static IR drop at the workload's power | 1.6% | 0.18% (2.15 mV), 44.3 mW | run 17, 9ff21ff |
 | static IR drop at MBIST group activity | 1.6% | 0.76% at worst (group 2, VSS), supply pads as the only sources | run 17, 9ff21ff |
