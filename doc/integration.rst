@@ -1,0 +1,410 @@
+awaji-aoip integration notes
+============================
+
+awaji-aoip sits between two 100 Mb/s RMII PHYs, four TDM8 codec lanes in each direction
+and a JTAG host. The board supplies three clocks (a 118 MHz core clock, the RMII REF_CLK
+and TCK), is the TDM master, and feeds the chip's 48 kHz reference to its clock cleaner.
+Everything is configured, read back and tested through the TAP, so the host needs no
+other bus. The die measures 3335.52 x 2744.28 um and carries 64 pads around a core with
+eleven SRAM macros.
+
+How the chip works is explained in the specification, and every rule seen at the pins and
+registers is in the interface description. We cite both by section.
+
+Pads and supplies
+-----------------
+
+The die has 64 pads, 40 for signals and 24 for supplies. Every input is an
+``sg13g2_IOPadIn`` and every output an ``sg13g2_IOPadOut16mA``. No pad is bidirectional or
+three-state, so ``jtag_tdo`` is driven at all times (0 outside Shift-IR and Shift-DR) and
+can't be wired together with another device's TDO.
+
+======  =======  ===  ===  ======  ====================================================
+side    signals  in   out  supply  signals, in pad order
+======  =======  ===  ===  ======  ====================================================
+west    14       8    6    4       RMII port A, then port B, with supplies between them
+north   7        6    1    8       ``rmii_ref_clk``, ``core_clk``, the five JTAG pins
+east    10       6    4    4       ``tdm_bclk``, ``tdm_fsync``, ``tdm_din[0..3]``,
+                                   ``tdm_dout[0..3]``
+south   9        3    6    8       ``rst_n``, ``test_mode``, ``scan_en``, ``mclk_ref``,
+                                   ``ptp_pps``, ``status[3..0]``
+all     40       23   17   24
+======  =======  ===  ===  ======  ====================================================
+
+West and east are listed from north to south, north and south from west to east. Each
+supply group holds IOVDD, VDD, VSS and IOVSS in that order, one group on the west and east
+sides and two on the north and south. The order is set in ``flow/settings.tcl``, and the
+interface description, section Supply pads and pad order, shows where each group falls.
+
+======  =====  ===============  ==========================================
+supply  pads   feeds            voltage at the slow, typical and fast corner
+======  =====  ===============  ==========================================
+VDD     6      core and SRAMs   1.08, 1.20, 1.32 V
+VSS     6      core and SRAMs   0 V
+IOVDD   6      pad ring         3.0, 3.3, 3.6 V
+IOVSS   6      pad ring         0 V
+======  =====  ===============  ==========================================
+
+Only the VDD and VSS pads feed the core (the specification, section Power). The IR
+figures below take all twelve of them as sources, so every one must be bonded and
+connected on the board.
+
+Pad list
+~~~~~~~~
+
+The list below is generated from the finished layout by ``make pad-list``.
+
+.. include:: pad_list.rst
+
+Clocks
+------
+
+============  ================  ===================  ================  ====================================
+clock         pad               frequency            setup / hold      clocks
+                                                     uncertainty
+============  ================  ===================  ================  ====================================
+``core_clk``  ``core_clk``      118 MHz (8.4745 ns)  0.2543 / 0.05 ns  everything but the two rows below
+``rmii_clk``  ``rmii_ref_clk``  50 MHz               0.6 / 0.05 ns     both MACs' RMII side, timestamps
+``tck``       ``jtag_tck``      10 MHz at most       3.0 / 0.05 ns     the TAP and its shift stages
+``scan_clk``  ``core_clk``      25 MHz (40 ns)       1.2 / 0.05 ns     every flop, in test mode only
+============  ================  ===================  ================  ====================================
+
+One REF_CLK drives both PHYs and the chip. The three functional clocks are asynchronous
+to each other, and the board needs no frequency or phase relation between them, since
+every crossing passes a two-stage synchronizer, a Gray-coded FIFO or a four-phase
+handshake. BCLK is not a clock inside the chip, because the core clock oversamples the TDM
+inputs. In test mode the clock muxes pass ``core_clk`` into the RMII and TCK trees, so the
+scan clock shifts every chain from the one pad.
+
+The wallclock advances by ``G_NOMINAL_RATE`` every core cycle until the PTP servo takes
+over, so that field must hold the oscillator's nominal period (0x8797DD4A, that is
+2^28 x 10^9 / 118 MHz). The servo then trims the rest of the oscillator's error. The
+testbench has exercised it only with a rate error of 5 ppm (the verification plan, section
+Not covered).
+
+``mclk_ref`` and ``ptp_pps`` are registered in the core clock domain. Their edges
+therefore fall on core clock edges, and the 48 kHz period of ``mclk_ref`` varies by one
+core cycle from period to period, which the board's clock cleaner is there to remove.
+
+PTP ingress and egress times refer to the instant at which the last SFD dibit is at the
+chip's RMII pins. The PHYs' own receive and transmit latencies are therefore part of the
+measured path delay. A difference between the two appears as a time offset, and the chip
+has no field to correct it.
+
+Resets
+------
+
+=================  ==================  ==========================  ==========================================
+reset              minimum low time    clocks running at release   what it clears
+=================  ==================  ==========================  ==========================================
+``rst_n``          200 ns (10 REF_CLK  ``core_clk``,               the core, the datapath, both ports, every
+                   periods)            ``rmii_ref_clk``            configuration register, the wallclock, the
+                                                                   media count and the memory test results
+``jtag_trst_n``    200 ns (2 TCK       ``jtag_tck``                the TAP (IDCODE selected) and the TCK side
+                   periods)                                        of every transfer
+=================  ==================  ==========================  ==========================================
+
+Both resets assert asynchronously and are released through a two-flop synchronizer in
+each clock domain, so each domain leaves reset two edges of its own clock after the pin
+rises. The minimum lengths cover that release, and every clock must run when the reset is
+removed. At power-up the board holds both resets low until the supplies and clocks are
+stable. After ``jtag_trst_n`` rises the TAP ignores the first two rising TCK edges, so
+the host keeps TMS high for them.
+
+Neither reset clears the other side. ``rst_n`` leaves the TAP and any CONFIG update that
+the TCK side still holds, and the core takes that update after release. ``jtag_trst_n``
+leaves every core register as it is. The internal resets are described in the interface
+description, section Resets.
+
+``test_mode`` and ``scan_en`` are straps. The board holds both low in operation, for
+example through pull-down resistors that a tester can override.
+
+Board timing
+------------
+
+The constraints time every port against its clock at the pin. Every input is timed with
+a 1 ns transition and every output into a 10 pF board load, with 5% on-chip variation on
+cell and net delays (``constraints/board.sdc``). The table gives the functional mode
+(``constraints/func.sdc``), which the memory test mode uses unchanged
+(``constraints/mbist.sdc``).
+
+=======================  ============  ============  ==============================================
+ports                    clock         delay min,    at the pin
+                                       max (ns)
+=======================  ============  ============  ==============================================
+RMII inputs (``rxd``,    ``rmii_clk``  input 2, 10   The PHY changes them 2 to 10 ns after a rising
+``crs_dv``, ``rx_er``)                               edge of REF_CLK.
+RMII outputs (``txd``,   ``rmii_clk``  output 0, 8   They change 0 to 12 ns after a rising edge of
+``tx_en``)                                           REF_CLK (8 ns setup and 0 ns hold at the PHY).
+``tdm_bclk``,            ``core_clk``  input 0, 4    Asynchronous. The budget covers only the path
+``tdm_fsync``,                                       into the first synchronizer stage.
+``tdm_din[3:0]``
+``tdm_dout[3:0]``        ``core_clk``  output 0, 4,  They change 0 to 12.9 ns after the core clock
+                                       two cycles    edge that launches them.
+``mclk_ref``,            ``core_clk``  output 0, 0   They change within one core period of the core
+``ptp_pps``,                                         clock edge that launches them.
+``status[3:0]``
+``jtag_tdi``,            ``tck``       input 0, 40   The host changes them 0 to 40 ns after a rising
+``jtag_tms``                                         edge of TCK.
+``jtag_tdo``             ``tck``       output 0, 40  Launched on the falling edge of TCK and valid
+                                                     40 ns before the next rising edge.
+``rst_n``,               none          at most 8.47  Assertion reaches every synchronizer within
+``jtag_trst_n``                                      a core period. Release is not timed.
+=======================  ============  ============  ==============================================
+
+The TDM lanes are timed by the rules of the interface description, section TDM lanes.
+BCLK, FSYNC and the data inputs pass two synchronizer stages, so each BCLK phase must last
+at least two core cycles (16.9 ns), and FSYNC and the data must be stable for two core
+cycles on either side of every rising edge of BCLK. At 12.288 MHz a BCLK phase lasts
+40.7 ns, and FSYNC and the data, which change on the falling edge, are stable for 40.7 ns
+on either side. The board can therefore allow up to about 23 ns of skew between BCLK and
+the other TDM lines.
+
+Each ``tdm_dout`` bit is launched at the core clock edge three to four cycles (25.4 to
+33.9 ns) after a rising edge of BCLK at the pin and then holds until the same point after
+the next rising edge. For example, a bit launched 33.9 ns after a BCLK edge is valid at the
+pin by 46.8 ns, which leaves the codec 34.6 ns of setup before the next rising edge of
+BCLK, and it holds for at least 25.4 ns after that edge.
+
+A JTAG host that changes TDI and TMS on the falling edge of TCK, as the testbench's host
+does, changes them 50 ns after the rising edge at 10 MHz, later than the 40 ns of the
+constraint. The capture path has far more room (57 ns, the specification, section I/O
+timing), but no timing run has used the later input delay.
+
+Configuration access
+--------------------
+
+The TAP follows the IEEE 1149.1 state machine, with a 4-bit instruction register that
+captures 0001. It has no boundary-scan register and no SAMPLE/PRELOAD or EXTEST, so a
+board's interconnect test can't reach the chip's pins, and in a JTAG chain the chip offers
+only its own registers and BYPASS. The chip is built with ``CONTEXTS`` = 4, that is four
+receive and four transmit stream contexts, which sets the lengths below.
+
+===========  ======  ============================  ==============================================
+instruction  code    data register bits            contents
+===========  ======  ============================  ==============================================
+IDCODE       0001    32                            0x1AE67001 (version 1, part AE67, no maker
+                                                   code), selected by Test-Logic-Reset
+CONFIG       0010    1,211 (283 + 232 x CONTEXTS)  the configuration ring
+STATUS       0011    419 (287 + 33 x CONTEXTS)     a ready bit and the status snapshot
+TEMPLATE     0100    74                            one access to the template memory
+MBIST        0101    16                            memory test start and result
+BYPASS       1111    1                             also selected by every other code
+===========  ======  ============================  ==============================================
+
+Every data register shifts bit 0 first, and the interface description lists their fields
+in sections Data registers, Configuration registers and Status. Every configuration
+register is 0 after ``rst_n``, so the chip comes up with both ports, the TDM lanes, PTP,
+IGMP and every context disabled.
+
+Host rules
+----------
+
+The design relies on the host for these rules, each stated in the interface description
+in the section named.
+
+* Write ``G_NOMINAL_RATE`` in the first CONFIG update. The wallclock and the media count
+  stand still until it is written, and ``mclk_ref`` and ``ptp_pps`` stay high meanwhile
+  (section Media count, mclk_ref and ptp_pps).
+* Shift exactly 1,211 bits in every CONFIG scan. A shorter or longer scan loads a shifted
+  vector (section Ring). The ring's shift stages have no reset, so the first scan after
+  power-up reads back unknown bits.
+* Spend at least 8 TCK periods in Run-Test/Idle after an Update-DR of CONFIG, TEMPLATE
+  or MBIST, and after an Update-IR or Update-DR of STATUS, before the next Capture-DR of
+  the same register, and poll ready for results (section Transfers and idle time).
+* End a TEMPLATE scan that only collects a result with a harmless read, because every
+  TEMPLATE scan ends in an access (section Data registers).
+* Change a context's fields and templates only while it is disabled. An update may enable
+  a context together with its new fields if the context was disabled before that update
+  (sections Configuration registers and Where requests meet).
+* Choose the playout delay of each receive context (part of ``R_OFFSET``) to cover the
+  packet time plus the largest network delay on either port, and keep it below
+  128 sample periods (2.67 ms). A shorter delay lets an old copy play again after two
+  resynchronizations (sections Merge and window, and Resynchronization).
+* Clear a port's ``G_PORT_ENABLE`` bit in the same update that sets its ``G_PORT_RESET``
+  bit. Otherwise a Delay_Req lost to the reset stops that port's Delay_Req for good
+  (section Where requests meet).
+* Keep one PTP master per domain on each network, since the slave has no best master
+  selection (section PTP messages).
+* Fill in every field of the Delay_Req templates except the sequenceId, including a valid
+  IPv4 checksum and the port's own sourcePortIdentity, which the slave matches against
+  each Delay_Resp (section Delay_Req).
+* Disable the transmit contexts, PTP and IGMP before a memory test of group 2 or 4, and
+  rewrite every template before enabling them again (section Memory test, and steps 1 and
+  5 below).
+
+Memory test
+-----------
+
+The memory test runs March C- at the core clock through the macros' BIST ports, one
+group of at most three macros at a time. The host runs it as follows.
+
+1. For group 2 or 4, clear every ``T_ENABLE``, ``G_PTP_ENABLE`` and ``G_IGMP_ENABLE`` in
+   one CONFIG update, since the test erases the template memory.
+2. Select MBIST and shift 16 bits with bit 0 set and the group in bits 3:1. Update-DR
+   starts the run.
+3. Poll with MBIST scans that shift in 0 in bit 0, until done is set, or watch
+   ``status[2]``. A scan that shifted a 1 into bit 0 after done would start another run.
+4. Read the fail bits from the same scan, from a STATUS snapshot or from ``status[3]``.
+5. For group 2 or 4, rewrite every template through TEMPLATE, including the sequence
+   words, and then enable the transmit contexts, PTP and IGMP again.
+
+=======  ==============================================  ==============================
+group    macros (indices)                                run time
+=======  ==============================================  ==============================
+0        jitter banks 0, 1, 2 (0 to 2)                   about 70,700 cycles (0.60 ms)
+1        jitter bank 3, transmit banks 0, 1 (3 to 5)     the same
+2        transmit banks 2, 3, template memory (6 to 8)   the same
+3        frame FIFOs of ports A and B (9, 10)            the same
+4        groups 0 to 3 in turn                           about 86,000 cycles (0.73 ms)
+=======  ==============================================  ==============================
+
+A run holds the core, waits 65,536 cycles for the units to drain, tests its group, resets
+the datapath for 4 cycles and then sets done. Starts for groups 5 to 7 and starts while a
+run is busy are ignored.
+
+===========================  =============================  ==========================================
+place                        done                           failed
+===========================  =============================  ==========================================
+MBIST register, Capture-DR   bit 1 (bit 2 is busy)          bits 15:5, macro i in bit 5 + i
+STATUS snapshot              ``S_MBIST_DONE``, bit 274      ``S_MBIST_FAIL``, bits 285:275 by index
+pins                         ``status[2]``                  ``status[3]``, any macro
+===========================  =============================  ==========================================
+
+Snapshot bit k is STATUS register bit k + 1. Done and the fail bits stay until the next
+start or ``rst_n``. While the core is held no frame is received or sent and ``tdm_dout``
+carries no defined audio. A template access can be lost until done. The configuration is
+kept, while the datapath reset clears the port and context counters and restarts every
+transmit context at sequence number 0 (the interface description, section Memory test).
+
+Scan test
+---------
+
+``test_mode`` = 1 makes the clock muxes pass ``core_clk`` into every tree and bypasses
+the reset synchronizers, so ``rst_n`` and ``jtag_trst_n`` reach their flops directly.
+``scan_en`` = 1 selects every scan flop's scan input and holds every clock gate open.
+The TAP runs on ``core_clk`` in test mode as well, and the testbench reads IDCODE that way.
+
+==================================  ===================  ======================================
+pins                                operation            scan shift
+==================================  ===================  ======================================
+``test_mode``                       0                    1
+``scan_en``                         0                    1
+``core_clk``                        core clock           scan clock, 25 MHz
+``rst_n``, ``jtag_trst_n``          resets               held high and still
+``tdm_din[3:0]``, ``tdm_bclk``,     TDM inputs           scan inputs of chains 0 to 5
+``tdm_fsync``
+``tdm_dout[3:0]``, ``status[1:0]``  TDM outputs, status  scan outputs of chains 0 to 5
+``rmii_ref_clk``, ``jtag_tck``      clocks               not used
+other inputs                        functional           held by the tester
+==================================  ===================  ======================================
+
+The tester drives every input 5 to 10 ns after the rising edge of the scan clock at the
+``core_clk`` pad and strobes the outputs 10 ns before the next rising edge
+(``constraints/shift.sdc``). The resets are released away from shift edges. Each chain
+ends on the functional output flop of its pad, and a chain changes clock tree only through
+a lockup latch. The chains of the last run (run 17, 9ff21ff) are balanced, so one load
+takes 2,140 shift cycles (85.6 us at 25 MHz).
+
+=====  ===============  ===============  =====  ===============
+chain  scan input       scan output      flops  lockup latches
+=====  ===============  ===============  =====  ===============
+0      ``tdm_din[0]``   ``tdm_dout[0]``  2,140  2
+1      ``tdm_din[1]``   ``tdm_dout[1]``  2,140  2
+2      ``tdm_din[2]``   ``tdm_dout[2]``  2,140  1
+3      ``tdm_din[3]``   ``tdm_dout[3]``  2,140  1
+4      ``tdm_bclk``     ``status[1]``    2,140  1
+5      ``tdm_fsync``    ``status[0]``    2,140  2
+=====  ===============  ===============  =====  ===============
+
+Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints of their
+own, and no test patterns have been generated for the chip. The project's scan check
+shifts a pattern through every chain of the final netlist (the verification plan, section
+Layout checks).
+
+Figures of the last runs
+------------------------
+
+Each figure names its run and commit, as the README's table of targets does. The
+workload is the testbench's ``workload`` run (32 channels each way on both ports, PTP
+running), and power and IR are taken at the typical corner.
+
+=================================  ==========================================  ================
+figure                             value                                       run, commit
+=================================  ==========================================  ================
+sign-off verdict                   SIGNOFF PASS, 29 checks                     run 18, de4a6ff
+worst setup and hold slack, every  setup +0.219 ns (func, slow), hold          run 17, 9ff21ff
+mode and corner                    +0.068 ns (shift, fast)
+logic cells                        42,597 (45,746 with buffers and ties)       run 17, 9ff21ff
+clock trees, slow corner, func     ``core_clk`` insertion 2.23 to 2.48 ns and  run 17, 9ff21ff
+                                   skew 0.25 ns, skew 0.24 ns on ``rmii_clk``
+                                   and 0.34 ns on ``tck``
+last SFD dibit to timestamp        2 REF_CLK cycles, constant, on both ports   run 17, 9ff21ff
+capture
+FSYNC to the first TDM output bit  0 core cycles                               run 17, 9ff21ff
+power at the workload              44.3 mW, of which 2.8 mW in the pad cells   run 17, 9ff21ff
+static IR drop at the workload     0.18% (2.15 mV) against 1.6%                run 17, 9ff21ff
+power with one memory test group   67.4 mW at worst (groups 0 and 1)           run 17, 9ff21ff
+running
+static IR drop with one memory     0.76% at worst (group 2, VSS) against 1.6%  run 17, 9ff21ff
+test group running
+=================================  ==========================================  ================
+
+The memory test draws more than the workload, so the board's core supply is sized for it.
+At 1.2 V the two powers come to about 37 and 56 mA, spread over six VDD pads. The IR check
+takes about 60 pJ a cycle for a 512x64 macro where the March test draws about 75 pJ (the
+verification plan, section Layout checks), so the macros' part of the memory test power
+may be up to a quarter higher than the check shows. No power figure exists for the slow
+or fast corner, or for the IOVDD supply alone.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view into ``build/handoff/`` from the finished database in
+``build/flow/`` and fails if any view is missing or empty. It follows a ``make signoff``
+that ends ``SIGNOFF PASS``, which rebuilds the layout and signs it off first.
+
+=============  ==========================================  ==========================================
+view           file under ``build/handoff/``               made from
+=============  ==========================================  ==========================================
+layout         ``awaji_chip.gds``                          the finished GDS with seal ring and fill,
+                                                           as signed off
+LVS netlist    ``awaji_chip_lvs.v``                        the finished database with its supply
+                                                           connections, as LVS compares it
+netlist        ``awaji_chip.v``                            the finished database, without supplies
+parasitics     ``awaji_chip_slow.spef``,                   the flow's extraction, nominal for the
+               ``awaji_chip_typ.spef``,                    typical corner and with capacitance scaled
+               ``awaji_chip_fast.spef``                    by 1.12 and 0.88 for slow and fast
+constraints    ``awaji_chip_func.sdc``,                    ``constraints/<mode>.sdc`` with
+               ``awaji_chip_shift.sdc``,                   ``constraints/board.sdc``, written out on
+               ``awaji_chip_mbist.sdc``                    the final database
+abstract       ``awaji_chip.lef``                          the die outline, the signal pins on the
+                                                           bond pads' Metal5 and the obstructions
+timing models  ``awaji_chip_slow_1p08V_125C.lib``,         the final database with that corner's
+               ``awaji_chip_typ_1p20V_25C.lib``,           parasitics and the functional constraints
+               ``awaji_chip_fast_1p32V_m40C.lib``
+pad list       ``pad_list.csv``                            ``make pad-list``, from the finished
+                                                           layout and ``flow/settings.tcl``
+=============  ==========================================  ==========================================
+
+The timing models describe the functional mode only. The metal fill is drawn in the GDS
+alone, so neither the parasitics nor the timing models see it.
+
+Open items
+----------
+
+The README's Open list is the full list. In short, besides the metal fill above:
+
+* The flow's extraction puts 1.62 pF of pad and bond-pad metal on each output pad's net
+  on top of the board load, and so reads the TDO path 0.13 ns short, where sign-off's
+  timing of the same layout meets it. The hand-off parasitics come from the flow's
+  extraction and carry that metal.
+* Mutant 92 (a CONFIG scan that overlaps the end of a transfer) is not driven by any
+  testbench run.
+* Findings P3, P8, P9, P10 and P12 of the design review are open. The host rules above
+  cover P3, P8 and P9, and P10 only affects what the first CONFIG scan reads back. P12 (a
+  frame count reload that moves the count back onto a transmit packet still being sent)
+  has no rule and no run.
+
+Beyond that list, capture cycles in test mode are not timed and the memory test has been
+simulated on the final netlist only in the short windows of the IR check.
