@@ -78,7 +78,7 @@ CHECK_NETLIST ?= $(CHECK_DIR)/final.v
 
 # The checks take the layout as it stands and never start the flow
 .PHONY: checks scan-sim reset-sim clock-check sfd-latency ir-mbist check-netlist
-checks: scan-sim reset-sim clock-check sfd-latency ir-mbist
+checks: scan-sim reset-sim clock-check sfd-latency ir-mbist mbist-sim
 
 check-netlist:
 	@mkdir -p $(CHECK_DIR)
@@ -132,6 +132,26 @@ sfd-latency:
 	  > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
 	  || { tail -5 $(CHECK_DIR)/sfd_latency_simulation.log; echo "sfd-latency: FAIL (the RTL simulation stopped)"; exit 1; }
 	python3 scripts/sfd_latency.py $(CHECK_DIR)/sfd_latency.log --report $(CHECK_DIR)/sfd_latency.rpt
+
+# The whole memory test of the eleven macros through the TAP, once as built and once with one read-data bit of
+# a macro held, which must fail that macro alone
+MBIST_FAULT := +fault_macro=6 +fault_bit=13 +fault_value=1
+
+.PHONY: mbist-sim
+mbist-sim: check-netlist
+	@mkdir -p $(CHECK_DIR)/mbist
+	@rm -f $(CHECK_DIR)/mbist/clean.log $(CHECK_DIR)/mbist/planted.log $(CHECK_DIR)/mbist.rpt
+	@for run in clean planted; do \
+	  fault=""; if [ $$run = planted ]; then fault="$(MBIST_FAULT)"; fi; \
+	  echo "simulating the $$run MBIST run"; \
+	  start=$$(date +%s); \
+	  $(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/mbist_netlist_tb.sv \
+	    $(call simulation_top,mbist_netlist_tb) +group=4 $$fault > $(CHECK_DIR)/mbist/$$run.log 2>&1 \
+	    || { tail -5 $(CHECK_DIR)/mbist/$$run.log; echo "mbist-sim: FAIL (the $$run simulation stopped)"; exit 1; }; \
+	  echo "wall $$(( $$(date +%s) - start )) s" >> $(CHECK_DIR)/mbist/$$run.log; \
+	done
+	python3 scripts/mbist_check.py --clean $(CHECK_DIR)/mbist/clean.log --planted $(CHECK_DIR)/mbist/planted.log \
+	  --netlist $(CHECK_NETLIST) --report $(CHECK_DIR)/mbist.rpt
 
 # Static IR drop of the finished layout with each MBIST group running, from netlist simulations of a window
 # of each group's March test

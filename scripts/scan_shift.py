@@ -11,6 +11,9 @@ from pathlib import Path
 SCAN_INPUTS = ["tdm_din[0]", "tdm_din[1]", "tdm_din[2]", "tdm_din[3]", "tdm_bclk", "tdm_fsync"]
 SCAN_OUTPUTS = ["tdm_dout[0]", "tdm_dout[1]", "tdm_dout[2]", "tdm_dout[3]", "status[1]", "status[0]"]
 
+# The specification's scan shift clock
+SHIFT_MHZ = 25.0
+
 # Bits shifted through each chain after its own length has passed
 WALK_BITS = 48
 RANDOM_BITS = 208
@@ -143,6 +146,7 @@ def trace(netlist, liberty_files):
         inverted = False
         flops = []
         lockups = 0
+        latches = []
         first = None
         last = None
         visited = set()
@@ -178,14 +182,19 @@ def trace(netlist, liberty_files):
                     fail(f"{name} has no output connected")
             else:
                 lockups += 1
+                latches.append({"name": name, "position": len(flops)})
                 net = pins.get("Q")
                 if net is None:
                     fail(f"lockup {name} has no output connected")
+        for latch in latches:
+            latch["before"] = flops[latch["position"] - 1] if latch["position"] else scan_in
+            latch["after"] = flops[latch["position"]] if latch["position"] < len(flops) else scan_out
         chains.append({
             "scan_in": scan_in,
             "scan_out": scan_out,
             "length": len(flops),
             "lockups": lockups,
+            "latches": latches,
             "inverted": inverted,
             "first": first,
             "last": last,
@@ -294,6 +303,15 @@ def main():
     if not observed.is_file():
         fail(f"no simulation output {observed}")
     faults, results = compare(state["chains"], folder / "patterns.txt", observed)
+    period_line = re.compile(r"^period ([0-9]+(?:\.[0-9]+)?)\s*$", re.M)
+    periods = [match.group(1) for match in period_line.finditer(observed.read_text())]
+    shift_mhz = None
+    if len(periods) != 1:
+        faults.append(f"the simulation printed {len(periods)} shift periods, not one")
+    else:
+        shift_mhz = 1000.0 / float(periods[0])
+        if abs(shift_mhz - SHIFT_MHZ) > 0.001:
+            faults.append(f"shift simulated at {shift_mhz:.3f} MHz, not the specification's {SHIFT_MHZ:.0f} MHz")
     for number, chain in enumerate(state["chains"]):
         flow = chain.get("flow_report")
         if flow and tuple(flow) != (chain["length"], chain["lockups"]):
@@ -310,8 +328,15 @@ def main():
                      f"{str(result.get('measured', '-')):>7} {result.get('compared', '-'):>8} "
                      f"{result.get('mismatches', '-'):>6}  {chain['first']} / {chain['last']}")
     lines.append("")
-    lines.append(f"{state['cycles']} shift cycles at 40 ns; each output is compared from the cycle after its "
-                 f"chain's length on")
+    lines.append("Lockup latches, each after the given number of the chain's flops")
+    lines.append(f"{'chain':>5} {'after':>6}  latch  (flop before / flop after)")
+    for number, chain in enumerate(state["chains"]):
+        for latch in chain["latches"]:
+            lines.append(f"{number:>5} {latch['position']:>6}  {latch['name']}  ({latch['before']} / {latch['after']})")
+    lines.append("")
+    shift_text = f"{shift_mhz:.1f} MHz ({float(periods[0]):.1f} ns)" if shift_mhz else "an unknown clock"
+    lines.append(f"{state['cycles']} shift cycles at {shift_text}. Each output is compared from the cycle after its "
+                 f"chain's length on.")
     lines += faults
     verdict = "FAIL" if faults else "PASS"
     lines.append(f"scan-sim: {verdict}")

@@ -3,6 +3,8 @@
 
 module scan_shift_tb;
 
+  localparam real SHIFT_PERIOD = 40.0;
+
   logic core_clk = 1'b1;
   logic [5:0] scan_in = '0;
   wire [3:0] tdm_dout;
@@ -53,20 +55,21 @@ module scan_shift_tb;
     if (file == 0) begin
       $fatal(1, "cannot open %s", pattern_file);
     end
+    $display("period %.1f", SHIFT_PERIOD);
     cycle = 0;
-    #10;
+    #(SHIFT_PERIOD / 4);
     while ($fgets(line, file) > 0) begin
       if (line.len() < 6) continue;
       for (int chain = 0; chain < 6; chain++) begin
         scan_in[chain] = (line[chain] == "1");
       end
-      #10;
+      #(SHIFT_PERIOD / 4);
       core_clk = 1'b0;
-      #10;
+      #(SHIFT_PERIOD / 4);
       $display("out %s", format_bits(scan_out));
-      #10;
+      #(SHIFT_PERIOD / 4);
       core_clk = 1'b1;
-      #10;
+      #(SHIFT_PERIOD / 4);
       cycle++;
     end
     $fclose(file);
