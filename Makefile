@@ -174,3 +174,17 @@ ir-mbist: check-netlist
 	  if [ -s $(CHECK_DIR)/ir_mbist.rpt ]; then sed -n '/^activity/,/^$$/p;/ drops \| annotates \|^ir-mbist/p' $(CHECK_DIR)/ir_mbist.rpt; \
 	  else tail -5 $(IR_DIR)/ir_mbist.log; echo "ir-mbist: FAIL (no report)"; fi; \
 	  exit $$status
+
+# The project's checks on bad inputs that the recipes in tests/cases build from the real ones, where every
+# check must fail with the message that its recipe names. selftest-early needs only the placed design, and
+# selftest runs every case after make checks. Nothing is written into FLOW_DIR or CHECK_DIR.
+SELFTEST = python3 scripts/selftest.py --flow-dir $(FLOW_DIR) --check-dir $(CHECK_DIR) --out build/selftest \
+  --floorplan-lefs "$(FLOORPLAN_LEFS)" --finish-lefs "$(FINISH_LEFS)" --netlist $(CHECK_NETLIST) \
+  --liberty "$(CHECK_LIBERTY)" --layout-script "$(RUN_LAYOUT_SCRIPT)"
+
+.PHONY: selftest selftest-early
+selftest-early:
+	$(SELFTEST) floorplan-check
+
+selftest:
+	$(SELFTEST)

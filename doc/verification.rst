@@ -240,7 +240,7 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
                         within 200 um of a whole spare group
 ``clock-check``         insertion delay and skew of each clock at the       a constraint limiting core_clk's clock-path slew to
-                        registers, and the slew at every clock-tree pin     0.2 ns: two pins over it, 0.255 and 0.335 ns
+                        registers, and the slew at every clock-tree pin     0.2 ns: two pins over it (0.288 and 0.376 ns on run 17)
                         at both corners in every mode, against any slew
                         limit that the mode's constraints set
 ``scan-sim``            a pattern shifted through every chain of the final  the first routed layout, whose reset synchronizers
@@ -253,11 +253,26 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         each at all phases of the core clock: at most 4,    flops ahead of the stamp
                         constant, and the stamp equal to the count at that
                         edge
+``mbist-sim``           the whole memory test (group 4) on the final        a netlist with the fail flop of transmit bank 2's
+                        netlist, started and polled through the TAP. Every  collar tied to 0 (the planted run failed no macro),
+                        macro must be marched in its own group's window     one with frame FIFO A's BIST memory enable tied low
+                        with five reads and five writes of each word and    (no reads, fail bit unknown), a planted run without
+                        end with its fail bit clear, and ``status[3:2]``    a fault, and a log cut short
+                        must agree with the MBIST register. A second run
+                        with read-data bit 13 of transmit bank 2 held at 1
+                        must fail that macro alone
 ``ir-mbist``            each MBIST group simulated on the final netlist,    a limit of 0.8%, the sources cut to the north pads,
                         a 3 us window of its March test as activity,        and a dump of the top level only
                         static drop with the supply pads as the only
                         sources, against 1.6%
 ======================  ==================================================  ===================================================
+
+Every bad input in the last column except those of ``mbist-sim`` and ``ir-mbist`` is kept as
+a recipe in ``tests/cases/``, which turns the check's freshly built input into the bad one.
+``make selftest`` runs each check on each of them after ``make checks`` and requires the
+check to fail with its own message, and ``make selftest-early`` does the same for the
+floorplan cases in CI. ``mbist-sim`` plants its fault on every run, and the IR cases were
+run once, since the analysis takes too long to repeat.
 
 The SFD latency is measured on the RTL, since the bench finds the stamp entry by its RTL
 name; the equivalence proof carries it to the layout. Its zero-delay simulation shows no

@@ -28,6 +28,7 @@ step signoff-function make -s signoff-function
 step flow make -s place
 step constraints-early make -s early
 step floorplan make -s floorplan-check
+step selftest-early make -s selftest-early
 step equivalence make -s equiv
 
 echo "$passed passed, $failed failed"

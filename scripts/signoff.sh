@@ -31,9 +31,12 @@ step scan-shift make -s scan-sim
 step reset make -s reset-sim
 step sfd-latency make -s sfd-latency
 step ir-mbist make -s ir-mbist
+step mbist make -s mbist-sim
+step selftest make -s selftest
 
-# Sign-off reads what the steps above built; its verdict is its last line
-step signoff signoff run signoff/awaji_chip.toml -j "${SIGNOFF_CORES:-8}"
+# Sign-off reads what the steps above built; its verdict is its last line. SIGNOFF_FLAGS adds --record
+# or --release.
+step signoff signoff run signoff/awaji_chip.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
 tail -n 1 "$logs/signoff.log"
 
 echo "$passed passed, $failed failed"
