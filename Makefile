@@ -188,3 +188,50 @@ selftest-early:
 
 selftest:
 	$(SELFTEST)
+
+# Views of the signed-off layout for chip integration (make handoff), each read back once it is written, and
+# the pad list in doc/pad_list.rst (make pad-list). FLOW_DIR and HANDOFF_DIR may point elsewhere, and nothing
+# is written into FLOW_DIR.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_ENV = HANDOFF_DB=$(FLOW_DIR)/final.odb HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=4
+PAD_LIST = python3 scripts/handoff/pad_list.py $(FLOW_DIR)/final.def flow/settings.tcl $(PLATFORM_LEF)/sg13g2_io.lef \
+  $(PLATFORM_LEF)/bondpad_70x70.lef
+
+# A layout script with its own log, whose end is shown on failure. The arguments are the script, the log's
+# name and any further environment.
+handoff_step = $(3) $(HANDOFF_ENV) $(RUN_LAYOUT_SCRIPT) scripts/handoff/$(1).tcl > $(HANDOFF_DIR)/logs/$(2).log 2>&1 \
+  || { tail -20 $(HANDOFF_DIR)/logs/$(2).log; echo "handoff: FAIL ($(2))"; exit 1; }
+
+.PHONY: handoff pad-list
+handoff:
+	@for file in final.odb final.def final.gds; do \
+	  test -s $(FLOW_DIR)/$$file || { echo "handoff: FAIL (no $(FLOW_DIR)/$$file)"; exit 1; }; \
+	done
+	@mkdir -p $(HANDOFF_DIR)/logs $(HANDOFF_DIR)/checks $(HANDOFF_DIR)/work
+	@rm -f $(HANDOFF_DIR)/awaji_chip* $(HANDOFF_DIR)/pad_list.csv $(HANDOFF_DIR)/checks/* $(HANDOFF_DIR)/work/*
+	cp $(FLOW_DIR)/final.gds $(HANDOFF_DIR)/awaji_chip.gds
+	@echo "netlists"; $(call handoff_step,netlists,netlists)
+	@echo "parasitics"; $(call handoff_step,parasitics,parasitics)
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "constraints $$mode"; $(call handoff_step,constraints,constraints_$$mode,HANDOFF_MODE=$$mode); \
+	done
+	@echo "abstract"; $(call handoff_step,abstract,abstract)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "timing model $$corner"; $(call handoff_step,timing_model,model_$$corner,HANDOFF_CORNER=$$corner); \
+	done
+	$(PAD_LIST) --csv $(HANDOFF_DIR)/pad_list.csv --rst $(HANDOFF_DIR)/work/pad_list.rst
+	@cmp -s $(HANDOFF_DIR)/work/pad_list.rst doc/pad_list.rst || echo "doc/pad_list.rst differs from this layout: run make pad-list"
+	@echo "reading back"; $(call handoff_step,check_abstract,check_abstract)
+	@for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_step,check_constraints,check_constraints_$$mode,HANDOFF_MODE=$$mode); \
+	done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_step,check_model,check_model_$$corner,HANDOFF_CORNER=$$corner); \
+	done
+	python3 scripts/handoff/check_views.py $(HANDOFF_DIR) $(FLOW_DIR)/final.def
+
+pad-list:
+	@test -s $(FLOW_DIR)/final.def || { echo "pad-list: FAIL (no $(FLOW_DIR)/final.def)"; exit 1; }
+	$(PAD_LIST) --rst doc/pad_list.rst

@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+"""Holds the hand-off views to the final DEF and to each other, and prints the summary of the views.
+
+usage: check_views.py HANDOFF_DIR FINAL.def
+
+Reads the listings that scripts/handoff/check_abstract.tcl and check_model.tcl leave in HANDOFF_DIR/checks.
+Prints one line per check, writes them to HANDOFF_DIR/checks/views.rpt and exits 1 when any fails or
+can't be judged.
+"""
+
+import csv
+import os
+import re
+import sys
+
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
+RC_CORNERS = ["slow", "typ", "fast"]
+MODES = ["func", "shift", "mbist"]
+SIGNAL_PORTS = 40
+SUPPLY_NETS = {"VDD": "POWER", "VSS": "GROUND", "IOVDD": "POWER", "IOVSS": "GROUND"}
+BOND_LAYER = "TopMetal2"
+BOND_SIZE_UM = 70.0
+# The model against the full timing of the same corner, in ns
+MODEL_TOLERANCE = 0.02
+
+
+def views():
+    rows = [("GDS with seal ring and fill", "awaji_chip.gds"),
+            ("LVS netlist, Verilog with supplies", "awaji_chip_lvs.v"),
+            ("LVS netlist, CDL", "awaji_chip_lvs.cdl"),
+            ("Verilog netlist", "awaji_chip.v")]
+    rows += [(f"SPEF, {rc} RC", f"awaji_chip_{rc}.spef") for rc in RC_CORNERS]
+    rows += [(f"SDC, {mode} mode", f"awaji_chip_{mode}.sdc") for mode in MODES]
+    rows.append(("LEF abstract", "awaji_chip.lef"))
+    rows += [(f"Liberty model, {corner}", f"awaji_chip_{corner}.lib") for corner in CORNERS]
+    rows.append(("Pad list", "pad_list.csv"))
+    return rows
+
+
+class Checks:
+    def __init__(self):
+        self.lines = []
+        self.failed = False
+
+    def report(self, name, ok, detail):
+        line = f"{'PASS' if ok else 'FAIL'} {name}: {detail}"
+        print(line)
+        self.lines.append(line)
+        self.failed |= not ok
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Die size in um, instance masters, and the signal nets that carry wiring or join ports."""
+    units = 1000
+    size = None
+    masters = {}
+    routed = set()
+    section = None
+    net = None
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "UNITS":
+                units = int(fields[3])
+            elif fields[0] == "DIEAREA":
+                size = ((int(fields[6]) - int(fields[2])) / units, (int(fields[7]) - int(fields[3])) / units)
+            elif fields[0] in ("COMPONENTS", "NETS", "SPECIALNETS"):
+                section = fields[0]
+            elif fields[0] == "END" and fields[1:2] == [section]:
+                section = None
+            elif section == "COMPONENTS" and fields[0] == "-":
+                masters[fields[1]] = fields[2]
+            elif section == "NETS":
+                if fields[0] == "-":
+                    net = plain(fields[1])
+                if "ROUTED" in fields:
+                    routed.add(net)
+            elif section == "SPECIALNETS":
+                # Ports join their pad and bond pad by abutment, without wiring
+                if fields[0] == "-":
+                    net = plain(fields[1])
+                if "USE" in fields and fields[fields.index("USE") + 1] in ("SIGNAL", "CLOCK"):
+                    routed.add(net)
+    return size, masters, routed
+
+
+def spef_nets(path):
+    names = {}
+    nets = []
+    in_map = False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("*NAME_MAP"):
+                in_map = True
+                continue
+            fields = line.split()
+            if in_map:
+                if len(fields) == 2 and fields[0].startswith("*") and fields[0][1:].isdigit():
+                    names[fields[0]] = fields[1]
+                    continue
+                if fields:
+                    in_map = False
+            if fields[:1] == ["*D_NET"]:
+                nets.append(plain(names.get(fields[1], fields[1])))
+    return nets
+
+
+def check_views(checks, folder):
+    for view, name in views():
+        path = os.path.join(folder, name)
+        size = os.path.getsize(path) if os.path.exists(path) else 0
+        checks.report(f"view {name}", size > 0, f"{view}, {size} bytes" if size else f"{view} is missing or empty")
+
+
+def check_netlists(checks, folder, masters):
+    cells = set(masters.values())
+    count = 0
+    with open(os.path.join(folder, "awaji_chip_lvs.v")) as handle:
+        text = handle.read()
+    for line in text.splitlines():
+        fields = line.split()
+        if len(fields) > 1 and fields[0] in cells:
+            count += 1
+    supplies = [net for net in SUPPLY_NETS if re.search(rf"^\s*inout {net};", text, re.M)]
+    checks.report("LVS Verilog", count == len(masters) and len(supplies) == len(SUPPLY_NETS),
+                  f"{count} instances of {len(masters)} in the DEF, supply ports {' '.join(supplies)}")
+
+    count = 0
+    with open(os.path.join(folder, "awaji_chip_lvs.cdl")) as handle:
+        for line in handle:
+            count += line.startswith("X")
+    checks.report("LVS CDL", count == len(masters), f"{count} instances of {len(masters)} in the DEF")
+
+
+def check_spef(checks, folder, routed):
+    for rc in RC_CORNERS:
+        nets = spef_nets(os.path.join(folder, f"awaji_chip_{rc}.spef"))
+        names = set(nets)
+        detail = (f"{len(nets)} D_NETs for {len(routed)} routed nets, {len(nets) - len(names)} repeated, "
+                  f"{len(routed - names)} routed nets without one, {len(names - routed)} of no routed net")
+        checks.report(f"SPEF {rc}", len(nets) == len(names) == len(routed) and names == routed, detail)
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def check_abstract(checks, folder, die, pads):
+    pins = {}
+    obstructions = []
+    size = None
+    with open(os.path.join(folder, "checks", "abstract.txt")) as handle:
+        for line in handle:
+            fields = line.split()
+            if fields[0] == "size":
+                size = (float(fields[1]), float(fields[2]))
+            elif fields[0] == "pin":
+                name, use, direction, port, layer = fields[1:6]
+                pin = pins.setdefault(name, {"use": use, "direction": direction, "ports": {}})
+                pin["ports"].setdefault(port, []).append((layer, [float(value) for value in fields[6:10]]))
+            elif fields[0] == "obstruction":
+                obstructions.append((fields[1], [float(value) for value in fields[2:6]]))
+
+    checks.report("LEF outline", size is not None and all(abs(a - b) < 1e-3 for a, b in zip(size, die)),
+                  f"{size} um against the DEF's {die}")
+
+    signals = [name for name, pin in pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    nets = {pad["net"] for pad in pads}
+    checks.report("LEF pins", len(signals) == SIGNAL_PORTS and set(pins) == nets,
+                  f"{len(signals)} signal pins, supply pins {' '.join(sorted(set(pins) - set(signals)))}, "
+                  f"{len(nets ^ set(pins))} differ from the pad list")
+
+    faults = []
+    for pad in pads:
+        pin = pins.get(pad["net"])
+        if pin is None:
+            faults.append(f"{pad['pad']}: no pin {pad['net']}")
+            continue
+        expected = SUPPLY_NETS.get(pad["net"], pad["direction"].upper())
+        found = pin["use"] if pad["net"] in SUPPLY_NETS else pin["direction"]
+        if found != expected:
+            faults.append(f"{pad['net']}: {found}, the pad list says {expected}")
+        x, y = float(pad["x_um"]), float(pad["y_um"])
+        half = BOND_SIZE_UM / 2
+        bond = [x - half, y - half, x + half, y + half]
+        if not any(layer == BOND_LAYER and all(abs(a - b) < 1e-3 for a, b in zip(box, bond))
+                   for boxes in pin["ports"].values() for layer, box in boxes):
+            faults.append(f"{pad['pad']}: pin {pad['net']} has no {BOND_LAYER} port on its bond pad at ({x}, {y})")
+    ports = sum(len(pin["ports"]) for pin in pins.values())
+    checks.report("LEF bond pads", not faults and ports == len(pads),
+                  f"{ports} ports for {len(pads)} bond pads" + (f"; {'; '.join(faults[:5])}" if faults else ""))
+
+    covered = [f"{name} {layer}" for name, pin in pins.items() for boxes in pin["ports"].values()
+               for layer, box in boxes
+               if any(layer == other and overlaps(box, shape) for other, shape in obstructions)]
+    checks.report("LEF obstructions", bool(obstructions) and not covered,
+                  f"{len(obstructions)} obstruction boxes, {len(covered)} pin shapes under one"
+                  + (f" ({', '.join(covered[:5])})" if covered else ""))
+
+
+def read_figures(path):
+    figures = {}
+    with open(path) as handle:
+        for line in handle:
+            port, direction, delay, arrival, slack = line.split()
+            figures[(port, delay)] = (direction, float(arrival), float(slack))
+    return figures
+
+
+def check_models(checks, folder):
+    for corner in CORNERS:
+        full = read_figures(os.path.join(folder, "checks", f"{corner}_full.txt"))
+        model = read_figures(os.path.join(folder, "checks", f"{corner}_model.txt"))
+        for key, (direction, arrival, slack) in sorted(full.items()):
+            port, delay = key
+            if key not in model:
+                checks.report(f"model {corner} {port} {delay}", False, "no path in the model")
+                continue
+            model_arrival, model_slack = model[key][1:]
+            # An input's arrival ends inside the die in the full timing and at the model's pin, so only slack
+            # compares there
+            differences = [model_slack - slack] + ([model_arrival - arrival] if direction == "output" else [])
+            detail = f"slack {slack:.3f} full, {model_slack:.3f} model"
+            if direction == "output":
+                detail = f"clock to output {arrival:.3f} full, {model_arrival:.3f} model; " + detail
+            checks.report(f"model {corner} {port} {delay}",
+                          all(abs(difference) <= MODEL_TOLERANCE for difference in differences), detail)
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit(__doc__)
+    folder, def_file = sys.argv[1:]
+    checks = Checks()
+    try:
+        check_views(checks, folder)
+        die, masters, routed = read_def(def_file)
+        with open(os.path.join(folder, "pad_list.csv")) as handle:
+            pads = list(csv.DictReader(handle))
+        check_netlists(checks, folder, masters)
+        check_spef(checks, folder, routed)
+        check_abstract(checks, folder, die, pads)
+        check_models(checks, folder)
+    except (OSError, ValueError, KeyError, IndexError) as error:
+        checks.report("views", False, f"could not be read: {error}")
+
+    os.makedirs(os.path.join(folder, "checks"), exist_ok=True)
+    with open(os.path.join(folder, "checks", "views.rpt"), "w") as handle:
+        handle.write("\n".join(checks.lines) + "\n")
+
+    print(f"\n{'View':<36} {'File':<48} {'Size':>12}")
+    for view, name in views():
+        path = os.path.join(folder, name)
+        size = f"{os.path.getsize(path):,}" if os.path.exists(path) else "missing"
+        print(f"{view:<36} {path:<48} {size:>12}")
+    if checks.failed:
+        sys.exit("handoff: FAIL")
+    print("handoff: PASS")
+
+
+if __name__ == "__main__":
+    main()
