@@ -224,3 +224,8 @@ Later findings
      - The signal ports stood on the bond pads' TopMetal2, above Metal5, the top signal layer.
      - Each port is drawn on its bond pad's Metal5.
      - sign-off routing check
+   * - P16
+     - moderate
+     - The specification said that a memory test group stays below the workload's power. The IR check at MBIST activity reads 67.4 mW for groups 0 and 1 against 44.3 mW for the workload.
+     - The specification now gives the memory test's power and holds the drop of each group to the same 1.6%. The board's core supply is sized for the memory test (integration notes, section Figures of the last runs).
+     - ``make ir-mbist``

@@ -317,8 +317,8 @@ the request when it sees the acknowledge, and the core drops it in turn. A falli
 request never loads. So a reset of either side alone neither loads stale stages nor loses
 an update. Status snapshots, template accesses and MBIST starts use the same handshake.
 
-MBIST runs March C- through the macros' BIST ports, in groups of at most three macros so
-that its power stays below the functional peak that the IR limit covers. It starts only
+MBIST runs March C- through the macros' BIST ports, in groups of at most three macros to
+limit its power. It starts only
 with the core held: the MACs are disabled, the units go idle, and ``A_MEN`` is held low
 in the cycles around each change of ``A_BIST_EN``. After the run the datapath is reset.
 
@@ -449,9 +449,11 @@ Metal2 to TopMetal2, so that no signal shape of the top lies above Metal5.
 
 The static drop limit is 2% at 1.25 times the peak power, so the limit at the peak power
 itself is 2/1.25 = 1.6%, measured at the typical corner. Peak power is the workload run:
-32 channels both ways on both ports with PTP running. MBIST in groups of at most three
-macros stays below it (all eleven at once would draw about 86 mW in the macros alone,
-three about 27 mW).
+32 channels both ways on both ports with PTP running. A memory test group draws more than
+that: up to 67 mW with three macros running, of which 34 mW in the macros, against 44 mW
+for the workload, whose macros draw under 1 mW (all eleven macros at once would draw about
+86 mW in the macros alone). The drop with each group running is therefore held to the
+same 1.6% by its own check on the final netlist.
 
 Test
 ----
