@@ -162,8 +162,8 @@ Later findings
    * - P3
      - moderate
      - With copies arriving after their period played, two resynchronizations could let an old copy play again.
-     - None in hardware. The playout delay must exceed the largest network delay, which the specification now states.
-     - message model (passes only with that rule); open as a listed weakness
+     - None in hardware. Only a memory of copies that outlives the resynchronization could refuse the old copy, and it would refuse a restarted sender too, which the resynchronization exists to accept. The playout delay must exceed the largest network delay, which the specification states.
+     - message model (passes only with that rule); stays a listed weakness
    * - P4
      - serious
      - The packetizer held a word until every taking port was ready, while a MAC counted every valid cycle as a transfer.
@@ -187,18 +187,18 @@ Later findings
    * - P8
      - moderate
      - A Delay_Req taken by a MAC and lost to its soft reset before its SFD gives no egress report, so that port sends no more.
-     - Open. The host clears the port's enable in the same update as its soft reset.
-     - open
+     - While a port is held in reset, by its soft reset or by the datapath reset, the PTP slave keeps that port's Delay_Req state idle, as for a cleared enable, and drops its waiting egress time. The lost request is forgotten and the first Sync after the release starts the next one.
+     - bench ``port_reset`` (a Delay_Req taken and lost to the soft reset before its SFD)
    * - P9
      - moderate
      - MBIST erases the templates, and enabled contexts then send frames with empty headers.
-     - Open. The host disables streams before a memory test and rewrites the templates after it.
-     - open
+     - None in hardware. The chip cannot rebuild the templates, and holding frames back until they are rewritten would need a rule for which writes count as a rewrite. The host disables streams, PTP and IGMP before a test that covers the template memory and rewrites the templates after it, as the interface description states (section Memory test).
+     - bench ``mbist`` (follows that host rule); stays a host rule
    * - P10
      - minor
      - The ring stages have no reset, so a four-state simulation shows X on TDO while unwritten stages are shifted.
-     - Open. Checked by the four-state simulation of the control outputs.
-     - open
+     - None in hardware. A reset of the stages could change them while the core loads them (R6), and both ``rst_n`` and ``jtag_trst_n`` leave them as they are on purpose. A host reads back only what a full scan has written, so only a read before the first write shows unknown bits.
+     - four-state simulation of the control outputs; stays a listed weakness
    * - P11
      - moderate
      - The first synthesis counted 65,853 logic cells against about 32,000.
@@ -207,8 +207,8 @@ Later findings
    * - P12
      - minor
      - A frame-count reload that moves the count back onto the periods of a transmit packet still being sent lets the new frame's slot writes overwrite samples that packet has not read yet.
-     - Open. The specification says only that such a packet completes; no run exercises the case.
-     - open
+     - A reload that comes while an audio packet is still reading the transmit banks stops the slot writes until its last sample pair has been read, and every context starts at the first FSYNC after that.
+     - reference model test; bench ``reload`` (a reload while a packet is being sent)
    * - P13
      - moderate
      - A port's soft reset and the MBIST datapath reset met in a gate ahead of the RMII side's reset synchronizer, and the port enable met the MBIST hold in a gate ahead of its synchronizer. Either gate can glitch when its two core flops change in one cycle, which resets the port or lets it take a frame.

@@ -627,7 +627,8 @@ At every FSYNC the frame count steps by one. It is loaded from the media count i
 when the stepped count would be more than one period from the media count, which
 happens after every wallclock set. At a reload P is set to the new count plus 1, every
 receive valid map is cleared, every partly filled transmit packet is discarded and the
-frame that starts there plays silence.
+frame that starts there plays silence. A reload that comes while an audio packet is being
+sent also holds the transmit capture (section Capture and packet timing).
 
 Transmit streams
 ----------------
@@ -636,17 +637,41 @@ Capture and packet timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sample of slot s on lane b of frame F is stored for period F. A transmit context
-starts its first packet at the first FSYNC after it is enabled (or after a reload or a
-memory test), at period S, and each packet covers ``T_PERIODS`` = N consecutive periods
-S to S + N - 1, the next one starting at S + N. A packet becomes due at the FSYNC of
-period S + N and is sent as soon as the transmit stream is free. It carries RTP
-timestamp S, the full 32-bit frame count of its first period.
+starts its first packet, at period S, with the first FSYNC after it is enabled or after a
+memory test, with the FSYNC of a reload, or with the first FSYNC after a capture hold
+(below). Each packet covers ``T_PERIODS`` = N consecutive periods S to S + N - 1, the
+next one starting at S + N. A packet becomes due at the FSYNC of period S + N and is
+sent as soon as the transmit stream is free. It carries RTP timestamp S, the full 32-bit
+frame count of its first period.
 
 The payload is period after period, each with channels ``T_FIRST_CHANNEL`` upward,
 each sample big-endian from slot bits 31 to 8 (L24) or 31 to 16 (L16). A context may
-hold at most three due packets. A fourth drops the oldest. A reload discards the packet
-being filled and those due but not started. A packet already being sent always
-completes.
+hold at most three due packets. A fourth drops the oldest.
+
+A reload discards the packet being filled and those due but not started. A packet
+already being sent completes with its own samples. Its payload is read from the transmit
+banks while it is sent, and a reload can move the count back onto periods it has not read
+yet. So when a reload comes while an audio packet is being sent (from the moment the
+transmit stream takes it until its last sample pair has been read), the capture is held:
+
+* From the reload's FSYNC until two core cycles after the packetizer reads that packet's
+  last sample pair from the banks, no slot is written to the transmit banks.
+* Every context starts its first packet after the reload at the first FSYNC after the
+  hold has ended, instead of at the reload frame. The frames that start during the hold
+  are in no packet.
+
+For example, a reload that falls while six periods of a 32-channel L24 packet (576
+bytes) are still unread holds the capture for about 43 us, over the reload frame and
+the two after it, and the contexts start again at the third FSYNC after the reload.
+
+The last sample pair is read less than 10 us before ``tx_en`` falls at the end of the
+packet on each port that sends it (the MAC's 16-word buffer, the words in the
+packetizer, the FCS and, for a frame not yet on the wire, the end of the frame before
+it, the gap and the preamble). Timed from the pins, the first packet after such a
+reload therefore starts at the first FSYNC after the end of the packet being sent, or
+at the last FSYNC before that end if that FSYNC came less than 10 us before it. A
+reload while no audio packet is being sent starts every context at the frame that
+begins at the reload.
 
 Transmit stream
 ~~~~~~~~~~~~~~~
@@ -703,6 +728,14 @@ once for I = 0). No new Delay_Req is raised while the previous one's egress time
 outstanding. The sequenceId comes from one counter for both ports that starts at 0 and
 steps with every Delay_Req sent. A Delay_Req dropped by its port (disabled or in reset)
 is abandoned and the next Sync starts the timer again.
+
+While a port's enable bit is clear, its ``G_PORT_RESET`` bit is set or the datapath reset
+at the end of a memory test holds the ports, the port's Delay_Req state is idle. A
+request raised, taken by a MAC, or waiting for its egress time or its Delay_Resp is
+forgotten, including one that the MAC lost to the reset before its SFD without any
+report. After the release the first Sync on the port starts the timer again, so the port
+sends its next Delay_Req within one Sync interval plus I x 65,536 cycles. The other
+port's exchange and the servo on the selected port are not affected.
 
 The mean path delay of a port is set by its first measurement and then moves a quarter
 of the way to each new one. It starts over after every wallclock set.
@@ -807,16 +840,18 @@ clock must run at release.
        for those edges.
    * - port soft reset (``G_PORT_RESET``)
      - one configuration update (the bit set in one update and cleared in a later one)
-     - That port's MAC on both clocks, its CDC FIFOs, its counters and its side of the
-       frame FIFO. The other port and the transmit stream run on.
+     - That port's MAC on both clocks, its CDC FIFOs, its counters, its side of the
+       frame FIFO and its Delay_Req state. The other port and the transmit stream run
+       on.
      - The port leaves reset two edges of each clock after the update that clears the
        bit. A frame offered in its first core cycle is dropped. The receiver waits for
        an idle line and the transmitter sends 48 idle dibits first.
    * - datapath reset
      - 4 cycles, at the end of every memory test
      - Parser, jitter buffer (valid maps, merge state, A, context counters), playout,
-       TDM input, packetizer, frame FIFOs and both ports. The configuration, the PTP
-       slave, the wallclock, the media count and the MBIST results stay.
+       TDM input, packetizer, frame FIFOs, both ports and their Delay_Req state. The
+       configuration, the rest of the PTP slave, the wallclock, the media count and the
+       MBIST results stay.
      - TDM realigns at the next FSYNC with a reload. Each transmit context restarts at
        sequence number 0. The ports behave as after a soft reset.
 
@@ -894,10 +929,9 @@ Where requests meet
      - A frame on the wire is cut at once, so the far end sees a runt or a bad FCS.
        Frames offered during the reset are dropped whole while the other port sends
        them. A Delay_Req dropped this way reports an invalid egress time. A Delay_Req
-       that the port had taken but not yet started is lost without a report, and that
-       port raises no further Delay_Req until its enable bit or ``G_PTP_ENABLE`` is
-       cleared once. A port is therefore reset with its ``G_PORT_ENABLE`` bit cleared
-       in the same update.
+       that the port had taken but not yet started is lost without a report. The reset
+       returns the port's Delay_Req state to idle either way, and the first Sync after
+       the release starts the next Delay_Req (section Delay_Req timing).
    * - TAP access during a memory test
      - CONFIG and STATUS work normally. A template access completes its handshake, but
        from the start until done a write can be lost and a read can return stale data.
@@ -907,7 +941,10 @@ Where requests meet
        and a snapshot requested meanwhile runs after the current one.
    * - Frame count reload and a burst or packet
      - A burst under way is abandoned and the reload frame plays silence. Partly filled
-       and due transmit packets are discarded, and a packet being sent completes.
+       and due transmit packets are discarded. A packet being sent completes with its
+       own samples. If it has not yet read its last sample pair, slot writes to the
+       transmit banks stop until it has, and every context starts at the first FSYNC
+       after that (section Capture and packet timing).
    * - Wallclock set and the counts
      - The media count stops for 21 cycles and is then loaded. The frame count follows
        at the next FSYNC by a reload if it is more than one period off.

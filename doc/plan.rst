@@ -158,7 +158,8 @@ At a reload every partly filled transmit packet is discarded and each context st
 a new packet with the frame that begins at the reload, and every receive valid map is
 cleared, including a set that arrives in the reload cycle. The frame after a reload
 plays silence. A sample that a jump of the count skips can therefore never play later
-as old audio.
+as old audio. A reload that meets an audio packet still reading the transmit banks
+holds the capture instead, and the contexts start later (section Transmit path).
 
 Receive path
 ------------
@@ -252,6 +253,19 @@ slot, at address {frame count[6:0], slot/2}, half slot mod 2. A transmit context
 packet covers periods S to S+N-1 is due once slot 7 of period S+N-1 has been written,
 and its RTP timestamp is S.
 
+The packetizer reads a packet's samples from the banks as the MACs take its words, so
+a long packet is still reading several frames after it became due. A reload can move
+the count back onto periods that such a packet has not read yet, and the new frames
+would then overwrite its samples. So when a reload comes while an audio packet is being
+sent, the packetizer stops every slot write from the reload until two cycles after it
+has read that packet's last sample pair, and keeps the contexts flushed over the same
+time. Each context then starts at the first FSYNC after the hold, as after an enable,
+and the frames of the hold are in no packet. For example, with six periods of a
+32-channel L24 packet unread at the reload, the hold lasts about 43 us and the contexts
+start at the third FSYNC after the reload. A reload with no audio packet being sent
+restarts the contexts at the reload frame. The hold is two flops
+(``audio_reading``, ``capture_hold``) and a gate on each bank's write enable.
+
 Header templates sit in the 256x64 template memory, one per context and port, because
 the two networks use different addresses. The packetizer fills in the IPv4 total length,
 the IPv4 header checksum for each port, the UDP length, the RTP sequence number and the
@@ -277,6 +291,13 @@ servo moves to the other port when the selected one has delivered no Sync and Fo
 pair for the configured loss timeout, and back when the preferred port delivers again.
 After a switch the new port's own path delay is used. So a grandmaster seen over both
 networks with different delays (for example 5 us and 45 us) gives one consistent time.
+
+A port's Delay_Req state goes back to idle while the port is disabled, and also while
+it is held in reset by its soft reset or by the datapath reset after a memory test
+(``port_held``, joined in its own flop as ``port_hold`` is). A MAC that is reset after
+taking a Delay_Req and before its SFD never reports an egress time, and the request
+would otherwise wait for it forever. The lost request is forgotten, and the first Sync
+after the release starts the next one.
 
 The wallclock keeps seconds, nanoseconds and a 28-bit fraction, and advances every core
 cycle by a rate in nanoseconds (4.28 fixed point) that a PI servo trims. It is set at the

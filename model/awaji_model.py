@@ -821,6 +821,7 @@ class Transmitter:
         self.sequence = [0] * contexts
         self.banks = [[[None, None] for _ in range(BANK_WORDS)] for _ in range(LANES)]
         self.discarded = []
+        self.held = False
 
     def configure(self, index, config):
         self.config[index] = config
@@ -828,17 +829,30 @@ class Transmitter:
         self.filled[index] = 0
         self.sequence[index] = config.first_sequence & MASK16
 
-    def frame_start(self, frame_count, reload):
-        """At FSYNC: a reload drops partly filled packets; waiting contexts start here."""
+    def frame_start(self, frame_count, reload, sending=False):
+        """At FSYNC: a reload drops partly filled packets; waiting contexts start here.
+
+        A reload while an audio packet is being sent (`sending`) holds the capture until
+        last_pair_read(), and the contexts wait for the first FSYNC after that.
+        """
+        if reload and sending:
+            self.held = True
         for index, config in enumerate(self.config):
             if not config.enable:
                 self.start[index] = None
                 continue
             if reload and self.filled[index]:
                 self.discarded.append((index, self.start[index], self.filled[index]))
-            if reload or self.start[index] is None:
+            if self.held:
+                self.start[index] = None
+                self.filled[index] = 0
+            elif reload or self.start[index] is None:
                 self.start[index] = frame_count
                 self.filled[index] = 0
+
+    def last_pair_read(self):
+        """The packet being sent has read its last sample pair, so the capture resumes."""
+        self.held = False
 
     def write_slot(self, lane, slot, frame_count, value):
         address = ((frame_count & (PERIODS - 1)) << 2) | (slot >> 1)
@@ -846,6 +860,8 @@ class Transmitter:
 
     def write_frame(self, frame_count, slots):
         """All 32 slots of frame `frame_count` written; returns packets now due."""
+        if self.held:
+            return []
         for channel, value in enumerate(slots):
             lane, slot = channel_lane(channel)
             self.write_slot(lane, slot, frame_count, value)
@@ -861,7 +877,8 @@ class Transmitter:
                 self.filled[index] = 0
         return due
 
-    def build(self, index, start):
+    def payload(self, index, start):
+        """The samples of the packet starting at `start` as the banks hold them now."""
         config = self.config[index]
         width = sample_width(config.l24)
         payload = bytearray()
@@ -871,12 +888,17 @@ class Transmitter:
                 bank, address, half = bank_location(channel, start + k)
                 slot = self.banks[bank][address][half] or 0
                 payload += (slot >> (32 - 8 * width)).to_bytes(width, "big")
+        return bytes(payload)
+
+    def build(self, index, start):
+        config = self.config[index]
+        payload = self.payload(index, start)
         sequence = self.sequence[index]
         self.sequence[index] = (sequence + 1) & MASK16
-        frames = tuple(template.frame(sequence, start, bytes(payload))
+        frames = tuple(template.frame(sequence, start, payload)
                        if template is not None and config.ports >> port & 1 else None
                        for port, template in enumerate(config.templates))
-        return TransmitPacket(index, start, sequence, bytes(payload), frames)
+        return TransmitPacket(index, start, sequence, payload, frames)
 
 
 # Endpoint: frame timing joining both directions
@@ -902,13 +924,13 @@ class Endpoint:
     def frame_count(self):
         return self.frames.count
 
-    def fsync(self, media_count):
+    def fsync(self, media_count, sending=False):
         reload = self.frames.fsync(media_count)
         count = self.frames.count
         if reload:
             self.reloads.append(count)
             self.receiver.reload(count)
-        self.transmitter.frame_start(count, reload)
+        self.transmitter.frame_start(count, reload, sending)
         if reload:
             # The buffer was fetched for the old count, so the frame plays silence
             self.buffer = (None, [0] * CHANNELS)
@@ -1134,6 +1156,11 @@ class PtpServo:
     def delay_request(self, port, sequence, t3):
         timing = self.ports[port]
         timing.request_sequence, timing.t3, timing.request_epoch = sequence, t3, self.epoch
+
+    def port_reset(self, port):
+        """A soft reset (or the datapath reset) of the port forgets its Delay_Req."""
+        timing = self.ports[port]
+        timing.request_sequence, timing.t3, timing.request_epoch = None, None, None
 
     def delay_response(self, port, sequence, t4):
         """Mean path delay from the port's own last pair and exchange, all since the last set."""

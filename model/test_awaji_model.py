@@ -533,6 +533,50 @@ class TransmitTests(unittest.TestCase):
         packet = transmitter.write_frame(10, [0x12345678, 0x9ABCDEF0] + [0] * 30)[0]
         self.assertEqual(packet.payload, bytes.fromhex("12349abc"))
 
+    def reload_under_packet(self, sending):
+        """A packet of periods 100 to 103 is due, then a reload moves the count back to 101."""
+        transmitter = self.make(periods=4, first_channel=0, channels=2)
+        transmitter.frame_start(100, reload=True)
+        for frame in range(100, 104):
+            if frame > 100:
+                transmitter.frame_start(frame, reload=False)
+            due = transmitter.write_frame(frame, self.frame_slots(frame, True))
+        packet = due[0]
+
+        # Codec frames after the reload carry other samples than the old counts did
+        transmitter.frame_start(101, reload=True, sending=sending)
+        self.assertEqual(transmitter.write_frame(101, self.frame_slots(2001, True)), [])
+        return transmitter, packet
+
+    def test_reload_under_a_packet_being_sent_holds_the_capture(self):
+        transmitter, packet = self.reload_under_packet(sending=True)
+        self.assertEqual(packet.timestamp, 100)
+        self.assertEqual(transmitter.payload(1, 100), packet.payload)
+        transmitter.frame_start(102, reload=False)
+        self.assertEqual(transmitter.write_frame(102, self.frame_slots(2002, True)), [])
+        self.assertEqual(transmitter.payload(1, 100), packet.payload)
+
+        # The frames of the hold are in no packet; the context starts at the next FSYNC
+        transmitter.last_pair_read()
+        sent = []
+        for frame in range(103, 111):
+            transmitter.frame_start(frame, reload=False)
+            sent.extend(transmitter.write_frame(frame, self.frame_slots(frame + 1900, True)))
+        self.assertEqual([(p.timestamp, p.sequence) for p in sent], [(103, 0), (107, 1)])
+        expected = [[m.ramp_sample(c, 2003 + k, True) for c in range(2)] for k in range(4)]
+        self.assertEqual(m.unpack_samples(sent[0].payload, 2, True), expected)
+
+    def test_reload_with_no_packet_being_sent_starts_at_the_reload(self):
+        transmitter, packet = self.reload_under_packet(sending=False)
+
+        # Without the hold the new frame lands on a period the packet reads
+        self.assertNotEqual(transmitter.payload(1, 100), packet.payload)
+        sent = []
+        for frame in range(102, 105):
+            transmitter.frame_start(frame, reload=False)
+            sent.extend(transmitter.write_frame(frame, self.frame_slots(frame + 1900, True)))
+        self.assertEqual([p.timestamp for p in sent], [101])
+
     def test_enable_mid_frame_waits_for_next_frame(self):
         transmitter = m.Transmitter()
         transmitter.frame_start(40, reload=True)
@@ -696,6 +740,23 @@ class PtpTests(unittest.TestCase):
         servo.follow_up(0, 1, 10**15, 10)
         self.assertIsNone(servo.delay_response(0, 1, 10**15 + 300))
         self.assertIsNone(servo.ports[0].delay)
+
+    def test_port_reset_forgets_the_delay_request(self):
+        servo = m.PtpServo()
+        servo.locked = True
+        servo.sync(0, 1, 100)
+        servo.follow_up(0, 1, 0, 10)
+        for port in (0, 1):
+            servo.delay_request(port, 7, 200)
+        servo.port_reset(0)
+        self.assertIsNone(servo.delay_response(0, 7, 300))
+        self.assertIsNone(servo.ports[0].delay)
+        servo.sync(1, 2, 100)
+        servo.follow_up(1, 2, 0, 20)
+        self.assertIsNotNone(servo.delay_response(1, 7, 300))
+
+        servo.delay_request(0, 8, 200)
+        self.assertEqual(servo.delay_response(0, 8, 300), m.mean_path_delay(0, 100, 200, 300))
 
     def test_pi_update_scaling(self):
         rate, integral = m.pi_update(1000, 0, 1 << 31, kp_shift=25, ki_shift=28)

@@ -237,6 +237,7 @@ module awaji_core
     .clk(clk),
     .rst_n(core_rst_n),
     .cfg_global(cfg_global),
+    .datapath_reset(datapath_reset),
     .stamp_gray(stamp_gray),
     .msg_valid(ptp_msg_valid),
     .msg_port(ptp_msg_port),

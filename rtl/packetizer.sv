@@ -204,6 +204,7 @@ module packetizer
   logic        tap_pending;
   logic        frame_tick;
   logic        reload_tick;
+  logic        capture_hold;
 
   // Frame ticks
   // frame_count is read one cycle after frame_start, when it holds the new count whichever
@@ -241,7 +242,7 @@ module packetizer
     logic [7:0]  boundary_base;
     logic [7:0]  boundary_next;
 
-    assign flush = ~ctx_enable[c] | hold;
+    assign flush = ~ctx_enable[c] | hold | capture_hold;
     assign due = armed & (frame_count[7:0] == boundary);
     assign take = audio_take & (audio_pointer == CTX_BITS'(c));
     assign boundary_base = (armed & ~reload_tick) ? boundary : frame_count[7:0];
@@ -899,12 +900,43 @@ module packetizer
     end
   end
 
+  // Capture hold after a reload
+  // A reload can move the frame count back onto periods that the audio packet being sent
+  // has not read yet. Slot writes therefore stop from such a reload until that packet's last
+  // sample pair has been read, and the contexts stay flushed, so each starts again at the
+  // first frame start after the hold.
+  logic audio_reading;
+  logic reads_done;
+  logic [BANKS-1:0] capture_write;
+
+  assign reads_done = (state == PAYLOAD) & ~more_pairs;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      audio_reading <= 1'b0;
+      capture_hold <= 1'b0;
+    end else begin
+      if (start_audio) begin
+        audio_reading <= 1'b1;
+      end else if (reads_done) begin
+        audio_reading <= 1'b0;
+      end
+      if (reads_done) begin
+        capture_hold <= 1'b0;
+      end else if (frame_start && frame_reload && audio_reading) begin
+        capture_hold <= 1'b1;
+      end
+    end
+  end
+
+  assign capture_write = tdm_wr_valid & ~{BANKS{capture_hold}};
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic bank_read;
 
     assign bank_read = read_issue & (read_channel[4:3] == 2'(b));
-    assign bank_men[b] = tdm_wr_valid[b] | bank_read;
-    assign bank_wen[b] = tdm_wr_valid[b];
+    assign bank_men[b] = capture_write[b] | bank_read;
+    assign bank_wen[b] = capture_write[b];
     assign bank_ren[b] = bank_read;
     assign bank_addr[b*BANK_ADDR_BITS +: BANK_ADDR_BITS] = tdm_wr_valid[b] ? tdm_wr_addr
                                                           : {read_period, read_channel[2:1]};

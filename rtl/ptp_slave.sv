@@ -9,6 +9,7 @@ module ptp_slave
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic [G_WIDTH-1:0]      cfg_global,
+  input  logic                    datapath_reset,
   output logic [STAMP_BITS-1:0]   stamp_gray,
 
   input  logic                    msg_valid,
@@ -152,6 +153,18 @@ module ptp_slave
   assign kp_shift = cfg_global[G_PTP_KP_SHIFT +: 5];
   assign ki_shift = cfg_global[G_PTP_KI_SHIFT +: 5];
   assign nominal_rate = cfg_global[G_NOMINAL_RATE +: 32];
+
+  // Ports held in reset, joined as for the port resets. A held port's Delay_Req state goes
+  // back to idle, because a MAC reset after taking a Delay_Req never reports its stamp.
+  logic [1:0] port_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_held <= 2'b00;
+    end else begin
+      port_held <= cfg_global[G_PORT_RESET +: 2] | {2{datapath_reset}};
+    end
+  end
 
   // Core cycle count, its Gray copy for the MACs, and the 65,536-cycle tick
   logic [15:0] cycle_count;
@@ -305,7 +318,7 @@ module ptp_slave
         stamp_full[port] <= 1'b0;
         stamp_good[port] <= 1'b0;
         stamp_value[port] <= '0;
-      end else if (!ptp_enable) begin
+      end else if (!ptp_enable || port_held[port]) begin
         stamp_full[port] <= 1'b0;
       end else if (tx_stamp_valid[port]) begin
         stamp_full[port] <= 1'b1;
@@ -1143,7 +1156,7 @@ module ptp_slave
         req_timing[port] <= 1'b0;
         req_ticks[port] <= '0;
         req_seq[port] <= '0;
-      end else if (!ptp_enable || !port_enable[port]) begin
+      end else if (!ptp_enable || !port_enable[port] || port_held[port]) begin
         req_state[port] <= REQ_IDLE;
         req_timing[port] <= 1'b0;
         req_ticks[port] <= '0;
@@ -1194,7 +1207,7 @@ module ptp_slave
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         resp_ready[port] <= 1'b0;
-      end else if (!ptp_enable || !port_enable[port] || step_clear || diff_used[port]) begin
+      end else if (!ptp_enable || !port_enable[port] || port_held[port] || step_clear || diff_used[port]) begin
         resp_ready[port] <= 1'b0;
       end else if (resp_done[port]) begin
         resp_ready[port] <= 1'b1;
