@@ -221,9 +221,6 @@ in the section named.
   packet time plus the largest network delay on either port, and keep it below
   128 sample periods (2.67 ms). A shorter delay lets an old copy play again after two
   resynchronizations (sections Merge and window, and Resynchronization).
-* Clear a port's ``G_PORT_ENABLE`` bit in the same update that sets its ``G_PORT_RESET``
-  bit. Otherwise a Delay_Req lost to the reset stops that port's Delay_Req for good
-  (section Where requests meet).
 * Keep one PTP master per domain on each network, since the slave has no best master
   selection (section PTP messages).
 * Fill in every field of the Delay_Req templates except the sequenceId, including a valid
@@ -369,26 +366,33 @@ view           file under ``build/handoff/``               made from
 =============  ==========================================  ==========================================
 layout         ``awaji_chip.gds``                          the finished GDS with seal ring and fill,
                                                            as signed off
-LVS netlist    ``awaji_chip_lvs.v``                        the finished database with its supply
-                                                           connections, as LVS compares it
+LVS netlist    ``awaji_chip_lvs.v``,                       the finished database with its supply
+               ``awaji_chip_lvs.cdl``                      connections, as LVS compares it, in
+                                                           Verilog and in CDL with the kit's cell
+                                                           subcircuits
 netlist        ``awaji_chip.v``                            the finished database, without supplies
 parasitics     ``awaji_chip_slow.spef``,                   the flow's extraction, nominal for the
                ``awaji_chip_typ.spef``,                    typical corner and with capacitance scaled
                ``awaji_chip_fast.spef``                    by 1.12 and 0.88 for slow and fast
-constraints    ``awaji_chip_func.sdc``,                    ``constraints/<mode>.sdc`` with
-               ``awaji_chip_shift.sdc``,                   ``constraints/board.sdc``, written out on
-               ``awaji_chip_mbist.sdc``                    the final database
-abstract       ``awaji_chip.lef``                          the die outline, the signal pins on the
-                                                           bond pads' Metal5 and the obstructions
+constraints    ``awaji_chip_func.sdc``,                    each mode's constraints with the board's,
+               ``awaji_chip_shift.sdc``,                   written out on the final database with
+               ``awaji_chip_mbist.sdc``                    their units
+abstract       ``awaji_chip.lef``                          the die outline, each signal and supply
+                                                           port on its bond pads (Metal2 to
+                                                           TopMetal2) and the obstructions
 timing models  ``awaji_chip_slow_1p08V_125C.lib``,         the final database with that corner's
-               ``awaji_chip_typ_1p20V_25C.lib``,           parasitics and the functional constraints
-               ``awaji_chip_fast_1p32V_m40C.lib``
+               ``awaji_chip_typ_1p20V_25C.lib``,           parasitics and the functional constraints,
+               ``awaji_chip_fast_1p32V_m40C.lib``          one corner a session
 pad list       ``pad_list.csv``                            ``make pad-list``, from the finished
-                                                           layout and ``flow/settings.tcl``
+                                                           layout and the flow's pad order
 =============  ==========================================  ==========================================
 
-The timing models describe the functional mode only. The metal fill is drawn in the GDS
-alone, so neither the parasitics nor the timing models see it.
+Each view is read back once it is written: the abstract and the models in a fresh session,
+the constraints on the netlist, and the SPEF for one net record per routed net. The timing
+models describe the functional mode only. A port path that crosses into another clock under
+a maximum delay can't be held in a model, so use the handed-off constraints for those. The
+models leave the board's 5% derate out of their arcs, and give the I/O supply at the core
+voltage.
 
 Open items
 ----------
