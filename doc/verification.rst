@@ -103,23 +103,34 @@ run             covers                                             review     pa
                 packets around the bursts of eight periods in a               whole or silent on both channels,
                 row, then 135 periods of loss; the burst sweep                both outcomes seen
                 below
-``resets``      TRST alone in traffic and at six points of a       R6         traffic on both ports after every
-                CONFIG update, ``rst_n`` at six points of an                  reset, IDCODE right after TRST,
-                update with an update as it ends, ``rst_n`` alone             streams correct after both
-                in mid-frame, both together at a random point
-``port_reset``  soft reset of A, then B, applied and released in   R7, R8     the other port loses no packet, the
-                mid-frame, streams on the reset port only after               reset port is silent while held,
-                release                                                       playout uninterrupted
+``resets``      a CONFIG scan that starts two TCK after the first  R6         the scan during the transfer shifts
+                write's Update-DR and outlives its transfer, with             nothing (TDO constant), B stays on
+                port B off in the scanned vector; TRST alone in               and the next write reads back the
+                traffic and at six points of a CONFIG update,                 first; traffic on both ports after
+                ``rst_n`` at six points of an update with an                  every reset, IDCODE right after
+                update as it ends, ``rst_n`` alone in mid-frame,              TRST, streams correct after both
+                both together at a random point
+``port_reset``  PTP locked on A; soft reset of A with its enable   R7, R8,    the other port loses no packet, the
+                cleared, in mid-frame; soft reset of B with its    P8         reset port is silent while held,
+                enable set, placed to cut a Delay_Req in its                  playout uninterrupted; a Delay_Req
+                preamble; each released in mid-frame, streams on              cut before its SFD, B's next
+                the reset port only after release                             Delay_Req within 70 us of the first
+                                                                              Sync after the release, A's
+                                                                              exchange on, servo locked on A,
+                                                                              both path delays within 150 ns
 ``mbist``       MBIST group 4 (every macro) started from full      R10        no frame leaves while held, done
                 traffic through the TAP, polled, result in the                without fails, template words 0 and
                 register, STATUS and pins; the transmit context               7 read zero, traffic resumes with
                 disabled while held and enabled after the                     the rewritten templates
                 templates are written again
-``reload``      streams running before the first PTP lock, then    case 4     no packet mixes the two counts, the
-                the lock and the frame-count reload, after which              new count starts at the reload
-                context 0 resynchronizes                                      frame, nothing stored before plays,
-                                                                              the context plays again, its packet
-                                                                              landing 64 periods ahead of P
+``reload``      streams running before the first PTP lock, then    case 4,    no packet mixes the two counts,
+                the lock and the frame-count reload, after which   P12        nothing stored before plays, the
+                context 0 resynchronizes; then a step of the                  context plays again, its packet
+                grandmaster that reloads the count five periods               landing 64 periods ahead of P; the
+                back during a 15-period packet (below)                        packet sent across a reload keeps
+                                                                              its own samples, and the first one
+                                                                              after starts at the frame the
+                                                                              interface allows
 =============== ================================================== ========== ===================================
 
 The review column names rows of the design review (R1 to R14) and the cases of its
@@ -128,6 +139,43 @@ assertion: each ``tdm_dout`` bit changes only at the third or fourth core edge a
 BCLK rising edge and holds for at least nine core cycles. The resets are applied at
 the minimum lengths of the interface description (``RST_MIN_PS`` and ``TRST_MIN_PS`` at
 the top of ``tb/awaji_tb.sv``).
+
+Two runs hit a narrow moment that the bench can only time from the pins. In
+``port_reset`` port B's Delay_Req follows its Sync by a fixed lag, 8.98 us in this run,
+measured on the exchanges before. The update that sets B's reset is placed on a TCK
+edge so that the reset should act 320 ns before the predicted SFD, assuming 200 ns from
+Update-DR to the port. The MAC has then taken the frame, and the PHY model records it as
+cut in its preamble. An attempt that cuts nothing moves 300 ns later, one that lets the
+Delay_Req out moves 300 ns earlier, and the run fails after four attempts without a cut.
+Here the first attempt cuts the frame 160 ns after Update-DR. With the assumed delay set
+1.8 us wrong, all four attempts let the Delay_Req out and the run fails, and with it set
+0.4 us wrong the second attempt cuts it.
+
+In ``reload`` the grandmaster's next Sync is moved so that its Follow_Up ends 6 us after
+the FSYNC at which a 15-period packet of the 32-channel transmit context becomes due,
+and the master's time steps back five periods just before that Sync. The slave sets its
+wallclock, and the count reloads at the next FSYNC onto a late period of the packet
+then on the wire. That period leaves the packet 84 us after the reload, long after the
+new frame has written its slots. The run fails if the Follow_Up ends outside 2 to 12 us
+after the due FSYNC, if the new count is no period of the packet, or if that period
+leaves within two frames of the reload. The slave's set after the step is 13 us ahead,
+because it takes the stepped Sync's path delay with the Delay_Req exchange from before
+the step, so the count lands on period 12 rather than 11. The run therefore stops the
+grandmaster after that Sync, reads the new count from STATUS and checks ``mclk_ref`` no
+further.
+
+Both cases were run on the RTL before and after the P8 and P12 fixes (f4ebb63):
+
+==============  ==========================================================  ===========================================
+run             before the fixes                                            with the fixes
+==============  ==========================================================  ===========================================
+``port_reset``  fails: B sends no Delay_Req within 70 us of the first Sync  passes: B's Delay_Req 52 us after the first
+                after the release (143 us after the release)                Sync after the release
+``reload``      fails: periods 12 to 14 of the packet sent across the step  passes: the packet keeps its samples, and
+                carry the new frames 132 to 134, and the first packet       the first packet after starts at frame 138
+                after starts at the reload frame 132 instead of 137 or 138  (138 or 139 allowed)
+                (at the lock 56 instead of 57)
+==============  ==========================================================  ===========================================
 
 Burst sweep
 -----------
@@ -180,12 +228,11 @@ Run lengths
 
 With the RTL of this writing, Verilator simulates about 0.7 to 0.9 ms of chip time per
 second of wall time (80,000 to 105,000 core cycles a second) with the machine loaded, nearly
-all of it in the design. The runs are sized for 1 to 4 ms each and 26 ms in all, which
-took 33 s of wall time, so the set stays under the 40 s budget down to about 0.65 ms a
-second. Some lengths are set by the chip's own timers. The ``window`` run needs more than
+all of it in the design. The runs are sized for 1 to 4 ms each and 27.8 ms in all, which
+took 38 s of wall time with the machine loaded, so the set stays under the 40 s budget
+down to about 0.7 ms a second. Some lengths are set by the chip's own timers. The ``window`` run needs more than
 128 periods (2.7 ms) after its late packets and its sweep, and the MBIST drain alone takes
-0.55 ms. The
-``ptp`` run waits one to two loss timeouts (0.56 to 1.1 ms) for the port switch, and the
+0.55 ms. The ``ptp`` run waits one to two loss timeouts (0.56 to 1.1 ms) for the port switch, and the
 ``reload`` run waits about 1.5 ms after the jump for two packets outside the window and
 the 64 periods of the resynchronization. The PTP runs lock about 0.6 ms after the
 configuration write.
@@ -208,16 +255,18 @@ survivor   mutant                                                        why no 
 13         ``bist_addr[8]`` stuck at 0 in the March state                an address bit that matters only in a faulty macro
 19         ``low_carry[2]`` of the wallclock inverted                    4 ns at the second's rollover, below the one-cycle
                                                                          resolution of the timestamps at the pins
-92         the capture condition of ``config_ignored`` stuck at 1, so    only a CONFIG scan that begins while a transfer is
-           the flag follows the handshake's busy state in every TCK      pending and outlives it; no run starts one then
-           cycle
 94         ``burst_step[2]`` stuck at 1 in the playout's ``fill_now``    the frame buffer is also written in the first half of
                                                                          each burst, and the second half overwrites those
                                                                          words before the serializers load them
 =========  ============================================================  ====================================================
 
-Survivor 92 is a gap of the testbench: a CONFIG scan overlapping the end of a transfer is
-not driven.
+Survivor 92, the capture condition of ``config_ignored`` stuck at 1, lets the flag follow
+the handshake's busy state in every TCK cycle. It shows only in a CONFIG scan that begins
+while a transfer is pending and outlives it. The ``resets`` run now starts such a scan
+two TCK after the Update-DR of its first write, with port B disabled in the scanned
+vector. A copy of the RTL with that mutant fails the run three ways: TDO changes during
+the scan (146 ones in 1,211 bits), the shifted vector it loads stops both ports, and the
+read back before the ``rst_n`` test differs at ring bit 0.
 
 Layout checks
 -------------
@@ -235,7 +284,8 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         closer than 5 um, supply rings and straps included
 ``floorplan-check``     the frozen core and die, core aspect, utilization   a placement with a 39.8 um gap between two macros,
                         against 53% within 1.5 points, macro places, gaps   and a placed DEF whose die was 0.48 um wider
-                        and halos, pad order and sides on the placed design
+                        and halos, pad order and sides, on the placed
+                        design
 ``finish-check``        decap share of the free sites (at least 50%),       DEFs with decap removed, a spare group thinned out,
                         spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
                         within 200 um of a whole spare group

@@ -2,11 +2,12 @@
 # Use from the project root: make -f tb/bench.mk bench
 
 BENCH_DIR ?= build/bench
+RTL_DIR ?= rtl
 BENCH_PERIOD_NS ?= 8.4745
 BENCH_RUNS ?= workload tap phase redundancy ptp igmp mono window resets port_reset mbist reload
 SRAM_MODELS = $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_, \
   core_behavioral_bm_bist.v 512x64_c2_bm_bist.v 512x32_c2_bm_bist.v 256x64_c2_bm_bist.v)
-RTL_FILES = rtl/awaji_pkg.sv $(filter-out rtl/awaji_pkg.sv,$(wildcard rtl/*.sv))
+RTL_FILES = $(RTL_DIR)/awaji_pkg.sv $(filter-out $(RTL_DIR)/awaji_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
 TB_FILES = tb/awaji_tb_pkg.sv tb/jtag_host.sv tb/rmii_phy.sv tb/tdm_codec.sv tb/awaji_tb.sv
 TB_INCLUDES = $(wildcard tb/*.svh)
 
