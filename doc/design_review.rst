@@ -229,3 +229,8 @@ Later findings
      - The specification said that a memory test group stays below the workload's power. The IR check at MBIST activity reads 67.4 mW for groups 0 and 1 against 44.3 mW for the workload.
      - The specification now gives the memory test's power and holds the drop of each group to the same 1.6%. The board's core supply is sized for the memory test (integration notes, section Figures of the last runs).
      - ``make ir-mbist``
+   * - P17
+     - minor
+     - After the grandmaster stepped its time back by 104 us while unlocked, the next Sync gave a path delay of 18,020 ns on a 5,000 ns path and an offset of 91,149 ns, which fits a delay sample that pairs the stepped Sync with the Delay_Req exchange from before the step. The wallclock was then set 13 us ahead and ``mclk_ref`` stood 7.83 us off the master's grid until a later Sync set it again.
+     - Open. The chip is unlocked throughout, so no stated limit is broken, and the next set corrects it. A fix would discard the path delay and the waiting Delay_Resp difference at a step of the master's time as well as at the slave's own step.
+     - seen in the ``reload`` run, which now reads the new count from STATUS after the step instead of checking ``mclk_ref``; listed as a weakness
