@@ -1,4 +1,4 @@
-# Spare groups, decap and fill on the routed design, then timing on extracted wires
+# Spare groups, decap and fill cells on the routed design, then timing on extracted wires before metal fill
 
 source flow/load.tcl
 source flow/checks.tcl
@@ -204,10 +204,63 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The database and DEF are written ahead of extraction, which drops the router's patches
-save_stage 11_finish
+# The database and DEF are written ahead of extraction, which drops the router's patches. Metal fill is added
+# to them by the next step.
+save_stage 11_unfilled
 
-extract_corners 11_finish
+extract_corners 11_unfilled
+
+# Wires that metal fill keeps clear of: every clock net, and every net on a path within 0.5 ns of failing
+# setup at the slow corner, with the pins of its cells
+set critical_slack 0.5
+set keepout_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set keepout_nets [$net getName] $net
+  }
+}
+set critical_paths [find_timing_paths -path_delay max -corner slow -slack_max $critical_slack -group_path_count 100000 \
+  -endpoint_path_count 1]
+foreach path_end $critical_paths {
+  foreach pin [[$path_end path] pins] {
+    if {[$pin net] eq "NULL"} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set keepout_nets [$net getName] $net
+    }
+  }
+}
+
+set file [open $build/fill_keepout.txt w]
+puts $file "units $dbu"
+set shapes [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+set keepout_shapes 0
+dict for {name net} $keepout_nets {
+  if {[$net getWire] ne "NULL"} {
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        puts $file "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+        incr keepout_shapes
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    set transform [[$iterm getInst] getTransform]
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getType] ne "ROUTING"} continue
+        set rect [$box getBox]
+        $transform apply $rect
+        puts $file "[[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]"
+        incr keepout_shapes
+      }
+    }
+  }
+}
+close $file
+
 with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -corner slow -digits 3
   report_checks -path_delay min -group_path_count 5 -corner fast -digits 3
@@ -217,10 +270,14 @@ set summary "spare groups [expr {$columns * $lines}] of [expr {[llength $spare_c
 append summary "decap cells $decap_count, [llength $decap_removed] left out at wires\nfill cells $fill_count\n"
 append summary "router violations $drc_count\nantenna violations $antenna_faults\n"
 append summary "hold into the SRAMs, fast: routed $routed_sram_hold ns, finished [sram_hold] ns\n"
-append summary "Routed design\n$routed_timing\nFinished design, extracted wires\n[timing_summary]\n[clock_summary]\n$area"
+append summary "fill keep-outs $keepout_shapes shapes of [dict size $keepout_nets] nets, [llength $critical_paths] paths within\
+  $critical_slack ns\n"
+append summary "Routed design\n$routed_timing\nFinished design before metal fill, extracted wires\n[timing_summary]\n"
+append summary "[clock_summary]\n$area"
 write_report finish_summary.rpt $summary
 write_report finish_timing.rpt $paths
 puts $summary
+
 if {$drc_count > 0 || $antenna_faults > 0} {
   error "the finished design has $drc_count router violations and $antenna_faults antenna violations"
 }

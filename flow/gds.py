@@ -1,7 +1,7 @@
-"""Streams a finished DEF to GDS with the kit's cell layouts and the seal ring, and completes the fill.
+"""Streams a finished DEF, metal fill included, to GDS with the kit's cell layouts and the seal ring, and adds
+the front-end fill.
 
-usage: gds.py merge FINISHED.def SEALRING.gds OUTPUT.gds
-       gds.py finish FILLED.gds OUTPUT.gds
+usage: gds.py FINISHED.def SEALRING.gds OUTPUT.gds
 """
 
 import os
@@ -21,7 +21,7 @@ def sram_view(name, kind):
     return os.path.join(kit, "sg13g2_sram", kind, f"{name}.{kind}")
 
 
-def merge(def_path, sealring_path, output_path):
+def merge(def_path, sealring_path):
     # Views: the same LEFs as the layout, and the kit's GDS for every cell
     lefs = [os.path.join(platform, "lef", name) for name in
             ("sg13g2_tech.lef", "sg13g2_stdcell.lef", "sg13g2_io.lef", "bondpad_70x70.lef")]
@@ -62,9 +62,7 @@ def merge(def_path, sealring_path, output_path):
         target = layout.layer(info)
         region = db.Region(ring_top.begin_shapes_rec(index))
         top.shapes(target).insert(region.transformed(db.ICplxTrans(ring.dbu / layout.dbu)))
-
-    layout.write(output_path)
-    print(f"wrote {output_path}: top cell {top.name}, {layout.cells()} cells")
+    return layout, top
 
 
 # Activ and GatPoly fill in the band between the core and the pad cells, where nothing else is drawn on
@@ -123,194 +121,38 @@ def front_end_fill(layout, top, core):
     return ", ".join(added)
 
 
-# Metal fill of our own on Metal2 to Metal5, added after the kit's. The kit places each square only where a
-# free square as large as its pitch lies on a fixed grid, so it leaves the slots between routed wires and the
-# rows between the Metal5 straps over the SRAMs nearly empty.
-METAL_FILL_LAYERS = [(10, "Metal2"), (30, "Metal3"), (50, "Metal4"), (67, "Metal5")]
-FILL_WIDTH_MIN = 1.0
-FILL_WIDTH_MAX = 5.0
-FILL_SPACE = 0.42
-FILL_TRANS_SPACE = 1.0
-FILL_CUT = 0.02
-
-# Each 100 um tile below 35%, the kit's minimum for a whole layer, is filled up to it where there is room.
-# The 800 um windows then stay well above their own minimum of 25%.
-FILL_TILE = 100.0
-FILL_TARGET = 0.35
-
-
-class TileAreas(db.TileOutputReceiver):
-    def __init__(self):
-        self.areas = {}
-
-    def put(self, ix, iy, tile, area, dbu, clip):
-        self.areas[(ix, iy)] = area
-
-
-def tile_areas(region, origin, columns, rows, dbu):
-    processor = db.TilingProcessor()
-    processor.dbu = dbu
-    processor.threads = 2
-    processor.input("metal", region)
-    processor.tile_size(FILL_TILE, FILL_TILE)
-    processor.tile_origin(origin.x * dbu, origin.y * dbu)
-    processor.tiles(columns, rows)
-    receiver = TileAreas()
-    processor.output("areas", receiver)
-    processor.queue("_output(areas, metal.area(_tile.bbox))")
-    processor.execute("metal density")
-    return receiver.areas
-
-
-def layer_region(layout, top, number, datatypes):
-    region = db.Region()
-    for datatype in datatypes:
-        index = layout.find_layer(number, datatype)
-        if index is not None:
-            region += db.Region(top.begin_shapes_rec(index))
-    return region
-
-
-def metal_fill(layout, top):
-    micron = 1.0 / layout.dbu
-    half_space = round(FILL_SPACE * micron) // 2
-    width_min = round(FILL_WIDTH_MIN * micron)
-    tile = round(FILL_TILE * micron)
-
-    inside = layer_region(layout, top, 39, [0]).holes()
-    if inside.is_empty():
-        sys.exit("no seal ring to fill inside")
-    chip = inside.bbox()
-    columns = -(-chip.width() // tile)
-    rows = -(-chip.height() // tile)
-    trans = layer_region(layout, top, 26, [0])
-    no_fill = layer_region(layout, top, 160, [0])
-    macros = [instance for instance in top.each_inst() if layout.cell(instance.cell_index).name in srams]
-
-    # The free area is cut into cells by lines 20 nm wide, so that pieces in neighbouring cells stay apart.
-    # Each piece shrinks by half the fill spacing at the end, which brings a whole cell down to 5 um.
-    pitch = round((FILL_WIDTH_MAX + FILL_SPACE + FILL_CUT) * micron)
-    cut = round(FILL_CUT * micron)
-    cuts = db.Region()
-    for x in range(chip.left, chip.right, pitch):
-        cuts.insert(db.Box(x, chip.bottom, x + cut, chip.top))
-    for y in range(chip.bottom, chip.top, pitch):
-        cuts.insert(db.Box(chip.left, y, chip.right, y + cut))
-
-    report = []
-    for number, name in METAL_FILL_LAYERS:
-        drawn = layer_region(layout, top, number, [0, 2, 22])
-        drawn.merge()
-
-        # Tiles below the target and the area each one lacks
-        areas = tile_areas(drawn, chip.p1, columns, rows, layout.dbu)
-        lacking = {}
-        low = db.Region()
-        for (column, row), area in areas.items():
-            box = db.Box(chip.left + column * tile, chip.bottom + row * tile,
-                         chip.left + (column + 1) * tile, chip.bottom + (row + 1) * tile) & chip
-            missing = FILL_TARGET * box.area() - area
-            if missing > 0:
-                lacking[(column, row)] = missing
-                low.insert(box)
-
-        # Free area, half a fill spacing clear of everything
-        keep_out = drawn.sized(round(FILL_SPACE * micron) - half_space)
-        keep_out += trans.sized(round(FILL_TRANS_SPACE * micron) - half_space)
-        keep_out += no_fill + layer_region(layout, top, number, [23])
-        used = layout.find_layer(number, 0)
-        covered = [instance.bbox() for instance in macros if not layout.cell(instance.cell_index).bbox(used).empty()]
-        keep_out += db.Region(covered)
-        free = (inside & low) - keep_out - cuts
-
-        # Pieces at least a fill width plus a spacing across, cut into rectangles
-        opening = width_min // 2 + half_space
-        pieces = free.sized(-opening).sized(opening).decompose_convex_to_region(db.Polygon.PO_any)
-        pieces.merged_semantics = False
-        candidates = {}
-        for polygon in pieces.sized(-half_space).each():
-            box = polygon.bbox()
-            if polygon.is_box() and box.width() >= width_min and box.height() >= width_min:
-                key = ((box.center().x - chip.left) // tile, (box.center().y - chip.bottom) // tile)
-                candidates.setdefault(key, []).append(box)
-
-        # Largest pieces first, until each tile reaches the target
-        own = db.Region()
-        short = 0
-        for key, missing in sorted(lacking.items()):
-            for box in sorted(candidates.get(key, []), key=lambda box: (-box.area(), box.bottom, box.left)):
-                if missing <= 0:
-                    break
-                own.insert(box)
-                missing -= box.area()
-            if missing > 0:
-                short += 1
-
-        problems = check_metal_fill(own, drawn, trans, macros, layout, used)
-        if problems:
-            sys.exit(f"{name} fill breaks the kit's fill rules: {'; '.join(problems)}")
-        top.shapes(layout.layer(number, 22)).insert(own)
-        report.append(f"{name} {own.count()} shapes in {len(lacking)} tiles, {short} left below {FILL_TARGET:.0%}, "
-                      f"{len(covered)} SRAMs kept clear")
-    return ", ".join(report)
-
-
-def check_metal_fill(own, drawn, trans, macros, layout, used):
-    micron = 1.0 / layout.dbu
-    width_min = round(FILL_WIDTH_MIN * micron)
-    width_max = round(FILL_WIDTH_MAX * micron)
-    grid = round(0.005 * micron)
-    problems = []
-
-    # MnFil.a1 and MnFil.a2 on every shape, and the 5 nm grid
-    raw = own.dup()
-    raw.merged_semantics = False
-    odd = 0
-    for polygon in raw.each():
-        box = polygon.bbox()
-        if not polygon.is_box() or not width_min <= min(box.width(), box.height()) or \
-           max(box.width(), box.height()) > width_max or \
-           any(value % grid for value in (box.left, box.bottom, box.right, box.top)):
-            odd += 1
-    if odd:
-        problems.append(f"{odd} shapes off the fill sizes or the grid")
-    if own.merged().count() != raw.count():
-        problems.append("fill shapes touch or overlap")
-
-    # MnFil.b, MnFil.c and MnFil.d
-    space = round(FILL_SPACE * micron)
-    checks = [("closer than the fill spacing", own.space_check(space).count()),
-              ("near drawn metal or the kit's fill", own.separation_check(drawn, space).count()),
-              ("over drawn metal or the kit's fill", (own & drawn).count()),
-              ("near TRANS", own.separation_check(trans, round(FILL_TRANS_SPACE * micron)).count() +
-               (own & trans).count())]
-
-    # Over an SRAM only where it draws nothing on the layer
-    covered = db.Region([instance.bbox() for instance in macros
-                         if not layout.cell(instance.cell_index).bbox(used).empty()])
-    checks.append(("over an SRAM that uses the layer", (own & covered).count()))
-    problems += [f"{count} {what}" for what, count in checks if count]
-    return problems
-
-
-# The kit's fill script places its shapes as instances of small cells in the top cell; they become
-# shapes of the top cell, so that the cells left are exactly those of the database
-def finish(filled_path, output_path):
-    layout = db.Layout()
-    layout.read(filled_path)
-    top = layout.top_cell()
-    fill_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.endswith("_FILL_CELL")]
-    if not fill_cells:
-        sys.exit(f"no fill cells in {filled_path}")
+def flatten_cells(layout, top, cells):
     count = 0
     for index in layout.layer_indexes():
         shapes = top.begin_shapes_rec(index)
         shapes.unselect_all_cells()
-        shapes.select_cells(fill_cells)
+        shapes.select_cells(cells)
         region = db.Region(shapes)
         top.shapes(index).insert(region)
         count += region.count()
-    layout.delete_cells(fill_cells)
+    layout.delete_cells(cells)
+    return count
+
+
+def def_fill_count(def_path):
+    with open(def_path) as lines:
+        for line in lines:
+            if line.startswith("FILLS "):
+                return int(line.split()[1])
+            if line.startswith(("SPECIALNETS ", "NETS ")):
+                break
+    return 0
+
+
+# The DEF's fill arrives in a cell of its own and becomes shapes of the top cell, so that the cells left are
+# exactly those of the database
+def stream(def_path, sealring_path, output_path):
+    layout, top = merge(def_path, sealring_path)
+    fill_cells = [cell.cell_index() for cell in layout.each_cell() if cell.name.endswith("_DEF_FILL")]
+    expected = def_fill_count(def_path)
+    count = flatten_cells(layout, top, fill_cells) if fill_cells else 0
+    if expected == 0 or count != expected:
+        sys.exit(f"{def_path} holds {expected} fill shapes and the GDS {count}")
 
     core = db.Box()
     for instance in top.each_inst():
@@ -318,17 +160,14 @@ def finish(filled_path, output_path):
            not layout.cell(instance.cell_index).name.startswith(IO_CELLS):
             core += instance.bbox()
     front_end = front_end_fill(layout, top, core)
-    metal = metal_fill(layout, top)
 
     layout.write(output_path)
-    print(f"wrote {output_path}: {count} metal fill shapes flattened into {top.name}; front-end fill {front_end}")
-    print(f"own metal fill: {metal}")
+    cells = sum(1 for _ in layout.each_cell())
+    print(f"wrote {output_path}: top cell {top.name}, {cells} cells, {count} metal fill shapes from the DEF, "
+          f"front-end fill {front_end}")
 
 
 if __name__ == "__main__":
-    if len(sys.argv) == 5 and sys.argv[1] == "merge":
-        merge(*sys.argv[2:5])
-    elif len(sys.argv) == 4 and sys.argv[1] == "finish":
-        finish(*sys.argv[2:4])
-    else:
+    if len(sys.argv) != 4:
         sys.exit(__doc__)
+    stream(*sys.argv[1:4])
