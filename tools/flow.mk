@@ -130,13 +130,42 @@ $(FLOW_DIR)/10_eco.odb: $(FLOW_DIR)/10_eco.sha
 
 $(FLOW_DIR)/10_eco.def: $(FLOW_DIR)/10_eco.odb
 
-# Spares, decap and fill on the routed design, then the GDS, outside make flow
-$(FLOW_DIR)/11_finish.sha: $(FLOW_DIR)/10_eco.odb flow/finish.tcl $(CLOCKED_COMMON) FORCE
+# Spares, decap and fill cells on the routed design, then metal fill, then the GDS, outside make flow.
+# KLayout draws the metal fill on the unfilled layout streamed with the kit's cell layouts and seal ring: the
+# kit's fill on Metal1 to TopMetal2 (filler.py with no_activ), then our own on Metal2 to Metal5. flow/fill.tcl
+# then puts the shapes into the database, whose DEF carries them in its FILLS section.
+KLAYOUT := klayout
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
+FILL_DIR := $(FLOW_DIR)/fill
+GDS_DIR := $(FLOW_DIR)/gds
+
+# The seal ring of the die in a DEF. Its PCell takes the die's height as its width, so the two are passed
+# crosswise.
+define seal_ring
+	@mkdir -p $(dir $(2))
+	@size=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(1)); \
+	  set -- $$size; test -n "$$2" || { echo "no die area in $(1)"; exit 1; }; \
+	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
+	    -rd width=$$(echo "$$2 / 1000" | bc -l) -rd height=$$(echo "$$1 / 1000" | bc -l) \
+	    -rd output=$(abspath $(2)) > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+endef
+
+$(FLOW_DIR)/11_finish.sha: $(FLOW_DIR)/10_eco.odb flow/finish.tcl flow/fill.tcl flow/fill.py flow/gds.py $(CLOCKED_COMMON) FORCE
 	$(stamp)
 
 $(FLOW_DIR)/11_finish.odb: $(FLOW_DIR)/11_finish.sha
-	$(call layout_stage,flow/finish.tcl,11_finish)
+	$(call layout_stage,flow/finish.tcl,11_unfilled)
 	@head -5 $(FLOW_DIR)/finish_summary.rpt
+	$(call seal_ring,$(FLOW_DIR)/11_unfilled.def,$(FILL_DIR)/sealring.gds)
+	$(PYTHON_EXE) flow/fill.py prepare $(FLOW_DIR)/11_unfilled.def $(FILL_DIR)/sealring.gds $(FLOW_DIR)/fill_keepout.txt \
+	  $(FILL_DIR)/prepared.gds
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
+	  -rd output_file=$(abspath $(FILL_DIR))/filled.gds -rd no_activ $(FILL_DIR)/prepared.gds > $(FILL_DIR)/filler.log 2>&1 || \
+	  (tail -20 $(FILL_DIR)/filler.log; exit 1)
+	$(PYTHON_EXE) flow/fill.py shapes $(FILL_DIR)/filled.gds $(FILL_DIR)/shapes.txt $(FLOW_DIR)/fill_density.rpt
+	$(call layout_stage,flow/fill.tcl,11_finish)
+	@head -1 $(FLOW_DIR)/fill_summary.rpt
 
 $(FLOW_DIR)/11_finish.def: $(FLOW_DIR)/11_finish.odb
 
@@ -147,28 +176,15 @@ FINISH_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_stdcell
 finish-check: $(FLOW_DIR)/11_finish.def
 	python3 scripts/check_finish.py $< $(FLOW_DIR)/finish_check.rpt $(FINISH_LEFS)
 
-# GDS: the kit's cell layouts and seal ring, then its metal fill. The kit's Activ and GatPoly fill takes
-# too long on a die this size and is left out, since decap already covers most of the free sites.
-KLAYOUT := klayout
-KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-KIT_SCRIPTS := $(KIT_KLAYOUT)/tech/scripts
-GDS_DIR := $(FLOW_DIR)/gds
-
+# GDS: the finished DEF with its metal fill, the kit's cell layouts and the seal ring. The kit's Activ and
+# GatPoly fill takes too long on a die this size and is left out, since decap already covers most of the free
+# sites, and flow/gds.py fills the band between the core and the pad cells instead.
 $(GDS_DIR)/inputs.sha: $(FLOW_DIR)/11_finish.def flow/gds.py FORCE
 	$(stamp)
 
-# The seal ring's PCell takes the die's height as its width, so the two are passed crosswise
 $(FLOW_DIR)/final.gds: $(GDS_DIR)/inputs.sha
-	@size=$$(sed -n 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/\1 \2/p' $(FLOW_DIR)/11_finish.def); \
-	  set -- $$size; test -n "$$2" || { echo "no die area in $(FLOW_DIR)/11_finish.def"; exit 1; }; \
-	  PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py \
-	    -rd width=$$(echo "$$2 / 1000" | bc -l) -rd height=$$(echo "$$1 / 1000" | bc -l) \
-	    -rd output=$(abspath $(GDS_DIR))/sealring.gds > $(GDS_DIR)/sealring.log 2>&1 || (tail -20 $(GDS_DIR)/sealring.log; exit 1)
-	$(PYTHON_EXE) flow/gds.py merge $(FLOW_DIR)/11_finish.def $(GDS_DIR)/sealring.gds $(GDS_DIR)/merged.gds
-	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/filler.py \
-	  -rd output_file=$(abspath $(GDS_DIR))/filled.gds -rd no_activ $(GDS_DIR)/merged.gds > $(GDS_DIR)/filler.log 2>&1 || \
-	  (tail -20 $(GDS_DIR)/filler.log; exit 1)
-	$(PYTHON_EXE) flow/gds.py finish $(GDS_DIR)/filled.gds $@
+	$(call seal_ring,$(FLOW_DIR)/11_finish.def,$(GDS_DIR)/sealring.gds)
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/11_finish.def $(GDS_DIR)/sealring.gds $@
 	cp $(FLOW_DIR)/11_finish.def $(FLOW_DIR)/final.def
 	cp $(FLOW_DIR)/11_finish.odb $(FLOW_DIR)/final.odb
 
