@@ -175,6 +175,20 @@ ir-mbist: check-netlist
 	  else tail -5 $(IR_DIR)/ir_mbist.log; echo "ir-mbist: FAIL (no report)"; fi; \
 	  exit $$status
 
+# The flow's timing of every output port against sign-off's, within 2% of the port's clock period in every
+# mode at the slow and fast corners; it reads sign-off's reports, so it runs after sign-off
+.PHONY: port-check
+port-check:
+	@mkdir -p $(CHECK_DIR)/ports
+	@status=0; for mode in func shift mbist; do rm -f $(CHECK_DIR)/ports_$$mode.tsv; \
+	  PORTS_MODE=$$mode PORTS_SDC=constraints/$$mode.sdc PORTS_LAYOUT=$(FINAL_DB) PORTS_SPEF=$(FLOW_DIR)/11_finish.spef \
+	    PORTS_WORK=$(CHECK_DIR)/ports PORTS_REPORT=$(CHECK_DIR)/ports_$$mode.tsv \
+	    $(RUN_LAYOUT_SCRIPT) scripts/compare_ports.tcl > $(CHECK_DIR)/ports_$$mode.log 2>&1 || \
+	    { tail -5 $(CHECK_DIR)/ports_$$mode.log; status=1; }; \
+	done; test $$status = 0 || { echo "port-check: FAIL (the flow's port timing did not run)"; exit 1; }
+	python3 scripts/compare_ports.py --signoff build/signoff/awaji_chip --layout $(FLOW_DIR)/final.def \
+	  --report $(CHECK_DIR)/ports.rpt $(CHECK_DIR)/ports_func.tsv $(CHECK_DIR)/ports_shift.tsv $(CHECK_DIR)/ports_mbist.tsv
+
 # The project's checks on bad inputs that the recipes in tests/cases build from the real ones, where every
 # check must fail with the message that its recipe names. selftest-early needs only the placed design, and
 # selftest runs every case after make checks. Nothing is written into FLOW_DIR or CHECK_DIR.

@@ -2,7 +2,9 @@
 
 # Board drivers and loads
 set_input_transition 1.0 [all_inputs]
-set_load 10.0 [all_outputs]
+# Each output drives the board's 10 pF and its own bond pad, about 0.12 pF of metal that no extraction counts,
+# since the pad's net has no routed wire.
+set_load 10.12 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -39,5 +39,8 @@ step selftest make -s selftest
 step signoff signoff run signoff/awaji_chip.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
 tail -n 1 "$logs/signoff.log"
 
+# The flow's port timing against sign-off's reports
+step ports make -s port-check
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

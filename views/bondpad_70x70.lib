@@ -1,6 +1,6 @@
 /* Bond pad of the IHP SG13G2 pad ring: metal only, no device and no timing arc. The pin is an input, as
-   the kit's LEF leaves its direction to the default. Its metal is part of
-   the extracted wiring of the pad's net, so the pin has no capacitance of its own. */
+   the kit's LEF leaves its direction to the default. The pad's net has no routed wire, so neither
+   extraction counts its metal; the constraints add it to each output's board load instead. */
 library (bondpad_70x70) {
   delay_model : table_lookup;
   time_unit : "1ns";

@@ -81,12 +81,8 @@ def read_def(path):
                     net = plain(fields[1])
                 if "ROUTED" in fields:
                     routed.add(net)
-            elif section == "SPECIALNETS":
-                # Ports join their pad and bond pad by abutment, without wiring
-                if fields[0] == "-":
-                    net = plain(fields[1])
-                if "USE" in fields and fields[fields.index("USE") + 1] in ("SIGNAL", "CLOCK"):
-                    routed.add(net)
+            # The pad nets are special nets that join a port, its pad and its bond pad by abutment. They have
+            # no wiring, and the SPEF leaves them out as sign-off's extraction does.
     return size, masters, routed
 
 

@@ -1,14 +1,16 @@
-# SPEF of the final database at each RC corner: the kit's nominal extraction is the typical corner, and the
-# slow and fast corners scale its capacitance as the flow does
+# SPEF of the final database at each RC corner, as the flow timed it: the finishing stage's extraction with
+# the metal fill as grounded metal, nominal for the typical corner and scaled for the slow and fast corners.
+# The pad nets are left out at every corner, as sign-off's extraction leaves them.
 
 source flow/settings.tcl
-set_thread_count $::env(HANDOFF_THREADS)
 set out $::env(HANDOFF_DIR)
+set flow_dir [file dirname $::env(HANDOFF_DB)]
 
-read_db $::env(HANDOFF_DB)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/awaji_chip_typ.spef
-
-puts [exec python3 flow/scale_spef.py $out/awaji_chip_typ.spef \
-  [dict get $extraction_scale slow] $out/awaji_chip_slow.spef \
-  [dict get $extraction_scale fast] $out/awaji_chip_fast.spef]
+foreach corner {slow fast} {
+  set spef $flow_dir/11_finish_$corner.spef
+  if {![file exists $spef]} {
+    error "no SPEF of the finished database at the $corner corner: $spef"
+  }
+  file copy -force $spef $out/awaji_chip_$corner.spef
+}
+puts [exec python3 flow/scale_spef.py $flow_dir/11_finish.spef 1.0 $out/awaji_chip_typ.spef]
