@@ -39,8 +39,9 @@ step selftest make -s selftest
 step signoff signoff run signoff/awaji_chip.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
 tail -n 1 "$logs/signoff.log"
 
-# The flow's port timing against sign-off's reports
+# The flow's port timing against sign-off's reports, and the hand-off views of the signed-off layout
 step ports make -s port-check
+step handoff make -s handoff
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
