@@ -491,12 +491,16 @@ site within 200 um of one. Decap fills at least half of the free site area after
 Fill
 ----
 
-The GDS takes metal fill on Metal1 to TopMetal2 from the kit's fill script, then fill of
-our own on Metal2 to Metal5, because the kit's squares need a free cell of their whole
-pitch on a fixed grid and leave the slots between routed wires nearly empty. Our fill
-tops up each 100 um tile below 35% to 35%, with rectangles of 1 to 5 um kept 0.42 um
-from any metal, and enters an SRAM's outline only on Metal5, which the SRAMs do not
-draw. The 800 um windows then stay above the kit's 25%. Activ and GatPoly fill lie in
-the band between the core and the pad cells, since decap covers most free sites of the
-core. The metal fill is drawn in the GDS alone, so the extracted timing does not see it;
-it keeps the kit's fill spacing from every wire.
+Metal fill is part of the finished database. The kit's fill script draws it on Metal1
+to TopMetal2, then fill of our own tops up Metal2 to Metal5, because the kit's squares
+need a free cell of their whole pitch on a fixed grid and leave the slots between routed
+wires nearly empty. Our fill tops up each 100 um tile below 35% to 35%, with rectangles of
+1 to 5 um kept 0.42 um from any metal, and enters an SRAM's outline only on Metal5, which
+the SRAMs do not draw. The 800 um windows then stay above the kit's 25%. Both keep 2 um
+from every clock wire on its own layer and 1 um on the layers above and below, and the
+same from the nets of every path within 0.5 ns of failing setup, because fill there costs
+insertion delay and slack. The shapes go into the DEF's ``FILLS`` section, and the GDS
+streams them from there. The flow times the filled database with the fill as grounded
+metal, which counts more capacitance than floating fill does. Activ and GatPoly fill lie
+only in the GDS, in the band between the core and the pad cells, since decap covers most
+free sites of the core and the technology view has no Activ layer.
