@@ -2,17 +2,17 @@ name,figure,value
 awaji_chip,bench_fsync_to_dout_cycles,0
 awaji_chip,bench_rx_channels,32
 awaji_chip,bench_tx_channels,32
-awaji_chip,cell_area_um2,1.35987e+06
+awaji_chip,cell_area_um2,1.33199e+06
 awaji_chip,core_area_um2,5.10075e+06
 awaji_chip,die_area_um2,9.1536e+06
-awaji_chip,excepted_endpoints,31564
+awaji_chip,excepted_endpoints,31572
 awaji_chip,exceptions,18
-awaji_chip,hold_slack_ns,0.067829
+awaji_chip,hold_slack_ns,0.072165
 awaji_chip,max_delays_ns,28.4745
 awaji_chip,multicycles,3
 awaji_chip,period_ns,8.4745
-awaji_chip,power_mw,44.3279
-awaji_chip,setup_slack_ns,0.21863
-awaji_chip,synth_cells,45746
-awaji_chip,timed_endpoints,118067
-awaji_chip,wire_length_um,4.94629e+06
+awaji_chip,power_mw,44.2134
+awaji_chip,setup_slack_ns,0.197247
+awaji_chip,synth_cells,45741
+awaji_chip,timed_endpoints,118103
+awaji_chip,wire_length_um,4.84942e+06
