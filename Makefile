@@ -176,17 +176,21 @@ ir-mbist: check-netlist
 	  exit $$status
 
 # The flow's timing of every output port against sign-off's, within 2% of the port's clock period in every
-# mode at the slow and fast corners; it reads sign-off's reports, so it runs after sign-off
+# mode at the slow and fast corners; it reads sign-off's reports, so it runs after sign-off. Sign-off's
+# extraction does not see the metal fill, so the flow's side is its extraction of the finished design before
+# fill, which holds the pad nets' model to sign-off's alone.
+SIGNOFF_DIR ?= build/signoff/awaji_chip
+
 .PHONY: port-check
 port-check:
 	@mkdir -p $(CHECK_DIR)/ports
 	@status=0; for mode in func shift mbist; do rm -f $(CHECK_DIR)/ports_$$mode.tsv; \
-	  PORTS_MODE=$$mode PORTS_SDC=constraints/$$mode.sdc PORTS_LAYOUT=$(FINAL_DB) PORTS_SPEF=$(FLOW_DIR)/11_finish.spef \
+	  PORTS_MODE=$$mode PORTS_SDC=constraints/$$mode.sdc PORTS_LAYOUT=$(FINAL_DB) PORTS_SPEF=$(FLOW_DIR)/11_unfilled.spef \
 	    PORTS_WORK=$(CHECK_DIR)/ports PORTS_REPORT=$(CHECK_DIR)/ports_$$mode.tsv \
 	    $(RUN_LAYOUT_SCRIPT) scripts/compare_ports.tcl > $(CHECK_DIR)/ports_$$mode.log 2>&1 || \
 	    { tail -5 $(CHECK_DIR)/ports_$$mode.log; status=1; }; \
 	done; test $$status = 0 || { echo "port-check: FAIL (the flow's port timing did not run)"; exit 1; }
-	python3 scripts/compare_ports.py --signoff build/signoff/awaji_chip --layout $(FLOW_DIR)/final.def \
+	python3 scripts/compare_ports.py --signoff $(SIGNOFF_DIR) --layout $(FLOW_DIR)/final.def \
 	  --report $(CHECK_DIR)/ports.rpt $(CHECK_DIR)/ports_func.tsv $(CHECK_DIR)/ports_shift.tsv $(CHECK_DIR)/ports_mbist.tsv
 
 # The project's checks on bad inputs that the recipes in tests/cases build from the real ones, where every

@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
   odb::dbInst_destroy $inst
 }
 
+# Metal fill is left out of the abstract: the kit's fill squares on the top metals lie beside the bond pads,
+# and their obstructions would cover the pins
+foreach fill [$block getFills] {
+  odb::dbFill_destroy $fill
+}
+
 # Each port's pins are replaced by its bond pads, where the die is joined. The database puts a signal port on
 # its bond pad's Metal5 alone, and VDD and VSS on the grid's straps and on every supply pad but the west side's.
 foreach bterm [$block getBTerms] {
