@@ -300,18 +300,18 @@ The tester drives every input 5 to 10 ns after the rising edge of the scan clock
 ``core_clk`` pad and strobes the outputs 10 ns before the next rising edge
 (``constraints/shift.sdc``). The resets are released away from shift edges. Each chain
 ends on the functional output flop of its pad, and a chain changes clock tree only through
-a lockup latch. The chains of the last run (run 17, 9ff21ff) are balanced, so one load
-takes 2,140 shift cycles (85.6 us at 25 MHz).
+a lockup latch. The chains of run 19 (0727e32) hold 12,844 flops, so one load takes 2,141
+shift cycles (85.6 us at 25 MHz).
 
 =====  ===============  ===============  =====  ===============
 chain  scan input       scan output      flops  lockup latches
 =====  ===============  ===============  =====  ===============
-0      ``tdm_din[0]``   ``tdm_dout[0]``  2,140  2
-1      ``tdm_din[1]``   ``tdm_dout[1]``  2,140  2
-2      ``tdm_din[2]``   ``tdm_dout[2]``  2,140  1
-3      ``tdm_din[3]``   ``tdm_dout[3]``  2,140  1
-4      ``tdm_bclk``     ``status[1]``    2,140  1
-5      ``tdm_fsync``    ``status[0]``    2,140  2
+0      ``tdm_din[0]``   ``tdm_dout[0]``  2,141  2
+1      ``tdm_din[1]``   ``tdm_dout[1]``  2,141  2
+2      ``tdm_din[2]``   ``tdm_dout[2]``  2,141  1
+3      ``tdm_din[3]``   ``tdm_dout[3]``  2,141  1
+4      ``tdm_bclk``     ``status[1]``    2,141  1
+5      ``tdm_fsync``    ``status[0]``    2,139  2
 =====  ===============  ===============  =====  ===============
 
 Capture cycles (``scan_en`` low with ``test_mode`` high) have no constraints of their

@@ -266,7 +266,9 @@ while a transfer is pending and outlives it. The ``resets`` run now starts such 
 two TCK after the Update-DR of its first write, with port B disabled in the scanned
 vector. A copy of the RTL with that mutant fails the run three ways: TDO changes during
 the scan (146 ones in 1,211 bits), the shifted vector it loads stops both ports, and the
-read back before the ``rst_n`` test differs at ring bit 0.
+read back before the ``rst_n`` test differs at ring bit 0. With the RTL of the P8 and P12
+fixes, sign-off drew the same mutants, and the whole run of that RTL (run 19) caught
+92 as well: 27 of 30 and 19 of 20, with survivors 8, 13, 19 and 94 as above.
 
 Layout checks
 -------------
