@@ -35,4 +35,5 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 16   2a280fa  whole sign-off run          met       0.000     -0.010     -         33   -           ``signoff_runs.rst``
 17   9ff21ff  ``make signoff``            0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
 18   de4a6ff  sign-off with ``--record``  0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
+19   0727e32  ``make signoff``, record    0.197     0.000     0.072      -         0    1.332       ``release.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

@@ -10,69 +10,78 @@ tested through JTAG. The die has 64 pads and 11 SRAM macros.
 
 ![finished layout](doc/layout.png)
 
-The picture is drawn by `make readme-picture` from the finished DEF of run 17 (9ff21ff).
+The picture is drawn by `make readme-picture` from the finished DEF of run 19 (0727e32).
 
-The layout runs from the RTL to a GDS with seal ring and fill, and a whole sign-off run
-on it ends `SIGNOFF PASS awaji_chip: 29 passed` (run 18, de4a6ff, which also wrote
-`runs/signoff.csv`). The run before it (run 17, 9ff21ff, the same layout) passed the same
-checks and stopped only at the missing record. The RTL is frozen (see below).
+The layout runs from the RTL to a GDS with seal ring and metal fill in the database, and
+`make signoff` from a clean checkout of 0727e32 ended `SIGNOFF PASS awaji_chip: 29 passed`
+(run 19, which also wrote `runs/signoff.csv`). Release 1.0 is described at the end.
 
 ## RTL freeze
 
-The RTL of e58928f is frozen; it is unchanged in every later commit. A change to it now
-needs a reason from a report, a review or a failing test. At 53% utilization the frozen
-netlist (42,597 logic cells, 1.191 mm2 of standard cells after synthesis, 1.453 mm2 of
-macros) gives this outline, with the core at 1.3:1:
+The RTL was frozen at e58928f. Since then it has changed once, for the fixes of review
+findings P8 and P12 (f4ebb63), each with a testbench case that fails on the frozen RTL.
+Any further change needs a reason from a report, a review or a failing test. The outline
+is fixed in the flow's settings from the frozen netlist at 53% utilization, with the core
+at 1.3:1, and the specification's limits hold the die area as a goal:
 
 | outline | width x height | area |
 |---|---|---|
 | core | 2575.20 x 1980.72 um | 5,100,750 um2 |
-| die | 3335.52 x 2744.28 um | 9,153,601 um2 (sign-off's `die_area_um2`) |
+| die | 3335.52 x 2744.28 um | 9,153,601 um2 (sign-off's `die_area_um2`, at most 9,153,601) |
 
-The figures are those of the whole sign-off run 17 (9ff21ff); detailed placement reached
-52.99%. The die adds 60 um from the core to the supply rings, 180 um of pad cells and
-140 um of bond pads and seal ring on each side.
+The die adds 60 um from the core to the supply rings, 180 um of pad cells and 140 um of
+bond pads and seal ring on each side. The floorplan check holds the placed design to this
+outline and to 53% within 1.5 points (52.97% in run 19).
 
 ## Targets and results
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| standard cells (logic cells) | about 32,000 first estimated; 42,600 planned from the trial synthesis at `CONTEXTS` = 4 (the specification's section Size) | 42,597 (45,746 with buffers and ties) | run 17 (sign-off), 9ff21ff |
+| standard cells (logic cells) | about 32,000 first estimated; 42,600 planned from the trial synthesis at `CONTEXTS` = 4 (the specification's section Size) | 42,706 (45,741 with buffers and ties) | run 19, 0727e32 |
 | stream contexts | 4 to 12, nearest 32,000 cells | 4 | run 4 (trial synthesis), 6634ce5 |
-| core outline, utilization | 1.3:1, 53% | 2575.20 x 1980.72 um, 52.99% placed | run 17, 9ff21ff |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending | run 18, de4a6ff |
-| setup and hold, every mode and corner, extracted | no negative slack | setup +0.219 ns (func, slow), hold +0.068 ns (shift, fast) | run 17, 9ff21ff |
-| clock trees, slow corner, func | (own check) | insertion 2.23 to 2.48 ns and skew 0.25 ns on core_clk, 0.24 ns on rmii_clk, 0.34 ns on tck | run 17, 9ff21ff |
-| router violations, DRC, LVS | none, clean, clean | 0, 0 (863 Pad.fR of the kit's bond pads noted by sign-off), clean | run 17, 9ff21ff |
-| antennas | none | sign-off's antenna check clean | run 17, 9ff21ff |
-| metal and active density | the kit's density rules | met (sign-off's DRC with density rules) | run 17, 9ff21ff |
-| static IR drop at the workload's power | 1.6% | 0.18% (2.15 mV), 44.3 mW | run 17, 9ff21ff |
-| static IR drop at MBIST group activity | 1.6% | 0.76% at worst (group 2, VSS), supply pads as the only sources | run 17, 9ff21ff |
-| SFD to timestamp capture | at most 4 REF_CLK cycles, constant | 2, on both ports over 40 frames each | run 17, 9ff21ff |
-| scan shift, four-state reset | every chain, no unknown control output | six chains of 2,140 flops, 9 lockup latches; no unknown output after reset | run 17, 9ff21ff |
-| TopMetal2 spacing beside wide lines | 5 um | kept (175 supply shapes) | run 17, 9ff21ff |
-| decap share of free sites | at least 50% | 80.5% | run 17, 9ff21ff |
-| spares | about 1% of instances, every site within 200 um | 0.95%, 185.1 um | run 17, 9ff21ff |
-| RTL coverage by the bench | 90% of lines and branches | lines 96.8%, branches 95.2% | run 17, 9ff21ff |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 18 of 20 | run 18, de4a6ff |
-| receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 17, 9ff21ff |
-| FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 17, 9ff21ff |
+| core outline, utilization | 1.3:1, 53%, fixed at RTL freeze | 2575.20 x 1980.72 um, 52.97% placed | run 19, 0727e32 |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending | run 19, 0727e32 |
+| setup and hold, every mode and corner, extracted | no negative slack | setup +0.197 ns (TDO, func, slow), hold +0.072 ns (shift, fast) | run 19, 0727e32 |
+| the same on the filled database (the flow's extraction, fill as grounded metal) | no negative slack | core clock setup +0.347 ns (+0.589 before fill), TDO +0.184 ns, hold +0.087 ns (fast) | run 19, 0727e32 |
+| output ports, the flow's timing against sign-off's | within 2% of the clock period | 204 of 204 figures, at most 0.100 ns apart | run 19, 0727e32 |
+| clock trees, slow corner, func | (own check) | insertion 2.40 to 2.70 ns and skew 0.30 ns on core_clk, 0.21 ns on rmii_clk, 0.31 ns on tck | run 19, 0727e32 |
+| router violations, DRC, LVS | none, clean, clean | 0, 0 (Pad.fR of the kit's bond pads noted by sign-off), clean | run 19, 0727e32 |
+| antennas | none | sign-off's antenna check clean | run 19, 0727e32 |
+| metal and active density | the kit's density rules | met (sign-off's DRC with density rules, on the fill of the database) | run 19, 0727e32 |
+| static IR drop at the workload's power | 1.6% | 0.17% (2.06 mV), 44.2 mW | run 19, 0727e32 |
+| static IR drop at MBIST group activity | 1.6% | 0.68% at worst (group 0, VSS, 67.6 mW), supply pads as the only sources | run 19, 0727e32 |
+| SFD to timestamp capture | at most 4 REF_CLK cycles, constant | 2, on both ports over 40 frames each | run 19, 0727e32 |
+| scan shift on the final netlist | every chain | six chains of 2,141 and 2,139 flops, 9 lockup latches, at 25 MHz | run 19, 0727e32 |
+| MBIST on the final netlist | every macro | the whole March test of all 11 macros passes; a planted stuck bit fails that macro alone | run 19, 0727e32 |
+| four-state reset | no unknown control output | none after reset, RTL and final netlist | run 19, 0727e32 |
+| TopMetal2 spacing beside wide lines | 5 um | kept | run 19, 0727e32 |
+| decap share of free sites | at least 50% | 79.9% | run 19, 0727e32 |
+| spares | about 1% of instances, every site within 200 um | 1.00%, 193.5 um | run 19, 0727e32 |
+| RTL coverage by the bench | 90% of lines and branches | lines 96.8%, branches 95.2% | run 19, 0727e32 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | run 19, 0727e32 |
+| receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 19, 0727e32 |
+| FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 19, 0727e32 |
 
-Figures name the run record in `runs/` and the commit that made them. Short excerpts of
-the sign-off reports are in `runs/signoff_runs.rst`.
+Figures name the run record in `runs/` and the commit that made them. The worst paths,
+clock trees, IR drop and test results of the release run are excerpted in
+`runs/final_reports.rst`, and the runs themselves are described in `runs/release.rst`.
 
 ## Open list
 
-- All twelve testbench runs pass; `tb/pending` is empty, and nothing is pending in sign-off (no `signoff/pending`).
-- The flow's own extraction puts 1.62 pF of pad and bond-pad metal on each output pad's
-  net, on top of the 10 pF board load, and so reads the TDO path 0.13 ns short, where
-  sign-off's timing of the same layout meets it with +0.219 ns. The ECO stage tries it
-  on every run and leaves it.
-- The metal fill lies in the GDS alone, so the extracted timing does not see it; it keeps
-  the kit's fill spacing of 0.42 um from every wire.
-- Mutant 92 (a CONFIG scan that overlaps the end of a transfer) is not driven by any
-  run; the other survivors are explained in `doc/verification.rst`.
-- Findings P3, P8, P9, P10 and P12 of the design review are open (see `doc/design_review.rst`).
+- tool: sign-off's extraction ignores the metal fill in the DEF, so its timing and IR see
+  the finished database without fill (seen by extracting with and without the fill: equal
+  SPEF files, `runs/fill_timing.rst`). The flow's own extraction of the filled database,
+  with the fill as grounded metal, stands in; it is the table's second timing row. On the
+  output ports the fill costs up to 0.31 ns in that model (`tdm_dout[3]`, which keeps 4.0 ns).
+- Findings P3 and P9 of the design review stay host rules and P10 and P17 listed
+  weaknesses, each with its reason in the review table. P16 (the memory test draws more
+  than the workload) is covered by the MBIST IR check.
+- Mutant survivors 8, 13, 19 and 94 show nothing at the pins that the interface
+  description fixes; the reasons are in the verification plan, section Mutants.
+- The kit's extra DRC rules are left out, as sign-off does at a release over 10,000 cells.
+- The timing models in the hand-off views cover the functional mode, leave the board's 5%
+  derate out of their arcs and give the I/O supply at the core voltage.
+- `tb/pending` is empty and nothing is pending in sign-off (no `signoff/pending`).
 
 ## Using the repository
 
@@ -85,8 +94,11 @@ the sign-off reports are in `runs/signoff_runs.rst`.
 | `make flow` | synthesis and layout through detailed placement, and the placed picture |
 | `make equiv` | equivalence of the placed netlist with the RTL |
 | `make gds` | the layout on to the clock trees, routing, the timing ECO, spares, decap and fill, and the GDS with seal ring and fill |
-| `make checks` | the project's own checks on the finished layout: scan shift, four-state reset, clock trees, SFD-to-timestamp latency and IR at MBIST activity |
-| `make signoff` | from a clean checkout: the GDS, the floorplan and finish checks, `make checks`, then a whole sign-off run (about 80 minutes, 30 GB); fails if any step fails |
+| `make checks` | the project's own checks on the finished layout: scan shift, four-state reset, clock trees, SFD-to-timestamp latency, IR at MBIST activity and the whole memory test |
+| `make signoff` | from a clean checkout: the GDS, the floorplan and finish checks, `make checks`, `make selftest`, a whole sign-off run (about 70 minutes, 30 GB; `SIGNOFF_FLAGS=--record` or `--release` pass on), the port comparison and `make handoff`; fails if any step fails |
+| `make selftest` | every own check run on its bad inputs in `tests/cases`, each of which must fail |
+| `make handoff` | the hand-off views in `build/handoff`: GDS, LVS netlists, netlist, SPEF per corner, SDC per mode, LEF abstract, Liberty models, pad list |
+| `make pad-list`, `make unit-share` | the generated tables `doc/pad_list.rst` and `doc/unit_share.rst` |
 | `make readme-picture` | the layout picture below |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
@@ -111,6 +123,7 @@ OpenROAD draws the pictures, and `rumur` (from Debian) checks the protocol model
 | `scripts/` | the CI and sign-off steps and the project's own layout checks |
 | `signoff/` | the sign-off configuration and the specification's limits |
 | `views/` | the bond pad's Liberty view and model, which the kit lacks |
-| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the design review, the verification plan |
+| `doc/` | the specification (`plan.rst`), the interface (`interface.rst`), the integration notes, the design review, the verification plan |
 | `runs/` | the run table and the records of runs that decided something |
 | `tools/` | everything that names the synthesis, layout and equivalence tools |
+| `tests/` | bad inputs for the project's own checks (`tests/cases`); nothing is taken from elsewhere |
