@@ -123,8 +123,8 @@ Board timing
 ------------
 
 The constraints time every port against its clock at the pin. Every input is timed with
-a 1 ns transition and every output into a 10 pF board load, with 5% on-chip variation on
-cell and net delays (``constraints/board.sdc``). The table gives the functional mode
+a 1 ns transition and every output into the 10 pF board load plus its own bond pad
+(0.12 pF), with 5% on-chip variation on cell and net delays (``constraints/board.sdc``). The table gives the functional mode
 (``constraints/func.sdc``), which the memory test mode uses unchanged
 (``constraints/mbist.sdc``).
 
@@ -329,21 +329,21 @@ running), and power and IR are taken at the typical corner.
 =================================  ==========================================  ================
 figure                             value                                       run, commit
 =================================  ==========================================  ================
-sign-off verdict                   SIGNOFF PASS, 29 checks                     run 18, de4a6ff
-worst setup and hold slack, every  setup +0.219 ns (func, slow), hold          run 17, 9ff21ff
-mode and corner                    +0.068 ns (shift, fast)
-logic cells                        42,597 (45,746 with buffers and ties)       run 17, 9ff21ff
-clock trees, slow corner, func     ``core_clk`` insertion 2.23 to 2.48 ns and  run 17, 9ff21ff
-                                   skew 0.25 ns, skew 0.24 ns on ``rmii_clk``
-                                   and 0.34 ns on ``tck``
-last SFD dibit to timestamp        2 REF_CLK cycles, constant, on both ports   run 17, 9ff21ff
+sign-off verdict                   SIGNOFF PASS, 29 checks                     run 19, 0727e32
+worst setup and hold slack, every  setup +0.197 ns (TDO, func, slow), hold     run 19, 0727e32
+mode and corner                    +0.072 ns (shift, fast)
+logic cells                        42,706 (45,741 with buffers and ties)       run 19, 0727e32
+clock trees, slow corner, func     ``core_clk`` insertion 2.40 to 2.70 ns and  run 19, 0727e32
+                                   skew 0.30 ns, skew 0.21 ns on ``rmii_clk``
+                                   and 0.31 ns on ``tck``
+last SFD dibit to timestamp        2 REF_CLK cycles, constant, on both ports   run 19, 0727e32
 capture
-FSYNC to the first TDM output bit  0 core cycles                               run 17, 9ff21ff
-power at the workload              44.3 mW, of which 2.8 mW in the pad cells   run 17, 9ff21ff
-static IR drop at the workload     0.18% (2.15 mV) against 1.6%                run 17, 9ff21ff
-power with one memory test group   67.4 mW at worst (groups 0 and 1)           run 17, 9ff21ff
+FSYNC to the first TDM output bit  0 core cycles                               run 19, 0727e32
+power at the workload              44.2 mW, of which 2.8 mW in the pad cells   run 19, 0727e32
+static IR drop at the workload     0.17% (2.06 mV) against 1.6%                run 19, 0727e32
+power with one memory test group   67.7 mW at worst (group 1)                  run 19, 0727e32
 running
-static IR drop with one memory     0.76% at worst (group 2, VSS) against 1.6%  run 17, 9ff21ff
+static IR drop with one memory     0.68% at worst (group 0, VSS) against 1.6%  run 19, 0727e32
 test group running
 =================================  ==========================================  ================
 
@@ -397,18 +397,14 @@ voltage.
 Open items
 ----------
 
-The README's Open list is the full list. In short, besides the metal fill above:
+The README's Open list is the full list. In short:
 
-* The flow's extraction puts 1.62 pF of pad and bond-pad metal on each output pad's net
-  on top of the board load, and so reads the TDO path 0.13 ns short, where sign-off's
-  timing of the same layout meets it. The hand-off parasitics come from the flow's
-  extraction and carry that metal.
-* Mutant 92 (a CONFIG scan that overlaps the end of a transfer) is not driven by any
-  testbench run.
-* Findings P3, P8, P9, P10 and P12 of the design review are open. The host rules above
-  cover P3, P8 and P9, and P10 only affects what the first CONFIG scan reads back. P12 (a
-  frame count reload that moves the count back onto a transmit packet still being sent)
-  has no rule and no run.
-
-Beyond that list, capture cycles in test mode are not timed and the memory test has been
-simulated on the final netlist only in the short windows of the IR check.
+* Sign-off's extraction ignores the metal fill, so its timing and IR see the database
+  without fill. The flow's extraction with the fill as grounded metal stands in, and the
+  hand-off parasitics are that extraction. The fill costs up to 0.31 ns on the output
+  ports in that model (``tdm_dout[3]``, which keeps 4.0 ns).
+* Findings P3 and P9 of the design review stay host rules (above), and P10 and P17 listed
+  weaknesses: the ring stages read back unknown before the first CONFIG scan, and a
+  Delay_Req exchange from before a step of the master's time can disturb the first
+  setting of the wallclock after it.
+* Capture cycles in test mode are not timed, and no test patterns exist.

@@ -450,7 +450,9 @@ early TCK branch of about 0.25 ns, which the 2 ns port-skew allowance of TCK per
 
 The output pads' Liberty states limits of about 2 pF and 1.2 ns, below any board load,
 although its tables reach 15 pF for the 16 mA pad. The board load stays 10 pF and each
-output pad's outside pin is held to its tables' range.
+output pad's outside pin is held to its tables' range. The constraints add the bond pad's
+own metal, 0.12 pF, to that load, because the pad's net has no routed wire and no
+extraction counts it (worked out in the run record of the pad net capacitance).
 
 Power
 -----
