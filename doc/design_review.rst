@@ -72,7 +72,7 @@ Findings of the plan review
      - moderate
      - MBIST started with the core running broke the macro's rule around A_BIST_EN and sent March data as headers.
      - MBIST starts only with the core held, A_MEN low around each A_BIST_EN change, and the datapath reset after it.
-     - bench ``mbist`` (entered from traffic, no frame leaves); the gate-level run is open
+     - bench ``mbist`` (entered from traffic, no frame leaves); ``make mbist-sim``, the whole March test of all 11 macros through the TAP on the final netlist, with a planted fault that fails its macro alone
    * - R11
      - serious
      - The TDM output cannot meet 4 ns from the clock pin in one cycle.
