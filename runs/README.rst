@@ -36,4 +36,5 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 17   9ff21ff  ``make signoff``            0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
 18   de4a6ff  sign-off with ``--record``  0.219     0.000     0.068      19        0    1.360       ``signoff_runs.rst``
 19   0727e32  ``make signoff``, record    0.197     0.000     0.072      -         0    1.332       ``release.rst``
+20   9d300c8  ``make signoff``, release   0.197     0.000     0.072      -         0    1.332       ``release.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

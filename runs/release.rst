@@ -51,6 +51,29 @@ Two steps of the same ``make signoff`` failed after sign-off had passed:
   and the abstract drew them as obstructions. The abstract now leaves the fill out, and
   ``make handoff`` passed on run 19's layout.
 
+Run 20, the release bars
+------------------------
+
+At 9d300c8, which adds to 0727e32 only the record, the two script fixes above and
+documents, ``SIGNOFF_FLAGS=--release make signoff`` ran in the same clone. Every layout
+stage's inputs were unchanged, so the layout stage took 1 s and the layout is run 19's.
+The project's checks and the self-test passed again, and sign-off ran every check with the
+release bars in 65 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1753 s
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  mutants      2 of 2 items passed, 2546 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS awaji_chip: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS ports (29 s)
+   PASS handoff (27 s)
+   13 passed, 0 failed
+
+Its figures equal run 19's, and the record check compared all 19 items with
+``runs/signoff.csv``. ``runs/final_reports.rst`` holds this run's excerpts.
+
 Fill and timing
 ---------------
 

@@ -14,7 +14,8 @@ The picture is drawn by `make readme-picture` from the finished DEF of run 19 (0
 
 The layout runs from the RTL to a GDS with seal ring and metal fill in the database, and
 `make signoff` from a clean checkout of 0727e32 ended `SIGNOFF PASS awaji_chip: 29 passed`
-(run 19, which also wrote `runs/signoff.csv`). Release 1.0 is described at the end.
+(run 19, which also wrote `runs/signoff.csv`). The release bars then passed on the same
+layout (run 20); see Release 1.0 below.
 
 ## RTL freeze
 
@@ -43,7 +44,7 @@ outline and to 53% within 1.5 points (52.97% in run 19).
 | sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending | run 19, 0727e32 |
 | setup and hold, every mode and corner, extracted | no negative slack | setup +0.197 ns (TDO, func, slow), hold +0.072 ns (shift, fast) | run 19, 0727e32 |
 | the same on the filled database (the flow's extraction, fill as grounded metal) | no negative slack | core clock setup +0.347 ns (+0.589 before fill), TDO +0.184 ns, hold +0.087 ns (fast) | run 19, 0727e32 |
-| output ports, the flow's timing against sign-off's | within 2% of the clock period | 204 of 204 figures, at most 0.100 ns apart | run 19, 0727e32 |
+| output ports, the flow's timing against sign-off's | within 2% of the clock period | 204 of 204 figures, at most 0.100 ns apart | run 20, 9d300c8 |
 | clock trees, slow corner, func | (own check) | insertion 2.40 to 2.70 ns and skew 0.30 ns on core_clk, 0.21 ns on rmii_clk, 0.31 ns on tck | run 19, 0727e32 |
 | router violations, DRC, LVS | none, clean, clean | 0, 0 (Pad.fR of the kit's bond pads noted by sign-off), clean | run 19, 0727e32 |
 | antennas | none | sign-off's antenna check clean | run 19, 0727e32 |
@@ -82,6 +83,28 @@ clock trees, IR drop and test results of the release run are excerpted in
 - The timing models in the hand-off views cover the functional mode, leave the board's 5%
   derate out of their arcs and give the I/O supply at the core voltage.
 - `tb/pending` is empty and nothing is pending in sign-off (no `signoff/pending`).
+
+## Release 1.0
+
+Release 1.0 is the layout of run 19, built by `make signoff` from a clean checkout of
+0727e32, whose design inputs are unchanged in 9d300c8. At 9d300c8 the same build then ran
+`SIGNOFF_FLAGS=--release make signoff` (run 20): the layout stage found nothing to redo, the
+project's checks and self-test passed, `signoff run --release` ended
+`SIGNOFF PASS awaji_chip: 30 passed` with every figure within 2% of `runs/signoff.csv`, the
+port comparison passed 204 of 204, and `make handoff` built and read back every view. The
+targets above come from these two runs, and `runs/final_reports.rst` holds the release
+run's worst paths, clock trees, IR drop and test results.
+
+Closed in this release: the fixed outline, the metal fill in the database and timed by
+the flow, the pad nets modelled alike by the flow and sign-off, review findings P8 and P12
+(fixed in the RTL with failing cases first), mutant 92 (caught), the memory test and scan
+shift on the final netlist, the hand-off views, and the integration notes.
+
+Still open, each with its reason in the open list: sign-off's extraction ignores the fill
+(a tool limitation, with the flow's extraction standing in), P3 and P9 as host rules, P10
+and P17 as listed weaknesses, four mutant survivors that nothing at the pins can show, the
+kit's extra DRC rules, which a release of this size leaves out, and the limits of the
+timing models.
 
 ## Using the repository
 
