@@ -12,7 +12,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/bondpad_70x70.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: ci test model model-test bench signoff-function early floorplan-check readme-picture clean-flow signoff unit-share
+.PHONY: ci test model model-test bench bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff unit-share
 
 # The checks that every landing passes
 ci test:
@@ -35,10 +35,28 @@ bench:
 signoff:
 	bash scripts/signoff.sh
 
-# Sign-off's function checks on the RTL and the testbench of the current release (1.1, the patched sources),
-# coverage and mutants included
-signoff-function: eco-sources
-	signoff run signoff/awaji_chip_eco.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+# Sign-off's function checks on rtl/ and tb/, coverage and mutants included
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Sign-off's bench check at each core_clk period that the bench must hold at, each on a copy of design.json
+# and of the configuration with that period, and each with its own reports under build/signoff/bench_PERIOD.
+# Every window run prints one summary line per burst sweep, with how often the swept period stayed silent and
+# how often it played.
+BENCH_PERIODS := 7.5 8.0 8.4745
+BENCH_CORES ?= 8
+bench-periods:
+	@status=0; for period in $(BENCH_PERIODS); do \
+	  python3 scripts/period_config.py --period $$period --config $(SIGNOFF_CONFIG) --out build/bench_periods/$$period \
+	    > /dev/null || exit 1; \
+	  signoff run build/bench_periods/$$period/$(notdir $(SIGNOFF_CONFIG)) --only bench -j $(BENCH_CORES) \
+	    --out build/signoff/bench_$$period > build/bench_periods/$$period/signoff.log 2>&1 || status=1; \
+	  echo "core_clk $$period ns:"; \
+	  grep -E "^(PASS|FAIL|ERROR) |^ +(fail|error|note)|^figures:" build/bench_periods/$$period/signoff.log | sed 's/^ */  /'; \
+	  grep -h "burst sweep summary" build/signoff/bench_$$period/bench/run.test=window.log | sed 's/^/  /' \
+	    || { echo "  no burst sweep summary in the window run"; status=1; }; \
+	done; \
+	test $$status = 0 || { echo "bench-periods: FAIL"; exit 1; }
 
 # Sign-off's constraint and tap checks on the placed design
 early: $(PLACED_DEF)
@@ -259,45 +277,63 @@ pad-list:
 	@test -s $(FLOW_DIR)/final.def || { echo "pad-list: FAIL (no $(FLOW_DIR)/final.def)"; exit 1; }
 	$(PAD_LIST) --rst doc/pad_list.rst
 
-# Release 1.0, rebuilt from the commit in eco/release-1.0.commit into build/release-1.0/src, whose own make gds
-# writes the layout into its own build folder there. Later stages take the results from these folders.
+# Releases 1.0 and 1.1, each rebuilt from the commit that its file in eco/ names, into build/release-N/src,
+# whose own make writes the layout into its own build folder there. Later stages take the results from those
+# folders.
 RELEASE_1_0_COMMIT_FILE := eco/release-1.0.commit
 RELEASE_1_0_DIR := build/release-1.0
 RELEASE_1_0_SRC := $(RELEASE_1_0_DIR)/src
 RELEASE_1_0_FLOW := $(RELEASE_1_0_SRC)/build/flow
 RELEASE_1_0_SYNTH := $(RELEASE_1_0_SRC)/build/synth
+RELEASE_1_1_COMMIT_FILE := eco/release-1.1.commit
+RELEASE_1_1_DIR := build/release-1.1
+RELEASE_1_1_SRC := $(RELEASE_1_1_DIR)/src
 
-# The release's make must see none of the variables of this make, whether set here, on the command line or
+# A release's make must see none of the variables of this make, whether set here, on the command line or
 # in MAKEFLAGS, since any of them could change its settings. It keeps the rest of the environment, and the
 # kit and flow locations are passed on as they are here. MAKE is expanded through this variable, so that
 # make -n only prints the command.
-RELEASE_1_0_MAKE = env $(foreach name,$(filter-out SHELL,$(.VARIABLES)),$(if $(findstring $(origin $(name)),file override command line),-u $(name))) \
+RELEASE_MAKE = env $(foreach name,$(filter-out SHELL,$(.VARIABLES)),$(if $(findstring $(origin $(name)),file override command line),-u $(name))) \
   -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MAKEFILES -u GNUMAKEFLAGS \
-  PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) -C $(RELEASE_1_0_SRC)
+  PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) -C
 
-# The tree is extracted again only when it is missing or its stamp names another commit, so a finished
-# layout is kept and the release's own content stamps leave nothing to redo
-.PHONY: release-1.0
+# The tree of release $(1) is extracted again only when it is missing or its stamp names another commit, so a
+# finished layout is kept and the release's own content stamps leave nothing to redo.
+define extract_release
+commit=$$(cat $(2)); \
+  echo "$$commit" | grep -qxE '[0-9a-f]{40}' || { echo "release-$(1): $(2) holds no full commit hash"; exit 1; }; \
+  git cat-file -e "$$commit^{commit}" 2> /dev/null || \
+    { echo "release-$(1): commit $$commit is not in this clone (shallow?); clone the repository in full"; exit 1; }; \
+  if [ -d $(3)/src ] && [ "$$(cat $(3)/src.commit 2> /dev/null)" = "$$commit" ]; then \
+    echo "release-$(1): $(3)/src is commit $$commit"; \
+  else \
+    echo "release-$(1): extracting commit $$commit into $(3)/src"; \
+    rm -rf $(3)/src $(3)/src.new $(3)/src.commit $(3)/src.tar; \
+    mkdir -p $(3)/src.new; \
+    git archive -o $(3)/src.tar "$$commit" && tar -xf $(3)/src.tar -C $(3)/src.new \
+      || { echo "release-$(1): extracting $$commit failed"; exit 1; }; \
+    rm $(3)/src.tar; \
+    mv $(3)/src.new $(3)/src; \
+    echo "$$commit" > $(3)/src.commit; \
+  fi
+endef
+
+.PHONY: release-1.0 release-1.1
 release-1.0:
-	@commit=$$(cat $(RELEASE_1_0_COMMIT_FILE)); \
-	  echo "$$commit" | grep -qxE '[0-9a-f]{40}' || { echo "release-1.0: $(RELEASE_1_0_COMMIT_FILE) holds no full commit hash"; exit 1; }; \
-	  git cat-file -e "$$commit^{commit}" 2> /dev/null || \
-	    { echo "release-1.0: commit $$commit is not in this clone (shallow?); clone the repository in full"; exit 1; }; \
-	  if [ -d $(RELEASE_1_0_SRC) ] && [ "$$(cat $(RELEASE_1_0_DIR)/src.commit 2> /dev/null)" = "$$commit" ]; then \
-	    echo "release-1.0: $(RELEASE_1_0_SRC) is commit $$commit"; \
-	  else \
-	    echo "release-1.0: extracting commit $$commit into $(RELEASE_1_0_SRC)"; \
-	    rm -rf $(RELEASE_1_0_SRC) $(RELEASE_1_0_DIR)/src.new $(RELEASE_1_0_DIR)/src.commit $(RELEASE_1_0_DIR)/src.tar; \
-	    mkdir -p $(RELEASE_1_0_DIR)/src.new; \
-	    git archive -o $(RELEASE_1_0_DIR)/src.tar "$$commit" && tar -xf $(RELEASE_1_0_DIR)/src.tar -C $(RELEASE_1_0_DIR)/src.new \
-	      || { echo "release-1.0: extracting $$commit failed"; exit 1; }; \
-	    rm $(RELEASE_1_0_DIR)/src.tar; \
-	    mv $(RELEASE_1_0_DIR)/src.new $(RELEASE_1_0_SRC); \
-	    echo "$$commit" > $(RELEASE_1_0_DIR)/src.commit; \
-	  fi
+	@$(call extract_release,1.0,$(RELEASE_1_0_COMMIT_FILE),$(RELEASE_1_0_DIR))
 	@echo "release-1.0: make gds in $(RELEASE_1_0_SRC)"
-	@$(RELEASE_1_0_MAKE) gds
+	@$(RELEASE_MAKE) $(RELEASE_1_0_SRC) gds
 
-# Release 1.1, the metal-only fix on release 1.0's layout (make release-1.1); the rules and the tools behind them
-# are in tools/eco.mk
-include tools/eco.mk
+# Release 1.1 is the fix of review row P17 in metal on release 1.0's layout: its tree holds release 1.0's
+# sources, the fix as patches in eco/ and the script that draws it. Its make release-1.1 rebuilds release 1.0
+# into its own build/release-1.0, which is linked to the folder above, so that 1.0 is built once. That make
+# looks up the 1.0 commit with git, so it is given this clone's repository. build/eco is linked to the 1.1
+# tree's results, which the checks and the sign-off configuration of release 1.1 read.
+release-1.1: release-1.0
+	@$(call extract_release,1.1,$(RELEASE_1_1_COMMIT_FILE),$(RELEASE_1_1_DIR))
+	@mkdir -p $(RELEASE_1_1_SRC)/build
+	@ln -sfn ../../../release-1.0 $(RELEASE_1_1_SRC)/build/release-1.0
+	@echo "release-1.1: make release-1.1 in $(RELEASE_1_1_SRC)"
+	@GIT_DIR="$$(git rev-parse --absolute-git-dir)" $(RELEASE_MAKE) $(RELEASE_1_1_SRC) release-1.1
+	@if [ -e build/eco ] && [ ! -L build/eco ]; then rm -rf build/eco; fi
+	@ln -sfn release-1.1/src/build/eco build/eco

@@ -1,6 +1,7 @@
 include = "signoff/awaji_chip.limits.toml"
-# Release 1.1: release 1.0's layout with the fix of review row P17 in metal. The sources are rtl/ and tb/
-# with the patches of eco/ applied (make eco-sources), and files.synth is the patched RTL's netlist.
+# Release 1.1: release 1.0's layout with the fix of review row P17 in metal, rebuilt by make release-1.1
+# from the commit in eco/release-1.1.commit. The sources are release 1.0's with the release's patches
+# applied, and files.synth is the patched RTL's netlist. build/eco links to that build.
 design = "build/eco/src/design.json"
 
 [files]

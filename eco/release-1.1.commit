@@ -1,0 +1,1 @@
+4e920ff39642c53efe960a92a5eb5bf75fc05f38
