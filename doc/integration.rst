@@ -330,8 +330,13 @@ wallclock at the next measurement, one Delay_Req exchange later, and a set is th
 100 ns of the master's time (interface description, section Servo, port selection and
 lock). Nothing else that the pins show changes. The two releases have the same pads, outline,
 cell placement and base layers, and the same TopMetal1 and TopMetal2, and the hand-off
-views of 1.1 carry sign-off's own parasitics (section Hand-off views). Host software that waited for a set right after
-a master step should allow one or two more Sync intervals plus the Delay_Req interval.
+views of 1.1 carry sign-off's own parasitics (section Hand-off views). Host software that
+waited for a set right after a master step should allow one or two more Sync intervals plus
+the Delay_Req interval.
+
+Each release is rebuilt from its own commit, release 1.1 byte for byte as in its release
+run (``runs/release_1_1_rebuild.rst``). The RTL of the repository now carries the P17 fix
+as RTL and is the next revision's, so a layout built from it is no release.
 
 Figures of the last runs
 ------------------------

@@ -5,10 +5,13 @@ Release 1.1 fixes review row P17 in the metal layers of the released layout. Aft
 of the grandmaster's time, release 1.0 paired the first Sync with a Delay_Req exchange
 from before the step and set the wallclock 13 us ahead. The fix defers such a set to the
 next measurement and drops both ports' path delays, waiting Delay_Resp differences and
-Delay_Req exchanges (the specification, section Time base). The RTL change is
-``eco/p17_rtl.patch`` and the new bench case ``eco/p17_bench.patch``; ``make release-1.1``
-applies both to copies of the sources, synthesizes the patched RTL and patches the
-database that ``make release-1.0`` rebuilds, with ``flow/eco_p17.tcl``.
+Delay_Req exchanges (the specification, section Time base). In release 1.1's commit
+(4e920ff, named in ``eco/release-1.1.commit``) the RTL change is ``eco/p17_rtl.patch`` and
+the new bench case ``eco/p17_bench.patch``. That tree's ``make release-1.1`` applies both
+to copies of the sources, synthesizes the patched RTL and patches the database that
+``make release-1.0`` rebuilds, with ``flow/eco_p17.tcl``. The file names below are those
+of that tree. The fix is now part of ``rtl/`` and ``tb/``, and ``make release-1.1`` runs
+the release's own make in ``build/release-1.1/src``.
 
 The changed registers
 ---------------------
@@ -212,7 +215,16 @@ bars, all 22 recorded figures within 2% of the record, then the port comparison 
 hand-off views passed.
 
 Sign-off counts one more rerouted net than the flow's comparison of wires (57 against 56).
-The net behind the difference was not traced. The clock tree keeps every cell and sink of release 1.0, and its one
+Both find the same 56 signal nets: the DEFs that sign-off writes of the start and the
+patched layout differ in the wires of 36 nets, and 20 nets are new, every one of them in
+``eco_p17_changes.rpt``. Sign-off's comparison of wires also takes the DEF's metal fill,
+all of it as one net named ``fill``, and the patch cut that fill back around the new wires
+(1,084,226 fill shapes in the start DEF, 1,083,672 in the patched one: 105 fewer on
+Metal2, 193 on Metal3, 113 on Metal4 and 143 on Metal5, and TopMetal1 and TopMetal2 as
+they were). That is the 57th net. The flow compares signal nets alone and counts the fill
+apart, under Routing and fill.
+
+The clock tree keeps every cell and sink of release 1.0, and its one
 change is the spare flop's clock, listed under ``except`` with its reason. The project's
 own equivalence of the final netlist with the patched RTL (``tools/equiv.py``, two jobs of
 the equivalence checker) ended EQUIVALENT in 5 s before the first sign-off run.
