@@ -3,7 +3,8 @@
 
 module mbist_netlist_tb;
 
-  localparam real CORE_PERIOD = 8.4745;
+  // Core clock period from +period_ns, 8.4745 ns unless given
+  real core_period = 8.4745;
   localparam real RMII_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
   localparam logic [3:0] IR_MBIST = 4'h5;
@@ -24,7 +25,10 @@ module mbist_netlist_tb;
   wire jtag_tdo;
   wire [3:0] status;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
   always #(RMII_PERIOD / 2) rmii_ref_clk = ~rmii_ref_clk;
   always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
 
@@ -321,7 +325,7 @@ module mbist_netlist_tb;
 
     // The pins follow their sources a cycle late, so they are read a few cycles on
     repeat (4) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     $display("pins after status[2] %b status[3] %b", status[2], status[3]);
     if (done_pin_cycle != 0) begin
       $display("run cycles %0d from the start scan to status[2]", done_pin_cycle - start_cycle);

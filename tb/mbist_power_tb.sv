@@ -3,7 +3,8 @@
 
 module mbist_power_tb;
 
-  localparam real CORE_PERIOD = 8.4745;
+  // Core clock period from +period_ns, 8.4745 ns unless given
+  real core_period = 8.4745;
   localparam real RMII_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
   localparam logic [3:0] IR_MBIST = 4'h5;
@@ -24,7 +25,10 @@ module mbist_power_tb;
   logic jtag_tdi = 1'b0;
   wire jtag_tdo;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
   always #(RMII_PERIOD / 2) rmii_ref_clk = ~rmii_ref_clk;
   always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
 
@@ -128,15 +132,16 @@ module mbist_power_tb;
     if (group > 3) begin
       $fatal(1, "group %0d: MBIST runs groups 0 to 3 one at a time", group);
     end
-    window_cycles = int'(window_ns / CORE_PERIOD);
-    if (window_cycles == 0 || WINDOW_START + window_cycles > LOW_ADDRESSES_END) begin
-      $fatal(1, "a window of %0d ns is empty or reaches address 256", window_ns);
-    end
     group_mask = group == 0 ? 11'b000_0000_0111 : group == 1 ? 11'b000_0011_1000 :
                  group == 2 ? 11'b001_1100_0000 : 11'b110_0000_0000;
 
-    // Both resets, then Test-Logic-Reset and Run-Test/Idle
+    // Both resets, then Test-Logic-Reset and Run-Test/Idle; the window is
+    // sized once the clock's process has read the period
     #200;
+    window_cycles = int'(window_ns / core_period);
+    if (window_cycles == 0 || WINDOW_START + window_cycles > LOW_ADDRESSES_END) begin
+      $fatal(1, "a window of %0d ns is empty or reaches address 256", window_ns);
+    end
     rst_n = 1'b1;
     jtag_trst_n = 1'b1;
     tap_moves("111110");
@@ -153,7 +158,7 @@ module mbist_power_tb;
     fork
       wait (bist_enable !== '0);
       begin
-        #(70000 * CORE_PERIOD);
+        #(70000 * core_period);
         $fatal(1, "no macro entered BIST within 70,000 cycles");
       end
     join_any
@@ -165,12 +170,12 @@ module mbist_power_tb;
 
     // Window
     repeat (WINDOW_START) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     $dumpfile(vcd_file);
     $dumpvars(0, dut);
     $display("window from %0t for %0d cycles, %0d into the march", $realtime, window_cycles, WINDOW_START);
     repeat (window_cycles) @(posedge core_clk);
-    #(CORE_PERIOD / 4);
+    #(core_period / 4);
     $dumpflush;
     if (bist_enable !== group_mask) begin
       $fatal(1, "BIST enables %b changed within the window", bist_enable);

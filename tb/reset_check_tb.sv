@@ -3,7 +3,8 @@
 
 module reset_check_tb;
 
-  localparam real CORE_PERIOD = 8.4745;
+  // Core clock period from +period_ns, 8.4745 ns unless given
+  real core_period = 8.4745;
   localparam real RMII_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
 
@@ -23,7 +24,10 @@ module reset_check_tb;
   wire ptp_pps;
   wire [3:0] status;
 
-  always #(CORE_PERIOD / 2) core_clk = ~core_clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    forever #(core_period / 2) core_clk = ~core_clk;
+  end
   always #(RMII_PERIOD / 2) rmii_ref_clk = ~rmii_ref_clk;
   always #(TCK_PERIOD / 2) jtag_tck = ~jtag_tck;
 

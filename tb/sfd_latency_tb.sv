@@ -4,7 +4,8 @@
 module sfd_latency_tb;
   import awaji_pkg::*;
 
-  localparam real CORE_PERIOD = 8.4745;
+  // Core clock period from +period_ns, 8.4745 ns unless given
+  real core_period = 8.4745;
   localparam real RMII_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
 
@@ -44,8 +45,9 @@ module sfd_latency_tb;
   wire [3:0] status;
 
   initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
     #(CORE_START);
-    forever #(CORE_PERIOD / 2) core_clk = ~core_clk;
+    forever #(core_period / 2) core_clk = ~core_clk;
   end
 
   always #(RMII_PERIOD / 2) rmii_ref_clk = ~rmii_ref_clk;
