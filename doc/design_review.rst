@@ -234,3 +234,40 @@ Later findings
      - After the grandmaster stepped its time back by 104 us while unlocked, the next Sync gave a path delay of 18,020 ns on a 5,000 ns path and an offset of 91,149 ns, which fits a delay sample that pairs the stepped Sync with the Delay_Req exchange from before the step. The wallclock was then set 13 us ahead and ``mclk_ref`` stood 7.83 us off the master's grid until a later Sync set it again.
      - Fixed in release 1.1 as a metal-only change of the 1.0 layout. A step decided after the first set now drops both ports' path delays, their waiting Delay_Resp differences and their Delay_Req exchanges, and the set waits for the next measurement, whose delay comes from an exchange after the step. The specification gives a set's accuracy as 100 ns.
      - the master step case in the ``reload`` run (fails on the 1.0 RTL, 13,029 ns ahead; 4 to 11 ns on 1.1); ``make release-1.1`` and sign-off of the ECO configuration
+
+Findings for the 125 MHz grade
+------------------------------
+
+The plan of the next revision, which runs the core at 8.0 ns, was held against the
+release 1.1 layout and bench. Rows G1 to G3 concern that revision's layout and stay open
+until it has one. Row G4 concerns the bench, which is locked before that work starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - moderate
+     - The plan's fallback of a two-cycle SRAM read gives no relief: ``A_DOUT`` has an arc from every enabled ``A_CLK`` edge, so the capture stays a one-cycle path, and the playout burst needs a read every cycle.
+     - The fallback is dropped. The macros' clock pins are taken ahead of their capture flops by a stated offset, bounded by hold at the read register.
+     - open: sign-off setup and hold on every ``A_DOUT`` capture and the clock check of the offset, on the next revision's layout
+   * - G2
+     - moderate
+     - TDM inputs are core_clk paths, and at 8.0 ns their window of 3.76 ns leaves -0.34 ns with 1 ns board edges.
+     - The SDC states the board's input transition, the hold delay is sized from the fast corner's real need, and the TDM input flops stay off early branches.
+     - open: sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` on the next revision's layout
+   * - G3
+     - moderate
+     - Registered outputs (``status``, ``ptp_pps``, ``mclk_ref``) keep -0.04 to +0.09 ns at 8.0 ns before fill.
+     - Their flops take an early branch of core_clk beside their pads.
+     - open: sign-off output setup in ``func`` and ``mbist`` at the slow corner on the next revision's filled layout
+   * - G4
+     - serious
+     - Release 1.1's bench at 8.0 ns fails the ``window`` run ("the period 128 ahead was silent 8 times and played 0 times"), since its burst sweep aims at a lead of 414 ns that holds only at 118 MHz. The workload prints -1 cycles from FSYNC to the first output bit, where it prints 0 at 8.4745 ns.
+     - Every figure of the bench that depends on the core period is derived from ``+period_ns`` or measured in the run (the verification plan, section Core clock period): the sweep's lead, the PTP loss timeout, the codec's period, the FSYNC figure and the frame count reload after MBIST.
+     - ``make bench-periods`` (sign-off's bench check at 7.5, 8.0 and 8.4745 ns, in CI), run 25; the Verilator bench at eleven more periods from 7.6 to 8.5 ns

@@ -30,7 +30,8 @@ file                       model                   what it drives and checks
 ``tdm_codec.sv``           TDM8 codec              BCLK at 81.38 ns, FSYNC and data on the falling edge,
                                                    ``tdm_dout`` captured on the rising edge, four lanes.
                                                    Checks the launch window of every ``tdm_dout`` bit and
-                                                   measures FSYNC to the first output bit.
+                                                   measures FSYNC to the first output bit, as 0 cycles
+                                                   when the bit is on the lane before FSYNC is driven.
 ``awaji_tb_pkg.sv``        frames and samples      CRC-32, IPv4 checksum, Ethernet/IPv4/UDP/RTP (L16, L24),
                                                    PTPv2 and IGMPv2 builders, template images, sample tags.
 ``awaji_tb_time.svh``      time base               grandmaster (Sync, Follow_Up, Delay_Resp), media count
@@ -210,16 +211,28 @@ the period the burst reads                 plays its own samples, not those of t
 the period 128 after each second copy      silent, since no packet carries it
 =========================================  ===========================================================
 
+The second period stays silent when its samples reach the window check before the burst
+moves the play position, and plays when they come after it. The check comes three
+REF_CLK cycles after the frame's end at the pins (the MAC's input flops) and 41 to 42
+core cycles later (the crossing, the frame FIFO and the parser), and the burst moves the
+position up to one core cycle before the bench's burst time. So the period is silent for
+every lead above 60 ns plus 42 core cycles and plays for every lead below 60 ns plus 41
+core cycles, and only in the band between do the clock phases decide. The wanted leads
+are centred on that band, at 60 ns plus 41.5 core cycles (411.7 ns at 8.4745 ns, 392.0 ns
+at 8.0 ns and 371.3 ns at 7.5 ns), and lie up to 14 ns either side of it in 4 ns steps.
+
 The frame ends lie on the 20 ns grid of REF_CLK, and the bursts move against that grid by
 13.28 ns a frame, so each attempt takes the burst three or four periods on whose lead
-comes nearest the wanted one. The leads reached lie from 423 to 395 ns, about 7 ns
-apart, which is under one core cycle, around the lead at which the second period starts
-to play (between 416 and 409 ns, found by a coarser sweep). The run fails unless the
-second period was both silent and played at least once, so the sweep straddles the
-burst. The run prints each attempt's lead and outcome.
+comes nearest the wanted one, at most 6.6 ns off. The leads reached are about 7 ns apart,
+under one core cycle, and at 8.4745 ns they run from 423.6 to 395.6 ns. The run fails
+unless the second period was both silent and played at least once, so the sweep straddles
+the burst. It prints each attempt's lead and outcome, and one summary line with both
+counts and the leads reached, which ``make bench-periods`` shows for each period.
 
 That the sweep reaches the narrow cases was shown with copies of the RTL that each lack
-one fix (not kept in the repository):
+one fix (not kept in the repository). They ran with the sweep of release 1.1, whose
+leads at 8.4745 ns (423.3 to 395.3 ns) the present sweep repeats within 0.4 ns, and were
+not run again:
 
 ========================================================  ==========================================================
 change to the jitter buffer                               result of the ``window`` run
@@ -280,15 +293,101 @@ Run lengths
 -----------
 
 With the RTL of this writing, Verilator simulates about 0.7 to 0.9 ms of chip time per
-second of wall time (80,000 to 105,000 core cycles a second) with the machine loaded, nearly
-all of it in the design. The runs are sized for 1 to 4 ms each and 28.1 ms in all, which
-took 35 s of wall time, so the set stays under the 40 s budget down to about 0.7 ms a
-second. Some lengths are set by the chip's own timers. The ``window`` run needs more than
-128 periods (2.7 ms) after its late packets and its sweep, and the MBIST drain alone takes
-0.55 ms. The ``ptp`` run waits one to two loss timeouts (0.56 to 1.1 ms) for the port switch, and the
-``reload`` run waits about 1.5 ms after the jump for two packets outside the window and
-the 64 periods of the resynchronization, and 0.34 ms from the master's step to the set.
-The PTP runs lock about 0.6 ms after the configuration write.
+second of wall time (80,000 to 105,000 core cycles a second), nearly all of it in the
+design. The runs take 26.2 ms of chip time in all at 8.0 ns and 26.4 ms at 8.4745 ns.
+Sign-off asks for 40 s of wall time for the twelve runs together. On an idle machine its
+bench check took 37 to 54 s for these runs at 8.0 ns over eight runs, and 41 to 48 s for
+release 1.1's bench over three (``runs/bench_periods.rst``), so the budget is met on some
+runs and missed on others.
+
+Waits for an event end on that event, with the old fixed wait as the deadline, and a
+STATUS read that needs a fresh snapshot asks for one first instead of reading twice. The
+rest of the time is set by the chip's own timers and by the cases themselves:
+
+==============  ===========  ============================================================
+run             chip time    mostly spent on
+==============  ===========  ============================================================
+``workload``    2.62 ms      0.35 ms of settling and 1 ms of steady traffic at full load
+``tap``         0.81 ms      TAP scans: a configuration write takes about 121 us and a
+                             STATUS read 43 us
+``phase``       1.73 ms      three FSYNC phases, each until every channel has played 8
+                             correct frames and each context has sent 2 packets a port
+``redundancy``  1.68 ms      loss on each port in turn, with traffic before and after
+``ptp``         2.78 ms      the lock (about 0.65 ms) and one to two loss timeouts of
+                             65,536 core cycles for the port switch
+``igmp``        0.98 ms      the report interval (0.52 ms), two reports of every group
+``mono``        1.21 ms      stereo packets ahead of time, then one channel playing
+``window``      3.84 ms      more than 128 periods (2.7 ms) after the late packets and
+                             the sweep
+``resets``      1.88 ms      TRST at six points of a CONFIG update, traffic after each
+``port_reset``  3.03 ms      both port resets and the lock again
+``mbist``       1.86 ms      the test of all groups (0.65 to 0.75 ms) and the drain
+``reload``      3.81 ms      the resynchronization (64 periods), up to 0.31 ms for the
+                             15-period packet cycle, and 0.34 ms from the master's step
+                             to the set
+==============  ===========  ============================================================
+
+Core clock period
+-----------------
+
+The bench holds at any core clock period from 7.5 to 8.5 ns, since the next revision runs
+the core at 8.0 ns (row G4 of the design review). Every figure that depends on the period
+is derived from ``+period_ns`` or measured in the run:
+
+==============================  ============================================================
+figure                          derived as
+==============================  ============================================================
+burst sweep lead                three REF_CLK cycles and 41.5 core cycles (section Burst
+                                sweep); it was a fixed 414 ns, which at 8.0 ns lay above the
+                                whole band, so every attempt stayed silent
+PTP loss timeout                65,536 core cycles, the slave's prescaler; it was 65,536
+                                times 8.475 ns
+codec's core period             from ``+period_ns`` at time 0; it was 8.475 ns until the
+                                first step
+FSYNC to the first output bit   0 cycles when the bit is on the lane before FSYNC is driven
+frame count reload after        at the FSYNC after the done pin rises; it was modelled at
+MBIST                           the poll that sees done, which at 8.2 to 8.3 ns let a packet
+                                fall between the two
+==============================  ============================================================
+
+The chip launches slot 0 bit 31 three to four core cycles after the last rising BCLK edge
+of the previous frame (row S6), and the codec drives FSYNC half a BCLK after that edge,
+so the bit is on the lane 7 to 18 ns before FSYNC at any period in the range. The figure
+used to count the core edges between the launch and FSYNC, which gave 0 at 8.4745 ns and
+-1 at 8.0 ns. It is now 0 at every period, and it is seen to rise to 2 when ``tdm_dout``
+is delayed by 30 ns in a copy of the bench.
+
+``make bench-periods`` runs sign-off's bench check at 7.5, 8.0 and 8.4745 ns, each on a
+copy of ``design.json`` with that period, and CI runs it. In run 25 every run passed at
+each period with 32 channels each way and 0 cycles from FSYNC to the first bit, and the
+sweep was both silent and played at each:
+
+.. code-block:: text
+
+   core_clk 7.5 ns:
+     PASS  bench        17 of 17 items passed, 78 s
+     burst sweep summary: period 128 ahead silent 5 times, played 3 times, leads 379744 to 358464 ps around 371291 ps
+   core_clk 8.0 ns:
+     PASS  bench        17 of 17 items passed, 88 s
+     burst sweep summary: period 128 ahead silent 4 times, played 4 times, leads 401744 to 380464 ps around 392041 ps
+   core_clk 8.4745 ns:
+     PASS  bench        17 of 17 items passed, 89 s
+     burst sweep summary: period 128 ahead silent 4 times, played 4 times, leads 423640 to 395640 ps around 411712 ps
+
+The Verilator build of ``tb/bench.mk`` also passed every run at 7.6, 7.7, 7.75, 7.8, 7.9,
+8.1, 8.2, 8.25, 8.3, 8.4 and 8.5 ns, each sweep seeing 3 to 5 of each outcome. Release
+1.1's bench failed the ``window`` run at every period from 7.5 to 8.25 ns and the
+``mbist`` run at 8.2 to 8.3 ns. With the sweep's lead put back to 414 ns, the run at
+8.0 ns prints "burst sweep summary: period 128 ahead silent 8 times, played 0 times" and
+fails.
+
+The side benches for reset, SFD latency, the memory test and its power take
+``+period_ns`` too and default to 8.4745 ns, which their make targets use. The scan
+shift bench runs on the shift clock alone. The SFD
+latency check sorts frames into 8 bins of core clock phase and wants every bin filled.
+At 8.0 ns REF_CLK's 20 ns is 2.5 core periods, so only 2 of the 8 bins are reached (3 at
+7.5 ns), and that check fails there. It needs another way to sweep the phase before it
+can run at 8.0 ns.
 
 Mutants
 -------
@@ -380,7 +479,9 @@ floorplan cases in CI. ``mbist-sim`` plants its fault on every run, and the IR c
 run once, since the analysis takes too long to repeat.
 
 Release 1.1 runs every check above on the patched layout, and the RTL simulations on the
-patched RTL. Three checks were added or changed for it, each seen to fail once:
+patched RTL. Three checks were added or changed for it, each seen to fail once (the
+second, ``eco_timing.py``, is part of release 1.1's own tree, which ``make release-1.1``
+runs):
 
 =====================  ==============================================  ==============================================
 check                  holds                                           seen to fail on
@@ -396,8 +497,9 @@ a finished netlist                                                     RTL (the 
 ``tests/cases/finish-check/spare_untied.sed`` now names the untied spare rather than the
 count of loose spares, so that it fails on the patched layout as well, whose ECO list
 holds 20 spares. ``make selftest`` passes the ECO list to that check as ``make`` does.
-CI runs sign-off's function checks (design, bench, coverage and mutants) on release 1.1's
-patched sources, and the flow through placement and its equivalence on release 1.0's RTL.
+CI runs sign-off's function checks (design, bench, coverage and mutants) and its bench
+check at three core periods on ``rtl/`` and ``tb/``, and the flow through placement and
+its equivalence on ``rtl/``.
 
 The SFD latency is measured on the RTL, since the bench finds the stamp entry by its RTL
 name; the equivalence proof carries it to the layout. Its zero-delay simulation shows no

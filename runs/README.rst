@@ -20,7 +20,11 @@ record was not kept.
 Run 22 is ``make signoff`` from a clean checkout of fcd6cdb through the project's checks,
 followed by sign-off with ``--record`` at cb2e4ce on the same build. Run 23 is
 ``SIGNOFF_FLAGS=--release make signoff`` from a clean checkout of e10faac, whose patched
-layout is byte-identical to run 22's.
+layout is byte-identical to run 22's. Run 24 is the same command from a clean clone of
+8fa5bd2, where ``rtl/`` and ``tb/`` carry the P17 fix and release 1.1 is rebuilt from its
+own commit; its netlist, patched DEF and GDS equal run 23's. Run 25 is sign-off's bench
+check at three core periods and its function checks on the next revision's ``rtl/`` and
+``tb/``, with no layout.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -48,4 +52,6 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 21   673f26c  release 1.1, first ECO      0.197     0.000     0.072      -         0    1.332       ``eco_p17.rst``
 22   fcd6cdb  ``make signoff``, record    0.197     0.000     0.072      -         0    1.332       ``eco_p17.rst``
 23   e10faac  ``make signoff``, release   0.197     0.000     0.072      -         0    1.332       ``eco_p17.rst``
+24   8fa5bd2  1.1 from its commit         0.197     0.000     0.072      -         0    1.332       ``release_1_1_rebuild.rst``
+25   608b320  bench at 7.5, 8.0, 8.4745   -         -         -          -         -    -           ``bench_periods.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

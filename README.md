@@ -11,7 +11,8 @@ tested through JTAG. The die has 64 pads and 11 SRAM macros.
 ![finished layout](doc/layout.png)
 
 The picture is drawn by `make readme-picture FLOW_DIR=build/eco/flow` from the patched DEF
-of release 1.1 (run 22, fcd6cdb), which differs from release 1.0's in 57 nets' wires.
+of release 1.1 (run 22, fcd6cdb), which differs from release 1.0's in the wires of 56 nets
+and in the fill cut back around them.
 
 Release 1.0 runs from the RTL to a GDS with seal ring and metal fill in the database, and
 was signed off in runs 19 and 20. Release 1.1 is that layout with a metal-only fix of the
@@ -21,13 +22,21 @@ from its commit, patches it from spare cells and signs the patched layout off wi
 wrote the record; run 23, from a clean checkout of e10faac, passed the release bars with
 `SIGNOFF PASS awaji_chip_eco: 31 passed`. See Release 1.0 and Release 1.1 below.
 
+`rtl/` and `tb/` now hold the next revision's sources: release 1.0's RTL with the P17 fix
+folded in, and a bench that holds at any core clock from 7.5 to 8.5 ns, ready for a
+125 MHz grade. Each release is rebuilt from its own commit; run 24 rebuilt release 1.1
+that way, byte for byte as run 23, and signed it off again (`SIGNOFF PASS
+awaji_chip_eco: 31 passed`). See Next revision's sources below.
+
 ## RTL freeze
 
-The RTL was frozen at e58928f. Since then it has changed once in `rtl/`, for the fixes of
+The RTL was frozen at e58928f. Since then it has changed twice in `rtl/`: for the fixes of
 review findings P8 and P12 (f4ebb63), each with a testbench case that fails on the frozen
-RTL. `rtl/` and `tb/` are now release 1.0's. The fix of P17 for release 1.1 is a patch in
-`eco/` that `make eco-sources` applies to copies, with its testbench case, which fails on
-the 1.0 RTL. Any further change needs a reason from a report, a review or a failing test. The outline
+RTL, and for the fix of P17 (7d5912d), which release 1.1 made in metal and which is now
+folded into `rtl/` and `tb/` with its case, which fails on the 1.0 RTL. `rtl/` and `tb/`
+are therefore the next revision's sources, and the releases are built from their own
+commits (Building each release). Any further change needs a reason from a report, a
+review or a failing test. The outline
 is fixed in the flow's settings from the frozen netlist at 53% utilization, with the core
 at 1.3:1, and the specification's limits hold the die area as a goal:
 
@@ -45,7 +54,10 @@ outline and to 53% within 1.5 points (52.97% in run 19).
 Release 1.1's figures come from run 22: `make signoff` from a clean checkout of fcd6cdb
 (release 1.0 rebuilt, release 1.1 built on it, every own check), then sign-off with
 `--record` at cb2e4ce on that build. The port comparison and the hand-off views ran on the
-same build at e10faac. Release 1.0's figures are in `runs/release.rst` (runs 19 and 20).
+same build at e10faac. Run 24 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone
+of 8fa5bd2, release 1.1 rebuilt from its own commit) reproduced the same netlist, patched
+DEF and GDS and the same sign-off figures (`runs/release_1_1_rebuild.rst`). Release 1.0's
+figures are in `runs/release.rst` (runs 19 and 20).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -79,6 +91,17 @@ same build at e10faac. Release 1.0's figures are in `runs/release.rst` (runs 19 
 | receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 22, cb2e4ce |
 | FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 22, cb2e4ce |
 
+The next revision's sources (`rtl/` and `tb/` at 608b320) were checked without a layout
+in run 25:
+
+| target | specification | result | run, commit |
+|---|---|---|---|
+| the bench at core_clk 7.5, 8.0 and 8.4745 ns | every run passes, with its figures right | 12 of 12 runs at each; 32 and 32 channels and 0 cycles from FSYNC to the first bit at each | run 25, 608b320 |
+| the burst sweep at each period | both outcomes seen | silent 5 and played 3 times at 7.5 ns, 4 and 4 at 8.0 and 8.4745 ns | run 25, 608b320 |
+| RTL coverage by the bench (8.4745 ns) | 90% of lines and branches, no lower than release 1.1 | lines 96.9%, branches 95.2% | run 25, 608b320 |
+| mutants caught (8.4745 ns) | 26 of 30 and 14 of 20, no fewer than release 1.1 | 27 of 30, 19 of 20 | run 25, 608b320 |
+| the bench's wall time in sign-off | 40 s | 37 to 54 s at 8.0 ns over eight runs on an idle machine (release 1.1's bench: 41 to 48 s over three) | run 25 and `runs/bench_periods.rst`, 608b320 |
+
 Figures name the run record in `runs/` and the commit that made them. The ECO's spares,
 nets, fill and slack before and after are in `runs/eco_p17.rst`, and the worst paths,
 clock trees, IR drop and test results of the release run in `runs/final_reports.rst`.
@@ -98,9 +121,15 @@ clock trees, IR drop and test results of the release run in `runs/final_reports.
 - The ECO took 20 spare cells of 7 groups beside and west of the PTP slave. Every site is
   still within 193.5 um of a spare group, but only within 342.7 um of a group that is
   still whole, so a later change there reaches farther than the specification's 200 um.
-- The bench's twelve runs took 41 s together in run 22's sign-off, against the 40 s that
-  sign-off asks for to keep gate simulation and mutants quick (35 s unloaded); the reload
-  run grew with the master step case.
+- The bench's twelve runs take 37 to 54 s together at 8.0 ns in sign-off on an idle
+  machine (38 s at 8.4745 ns in run 24), against the 40 s that sign-off asks for to keep
+  gate simulation and mutants quick. Waits that an event can end now end on it, which cut
+  6% of the chip time, and the rest is set by the chip's timers and the cases (the
+  verification plan, section Run lengths). Sign-off prints the overrun as a note.
+- Rows G1 to G3 of the design review (SRAM read capture, TDM inputs and registered
+  outputs at 8.0 ns) stay open until the next revision has a layout. The SFD latency
+  bench fills only 2 of its 8 core phase bins at 8.0 ns and needs another phase sweep
+  before it can run there.
 - Mutant survivors 8, 13, 19 and 94 show nothing at the pins that the interface
   description fixes; the reasons are in the verification plan, section Mutants.
 - The kit's extra DRC rules are left out, as sign-off does at a release over 10,000 cells.
@@ -143,14 +172,17 @@ Delay_Req exchanges, so the set uses a delay measured after the step (the specif
 section Time base). A set is now specified to 100 ns.
 
 - The change: `eco/p17_rtl.patch` (the slave's sequencer and one new flop) and
-  `eco/p17_bench.patch` (the master step case in the `reload` run). `rtl/` and `tb/` stay
-  as released. The master step case fails on the 1.0 RTL (the first set after the step
-  13,029 ns ahead) and passes on 1.1 (4 to 11 ns).
+  `eco/p17_bench.patch` (the master step case in the `reload` run) in release 1.1's commit,
+  where `rtl/` and `tb/` stay as released 1.0. The master step case fails on the 1.0 RTL
+  (the first set after the step 13,029 ns ahead) and passes on 1.1 (4 to 11 ns). Both
+  changes are now folded into `rtl/` and `tb/` for the next revision.
 - The patch: `flow/eco_p17.tcl` builds it in the database that `make release-1.0` rebuilds,
   from 20 spare cells of 7 spare groups (7 nand, 6 nor and 6 mux gates and 1 scan flop),
   and adds, moves, resizes or removes no other cell. The new flop is on a leaf of the
   slave's clock tree and in scan chain 1. Sign-off counts 57 nets rerouted, all below
-  TopMetal1, and the fill near them is cut back with the finishing stage's keep-outs.
+  TopMetal1: the same 56 signal nets that the flow counts (20 of them new), and the metal
+  fill, which sign-off's comparison takes as one more net and which is cut back around the
+  new wires with the finishing stage's keep-outs.
   `runs/eco_p17.rst` lists the spares with their distances, the nets and the fill.
 - Slack before and after, in the flow's extraction with the fill as grounded metal: every
   mode's worst endpoint is unchanged at both corners (setup +0.184 ns, hold +0.087 ns). At
@@ -177,6 +209,20 @@ ignores the fill, P3 and P9 as host rules, P10 as a listed weakness, the four mu
 survivors, the kit's extra DRC rules, the limits of the timing models, the spare reach
 left beside the slave, and the bench's run time.
 
+## Next revision's sources
+
+The next base-layer revision closes the same chip at a 125 MHz core clock. Its sources
+start from release 1.1's: the P17 fix and its master step case are folded into `rtl/`
+(`rtl/ptp_slave.sv`) and `tb/` (7d5912d), and the bench was made to hold at any core clock
+from 7.5 to 8.5 ns (f1593a8, review row G4). Every bench figure that depended on the
+118 MHz period is now derived from `+period_ns` or measured in the run: the burst sweep's
+lead, the PTP loss timeout, the codec's period, the FSYNC figure and the frame count
+reload after MBIST (the verification plan, section Core clock period). No case, check or
+bound was dropped or widened, and coverage and mutants are as in release 1.1.
+`make bench-periods` runs sign-off's bench check at 7.5, 8.0 and 8.4745 ns, and CI runs
+it (run 25, `runs/bench_periods.rst`). No layout has been made of these sources, and
+`make signoff` still builds and signs off release 1.1.
+
 ## Building each release
 
 Release 1.0 is rebuilt by `make release-1.0` from the commit named in
@@ -187,30 +233,38 @@ It needs a full clone, because a shallow one lacks the commit. A second run find
 to redo. The rebuild and its comparison with run 19 are recorded in
 `runs/release_1_0_rebuild.rst`.
 
-Release 1.1 is built by `make release-1.1`, which runs `make release-1.0` first. It applies
-the patches of `eco/` to copies of `rtl/` and `tb/` in `build/eco/src`, synthesizes the
-patched RTL into `build/eco/synth`, and patches the rebuilt 1.0 database with
-`flow/eco_p17.tcl` into `build/eco/flow`, where the patched layout keeps the finished
-layout's file names (`final.def`, `final.gds`, `11_finish.spef` and so on). `make signoff`
-builds release 1.1 this way, runs the project's checks on it and signs it off with
-`signoff/awaji_chip_eco.toml`. `make gds` in this tree still builds release 1.0's layout,
-since `rtl/` and the layout scripts are as released.
+Release 1.1 is built by `make release-1.1`, which runs `make release-1.0` first. It
+extracts the commit named in `eco/release-1.1.commit` (4e920ff, the last commit of release
+1.1) into `build/release-1.1/src` and runs that tree's own `make release-1.1`, whose
+`build/release-1.0` is a link to the folder above, so release 1.0 is built once. There the
+patches of that tree's `eco/` are applied to copies of release 1.0's `rtl/` and `tb/`, the
+patched RTL is synthesized, and the rebuilt 1.0 database is patched with its
+`flow/eco_p17.tcl`; the patched layout keeps the finished layout's file names (`final.def`,
+`final.gds`, `11_finish.spef` and so on). `build/eco` is a link to that tree's
+`build/eco`, which the checks and `signoff/awaji_chip_eco.toml` read. Like release 1.0, it
+needs a full clone. `make signoff` builds release 1.1 this way, runs the project's checks
+on it and signs it off. The rebuild from the release's own commit and its comparison with
+run 23 are recorded in `runs/release_1_1_rebuild.rst`.
+
+`make gds` in this tree builds the layout of `rtl/` as it now stands, the next revision's
+RTL with the P17 fix, at 118 MHz with release 1.0's constraints and scripts. That layout
+is no release, and nothing in `make signoff` reads it.
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: reference model tests, sign-off's function checks on release 1.1's patched sources, the flow of the released RTL through placement, sign-off's early checks, the floorplan and scan check and equivalence; ends with `N passed, N failed` |
+| `make ci` | the landing checks: reference model tests, sign-off's function checks on `rtl/` and `tb/`, sign-off's bench check at three core periods, the flow of `rtl/` through placement, sign-off's early checks, the floorplan and scan check and equivalence; ends with `N passed, N failed` |
 | `make bench` | the testbench in Verilator, every run |
+| `make bench-periods` | sign-off's bench check at core_clk periods of 7.5, 8.0 and 8.4745 ns, each with its own reports in `build/signoff/bench_PERIOD`, and each window run's burst sweep summary |
 | `make model-test` | the reference model's tests |
 | `make model` | the two Murphi protocol models (outside CI; needs `rumur`) |
 | `make flow` | synthesis and layout through detailed placement, and the placed picture |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make gds` | the layout on to the clock trees, routing, the timing ECO, spares, decap and fill, and the GDS with seal ring and fill |
+| `make gds` | the layout of `rtl/` on to the clock trees, routing, the timing ECO, spares, decap and fill, and the GDS with seal ring and fill (no release: see Building each release) |
 | `make checks` | the project's own checks on the finished layout: scan shift, four-state reset, clock trees, SFD-to-timestamp latency, IR at MBIST activity and the whole memory test |
 | `make release-1.0` | release 1.0's layout, rebuilt from its commit into `build/release-1.0` (needs a full clone) |
-| `make release-1.1` | release 1.1: the patched sources and their synthesis, the metal-only patch of the rebuilt 1.0 layout, its extraction and timing before and after, and its GDS, in `build/eco` |
-| `make eco-sources` | `rtl/` and `tb/` with the patches of `eco/` applied, in `build/eco/src` |
+| `make release-1.1` | release 1.1, rebuilt from its commit into `build/release-1.1` on the rebuilt 1.0 layout: the patched sources and their synthesis, the metal-only patch, its extraction and timing before and after, and its GDS; `build/eco` links to the results (needs a full clone) |
 | `make signoff` | from a clean checkout: release 1.0 rebuilt and release 1.1 built on it, the floorplan and finish checks, `make checks` and `make selftest` on the patched layout, a whole sign-off run of `signoff/awaji_chip_eco.toml` (about 70 minutes, 30 GB; `SIGNOFF_FLAGS=--record` or `--release` pass on), the port comparison and `make handoff`; fails if any step fails |
 | `make selftest` | every own check run on its bad inputs in `tests/cases`, each of which must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LVS netlists, netlist, sign-off's SPEF of each corner, SDC per mode, LEF abstract, Liberty models, pad list and the fill's setup cost; `FLOW_DIR` and `SIGNOFF_DIR` name the layout and its sign-off folder |
