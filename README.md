@@ -176,9 +176,9 @@ section Time base). A set is now specified to 100 ns.
   where `rtl/` and `tb/` stay as released 1.0. The master step case fails on the 1.0 RTL
   (the first set after the step 13,029 ns ahead) and passes on 1.1 (4 to 11 ns). Both
   changes are now folded into `rtl/` and `tb/` for the next revision.
-- The patch: `flow/eco_p17.tcl` builds it in the database that `make release-1.0` rebuilds,
-  from 20 spare cells of 7 spare groups (7 nand, 6 nor and 6 mux gates and 1 scan flop),
-  and adds, moves, resizes or removes no other cell. The new flop is on a leaf of the
+- The patch: `flow/eco_p17.tcl` of release 1.1's tree builds it in the database that
+  `make release-1.0` rebuilds, from 20 spare cells of 7 spare groups (7 nand, 6 nor and
+  6 mux gates and 1 scan flop), and adds, moves, resizes or removes no other cell. The new flop is on a leaf of the
   slave's clock tree and in scan chain 1. Sign-off counts 57 nets rerouted, all below
   TopMetal1: the same 56 signal nets that the flow counts (20 of them new), and the metal
   fill, which sign-off's comparison takes as one more net and which is cut back around the
