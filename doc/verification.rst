@@ -383,11 +383,14 @@ fails.
 
 The side benches for reset, SFD latency, the memory test and its power take
 ``+period_ns`` too and default to 8.4745 ns, which their make targets use. The scan
-shift bench runs on the shift clock alone. The SFD
-latency check sorts frames into 8 bins of core clock phase and wants every bin filled.
-At 8.0 ns REF_CLK's 20 ns is 2.5 core periods, so only 2 of the 8 bins are reached (3 at
-7.5 ns), and that check fails there. It needs another way to sweep the phase before it
-can run at 8.0 ns.
+shift bench runs on the shift clock alone. The SFD latency check sorts frames into 8
+bins of core clock phase and wants every bin filled. With REF_CLK at exactly 20 ns, which
+is 2.5 core periods at 8.0 ns, only 2 of the 8 bins were reached there, and the check
+failed. Its bench now runs REF_CLK 100 ppm fast against the core clock, as two board
+oscillators may, and sends 64 frames a port instead of 40, so the SFD edges drift through
+every phase. The bench prints both periods, the script takes the core period from that
+line and fails without it, and every bin is filled at 7.5, 8.0 and 8.4745 ns. The
+release 1.1 layout's RTL gives 2 cycles as before.
 
 Mutants
 -------
@@ -453,9 +456,9 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         netlist from an unknown state: every output pad
                         known from 100 ns after both resets are asserted
 ``sfd-latency``         REF_CLK cycles from the last SFD dibit at the pads  logs with one frame at 5 cycles, with two latencies,
-                        to the stamp entry, on both ports over 40 frames    and cut short; RTL copies with one and three extra
-                        each at all phases of the core clock: at most 4,    flops ahead of the stamp
-                        constant, and the stamp equal to the count at that
+                        to the stamp entry, on both ports over 64 frames    and cut short, and without the line of clock
+                        each at all phases of the core clock: at most 4,    periods; RTL copies with one and three extra
+                        constant, and the stamp equal to the count at that  flops ahead of the stamp
                         edge
 ``mbist-sim``           the whole memory test (group 4) on the final        a netlist with the fail flop of transmit bank 2's
                         netlist, started and polled through the TAP. Every  collar tied to 0 (the planted run failed no macro),

@@ -103,10 +103,19 @@ after TRST ("0 frames on A and 0 on B within 80 us"), context 1's transmission o
 ``phase`` run, no sender after the mono change, and no transmission after MBIST. Each
 failed with its own message.
 
+Side benches
+------------
+
+The side bench of the SFD latency filled only 2 of its 8 core phase bins at 8.0 ns, since
+REF_CLK's 20 ns is 2.5 core periods there (seen with the simulator on the bench of
+f1593a8: "port A: the SFD edges fell in 2 of 8 core clock phase bins"). Its REF_CLK now
+runs 100 ppm fast, and it sends 64 frames a port. Every bin is then filled at 7.5, 8.0
+and 8.4745 ns, with 2 cycles of latency on ``rtl/`` and on release 1.1's RTL. With 40
+frames, one bin stayed empty on port A at 8.4745 ns. The script now takes the core period
+from the bench's log and fails on a log without it (a new self-test case).
+
 Not checked
 -----------
 
-* The side bench of the SFD latency fills only 2 of its 8 core phase bins at 8.0 ns, so
-  that check fails there; it runs at 8.4745 ns today.
 * The memory test and IR benches were run at 8.4745 ns on the release 1.1 layout (both
   passed, IR figures equal to run 24's), not at the other periods.

@@ -11,6 +11,7 @@ PORTS = ("A", "B")
 FRAME = re.compile(r"frame port=([AB]) index=(\d+) launch=(\d+) sample=(\d+) capture=(\d+) cycles=(-?\d+) "
                    r"count=(\d+) stamp=(\d+) phase_ps=(\d+) drive_ps=(\d+)")
 CONFIG = re.compile(r"config port_enable=(\S+)")
+CLOCKS = re.compile(r"clocks core_period_ps=(\d+) ref_period_ps=(\d+)")
 SENT = re.compile(r"sent port=([AB]) frames=(\d+) stamped=(\d+)")
 ERROR = re.compile(r"error port=(\S+) (.+)")
 END = re.compile(r"end time_ns=(\d+)")
@@ -22,6 +23,7 @@ def read_log(path):
     errors = []
     unparsed = []
     config = None
+    clocks = None
     end = None
     for number, line in enumerate(Path(path).read_text(errors="replace").splitlines(), 1):
         line = line.strip()
@@ -34,6 +36,8 @@ def read_log(path):
                                      count=count, stamp=stamp, phase=phase, drive=drive))
         elif match := CONFIG.fullmatch(line):
             config = match.group(1)
+        elif match := CLOCKS.fullmatch(line):
+            clocks = tuple(map(int, match.groups()))
         elif match := SENT.fullmatch(line):
             sent[match.group(1)] = (int(match.group(2)), int(match.group(3)))
         elif match := ERROR.fullmatch(line):
@@ -42,7 +46,7 @@ def read_log(path):
             end = int(match.group(1))
         else:
             unparsed.append(f"line {number}: {line[:100]}")
-    return frames, sent, errors, unparsed, config, end
+    return frames, sent, errors, unparsed, config, clocks, end
 
 
 def signed_offset(stamp, count, stamp_bits):
@@ -56,13 +60,16 @@ def check(arguments):
     if not Path(arguments.log).is_file() or Path(arguments.log).stat().st_size == 0:
         return [f"no simulation log {arguments.log}"], {}, None
 
-    frames, sent, errors, unparsed, config, end = read_log(arguments.log)
+    frames, sent, errors, unparsed, config, clocks, end = read_log(arguments.log)
     faults += [f"unparsed {entry}" for entry in unparsed]
     faults += [f"the testbench reported an error on {entry}" for entry in errors]
     if end is None:
         faults.append("the log has no end line, so the simulation did not finish")
     if config != "11":
         faults.append(f"the ports were not enabled (port_enable {config})")
+    if clocks is None:
+        return faults + ["the log has no clocks line, so the core period is unknown"], {}, end
+    core_period_ps = clocks[0]
 
     # Faults of single frames go last, after the ones that sum up the run
     frame_faults = []
@@ -95,7 +102,7 @@ def check(arguments):
                                     f"{row['count']} at the SFD edge, offset {row['offset']}, "
                                     f"expected {arguments.offset}")
 
-        bins = {min(int(row["phase"] * arguments.phase_bins // arguments.core_period_ps), arguments.phase_bins - 1)
+        bins = {min(int(row["phase"] * arguments.phase_bins // core_period_ps), arguments.phase_bins - 1)
                 for row in rows}
         if len(bins) < arguments.phase_bins:
             faults.append(f"port {port}: the SFD edges fell in {len(bins)} of {arguments.phase_bins} "
@@ -158,7 +165,6 @@ def main():
     parser.add_argument("--offset", type=int, default=0,
                         help="stamp minus the core count at the SFD edge, which the PTP slave takes as 0")
     parser.add_argument("--stamp-bits", type=int, default=12)
-    parser.add_argument("--core-period-ps", type=float, default=8474.5)
     parser.add_argument("--phase-bins", type=int, default=8)
     parser.add_argument("--max-faults", type=int, default=20)
     arguments = parser.parse_args()

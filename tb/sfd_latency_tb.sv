@@ -6,8 +6,12 @@ module sfd_latency_tb;
 
   // Core clock period from +period_ns, 8.4745 ns unless given
   real core_period = 8.4745;
-  localparam real RMII_PERIOD = 20.0;
   localparam real TCK_PERIOD = 100.0;
+
+  // REF_CLK runs 100 ppm fast against the core clock, as two board oscillators may. The SFD
+  // edges then drift through every core clock phase at any core period, also where 20 ns is
+  // a whole number of half core periods (8.0 ns).
+  localparam real RMII_PERIOD = 19.998;
 
   // The core clock starts off the REF_CLK grid, so that no edges of the two ever coincide
   localparam real CORE_START = 1.23456;
@@ -19,7 +23,7 @@ module sfd_latency_tb;
   localparam int MIN_GAP_CYCLES = 48;
   localparam int STAMP_TIMEOUT_CYCLES = 16;
 
-  int frames = 40;
+  int frames = 64;
 
   logic core_clk = 1'b0;
   logic rmii_ref_clk = 1'b0;
@@ -258,8 +262,11 @@ module sfd_latency_tb;
     logic [RING_BITS-1:0] ring;
 
     void'($value$plusargs("frames=%d", frames));
+    #1;
+    $display("clocks core_period_ps=%0d ref_period_ps=%0d", longint'(core_period * 1000.0 + 0.5),
+             longint'(RMII_PERIOD * 1000.0 + 0.5));
 
-    #20;
+    #19;
     rst_n = 1'b0;
     jtag_trst_n = 1'b0;
 

@@ -127,9 +127,7 @@ clock trees, IR drop and test results of the release run in `runs/final_reports.
   6% of the chip time, and the rest is set by the chip's timers and the cases (the
   verification plan, section Run lengths). Sign-off prints the overrun as a note.
 - Rows G1 to G3 of the design review (SRAM read capture, TDM inputs and registered
-  outputs at 8.0 ns) stay open until the next revision has a layout. The SFD latency
-  bench fills only 2 of its 8 core phase bins at 8.0 ns and needs another phase sweep
-  before it can run there.
+  outputs at 8.0 ns) stay open until the next revision has a layout.
 - Mutant survivors 8, 13, 19 and 94 show nothing at the pins that the interface
   description fixes; the reasons are in the verification plan, section Mutants.
 - The kit's extra DRC rules are left out, as sign-off does at a release over 10,000 cells.
