@@ -122,8 +122,9 @@ clock trees, IR drop and test results of the release run in `runs/final_reports.
   still within 193.5 um of a spare group, but only within 342.7 um of a group that is
   still whole, so a later change there reaches farther than the specification's 200 um.
 - The bench's twelve runs take 37 to 54 s together at 8.0 ns in sign-off on an idle
-  machine (38 s at 8.4745 ns in run 24), against the 40 s that sign-off asks for to keep
-  gate simulation and mutants quick. Waits that an event can end now end on it, which cut
+  machine, over eight runs, and 42 to 46 s at 8.4745 ns in run 25, against the 40 s that
+  sign-off asks for to keep gate simulation and mutants quick; the wall time of the same
+  bench varies that much on this machine. Waits that an event can end now end on it, which cut
   6% of the chip time, and the rest is set by the chip's timers and the cases (the
   verification plan, section Run lengths). Sign-off prints the overrun as a note.
 - Rows G1 to G3 of the design review (SRAM read capture, TDM inputs and registered
