@@ -12,7 +12,8 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/bondpad_70x70.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: ci test model model-test bench bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff unit-share
+.PHONY: ci test model model-test bench bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff \
+  signoff-1.1 timing-118 unit-share
 
 # The checks that every landing passes
 ci test:
@@ -30,14 +31,25 @@ model:
 bench:
 	$(MAKE) -f tb/bench.mk bench
 
-# The layout to GDS, the project's own checks on it and a whole sign-off run; sign-off's reports go to
-# build/signoff/awaji_chip
+# Release 2.0: the layout to GDS, the project's own checks on it, a whole sign-off run with its reports in
+# build/signoff/awaji_chip_125, the port comparison, the hand-off views and make timing-118. Each step's log
+# is in build/signoff_steps.
 signoff:
 	bash scripts/signoff.sh
 
 # Sign-off's function checks on rtl/ and tb/, coverage and mutants included
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Release 1.1 rebuilt from its commit, on release 1.0 rebuilt from its own, and signed off at 118 MHz, with
+# each step's log in build/signoff_1_1_steps and the hand-off views in build/handoff_1_1
+signoff-1.1:
+	bash scripts/signoff_1_1.sh
+
+# Sign-off's timing checks on the finished layout with core_clk at 8.4745 ns, the grade of 118 MHz boards
+SIGNOFF_CORES ?= 8
+timing-118:
+	signoff run signoff/awaji_chip.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/awaji_chip_118
 
 # Sign-off's bench check at each core_clk period that the bench must hold at, each on a copy of design.json
 # and of the configuration with that period, and each with its own reports under build/signoff/bench_PERIOD.
@@ -200,7 +212,7 @@ ir-mbist: check-netlist
 # mode at the slow and fast corners; it reads sign-off's reports, so it runs after sign-off. Sign-off's
 # extraction does not see the metal fill, so the flow's side is its extraction of the finished design before
 # fill, which holds the pad nets' model to sign-off's alone.
-SIGNOFF_DIR ?= build/signoff/awaji_chip
+SIGNOFF_DIR ?= build/signoff/awaji_chip_125
 
 .PHONY: port-check
 port-check:
@@ -291,10 +303,11 @@ RELEASE_1_1_SRC := $(RELEASE_1_1_DIR)/src
 
 # A release's make must see none of the variables of this make, whether set here, on the command line or
 # in MAKEFLAGS, since any of them could change its settings. It keeps the rest of the environment, and the
-# kit and flow locations are passed on as they are here. MAKE is expanded through this variable, so that
-# make -n only prints the command.
+# kit and flow locations are passed on as they are here. CORE_GRADE is dropped even when it comes from the
+# environment, as it does when a script run by this make calls make again. MAKE is expanded through this
+# variable, so that make -n only prints the command.
 RELEASE_MAKE = env $(foreach name,$(filter-out SHELL,$(.VARIABLES)),$(if $(findstring $(origin $(name)),file override command line),-u $(name))) \
-  -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MAKEFILES -u GNUMAKEFLAGS \
+  -u CORE_GRADE -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL -u MAKEFILES -u GNUMAKEFLAGS \
   PDK_ROOT="$(PDK_ROOT)" FLOW_HOME="$(FLOW_HOME)" PYTHON_EXE="$(PYTHON_EXE)" $(MAKE) -C
 
 # The tree of release $(1) is extracted again only when it is missing or its stamp names another commit, so a

@@ -1,8 +1,10 @@
 # Functional mode
 
 # Clocks
-create_clock -name core_clk -period 8.4745 [get_ports core_clk]
-set_clock_uncertainty -setup 0.2543 [get_clocks core_clk]
+# The core clock's period and uncertainty are the grade's
+source [file join [file dirname [info script]] core_clock.tcl]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup $core_setup_uncertainty [get_clocks core_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks core_clk]
 
 create_clock -name rmii_clk -period 20.0 [get_ports rmii_ref_clk]
@@ -59,25 +61,25 @@ set_output_delay -clock tck -min 0.0 [get_ports jtag_tdo]
 set resets [get_ports {rst_n jtag_trst_n}]
 # Both resets assert asynchronously and are released through a two-flop synchronizer in each domain. The
 # bound makes the assertion reach every synchronizer within one core cycle.
-set_max_delay 8.4745 -ignore_clock_latency -from $resets
+set_max_delay $core_period -ignore_clock_latency -from $resets
 # The synchronizers release the reset, so the pads have no removal check.
 set_false_path -hold -from $resets
 
 # Clock domain crossings
 # The clocks are asynchronous, and every crossing passes a synchronizer, a Gray-coded pointer or a word held
 # by a handshake. Each is bounded to one core period, so no more than one Gray bit moves between samples.
-set_max_delay 8.4745 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rmii_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rmii_clk]
 # Crossing into the RMII domain through synchronizers: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rmii_clk]
 # Crossing into the core domain from the RMII side, bounded as above.
-set_max_delay 8.4745 -ignore_clock_latency -from [get_clocks rmii_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks rmii_clk] -to [get_clocks core_clk]
 # Crossing into the core domain through synchronizers: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks rmii_clk] -to [get_clocks core_clk]
 # Configuration handshake from the core side into the TAP domain, bounded as above.
-set_max_delay 8.4745 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks tck]
 # Crossing into the TAP domain through synchronizers: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks tck]
 # Configuration ring stages into the core domain, held by the handshake and bounded as above.
-set_max_delay 8.4745 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks core_clk]
 # Crossing into the core domain from the TAP: no hold relation between the clocks.
 set_false_path -hold -from [get_clocks tck] -to [get_clocks core_clk]

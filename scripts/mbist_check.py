@@ -6,8 +6,6 @@ import re
 import sys
 from pathlib import Path
 
-CORE_PERIOD_NS = 8.4745
-
 # MBIST index: instance, words and group, as in the interface description, section Memory test
 MACROS = [
     ("u_core.g_jitter_bank[0].u_ram", 512, 0),
@@ -167,9 +165,9 @@ def table(run, groups):
     return lines
 
 
-def summary(run):
+def summary(run, period_ns):
     cycles = int(run["run_cycles"][0]) if "run_cycles" in run else None
-    text = "run " + (f"{cycles} cycles ({cycles * CORE_PERIOD_NS / 1e6:.3f} ms) from the start scan to status[2]"
+    text = "run " + (f"{cycles} cycles ({cycles * period_ns / 1e6:.3f} ms) from the start scan to status[2]"
                      if cycles else "without status[2]")
     if "polls" in run:
         text += f", {run['polls'][0]} polls ({run['polls'][1]} ignored)"
@@ -185,6 +183,7 @@ def main():
     parser.add_argument("--clean", required=True)
     parser.add_argument("--planted", required=True)
     parser.add_argument("--netlist", default="the netlist")
+    parser.add_argument("--period", type=float, required=True, help="core_clk period in ns")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
@@ -224,11 +223,11 @@ def main():
     lines = [f"MBIST on {arguments.netlist}, group {group}" + (" (groups 0 to 3 in turn)" if group == 4 else ""), ""]
     lines.append("Clean run")
     lines += table(clean, groups)
-    lines.append(summary(clean) if "start" in clean else "no run")
+    lines.append(summary(clean, arguments.period) if "start" in clean else "no run")
     lines.append("")
     lines.append(f"Planted run, {fault_text}")
     lines += table(planted, groups)
-    lines.append(summary(planted) if "start" in planted else "no run")
+    lines.append(summary(planted, arguments.period) if "start" in planted else "no run")
     lines.append("")
     lines.append("Cycles are those with the macro's BIST enable high. Reads and writes are counted at the macro's BIST "
                  "pins, and fail is the macro's bit of the MBIST register read through the TAP after done.")

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Release 1.1: release 1.0's layout rebuilt from its commit, the metal-only fix on it, the project's own
-# checks on the patched layout, then a whole sign-off run of the ECO configuration.
+# Release 2.0: the layout of rtl/ to GDS at 125 MHz, the project's own checks on it, a whole sign-off run of
+# the 125 MHz configuration, then sign-off's timing checks of the same layout at 118 MHz.
 # Every step runs even after a failure; the count of failed steps decides the exit status.
 set -u
 
@@ -24,33 +24,34 @@ step() {
   fi
 }
 
-released=build/release-1.0/src/build/flow
-patched="FLOW_DIR=build/eco/flow CHECK_DIR=build/eco/checks IR_DIR=build/eco/ir RTL_DIR=build/eco/src/rtl"
-eco_signoff=build/signoff/awaji_chip_eco
+# The grade goes on each command line, so that a CORE_GRADE from the caller's make or environment can't
+# build or check another grade than the one signed off
+grade=CORE_GRADE=125
+signoff_dir=build/signoff/awaji_chip_125
 
-step release-1.0 make -s release-1.0
-step release-1.1 make -s release-1.1
-
-# The placement is release 1.0's. The rest is read on the patched layout, and the RTL simulations run on
-# the patched RTL.
-step floorplan make -s floorplan-check FLOW_DIR=$released
-step finish make -s finish-check $patched
-step clock-trees make -s clock-check $patched
-step scan-shift make -s scan-sim $patched
-step reset make -s reset-sim $patched
-step sfd-latency make -s sfd-latency $patched
-step ir-mbist make -s ir-mbist $patched
-step mbist make -s mbist-sim $patched
-step selftest make -s selftest $patched
+step gds make -s gds $grade
+step floorplan make -s floorplan-check $grade
+step finish make -s finish-check $grade
+step clock-trees make -s clock-check $grade
+step scan-shift make -s scan-sim $grade
+step reset make -s reset-sim $grade
+step sfd-latency make -s sfd-latency $grade
+step ir-mbist make -s ir-mbist $grade
+step mbist make -s mbist-sim $grade
+step selftest make -s selftest $grade
 
 # Sign-off reads what the steps above built; its verdict is its last line. SIGNOFF_FLAGS adds --record
 # or --release.
-step signoff signoff run signoff/awaji_chip_eco.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
+step signoff signoff run signoff/awaji_chip_125.toml -j "${SIGNOFF_CORES:-8}" ${SIGNOFF_FLAGS:-}
 tail -n 1 "$logs/signoff.log"
 
 # The flow's port timing against sign-off's reports, and the hand-off views of the signed-off layout
-step ports make -s port-check $patched SIGNOFF_DIR=$eco_signoff
-step handoff make -s handoff FLOW_DIR=build/eco/flow SIGNOFF_DIR=$eco_signoff
+step ports make -s port-check $grade SIGNOFF_DIR=$signoff_dir
+step handoff make -s handoff $grade SIGNOFF_DIR=$signoff_dir
+
+# The same layout for 118 MHz boards
+step timing-118 make -s timing-118
+tail -n 1 "$logs/timing-118.log"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -73,14 +73,17 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CORE_GRADE = "118" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+vars = { CORE_GRADE = "118" }
 
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CORE_GRADE = "118" }
 
 # Scan shift: every port against scan_clk, with the board's load
 [[timing.port]]
