@@ -46,7 +46,8 @@ signoff-function:
 signoff-1.1:
 	bash scripts/signoff_1_1.sh
 
-# Sign-off's timing checks on the finished layout with core_clk at 8.4745 ns, the grade of 118 MHz boards
+# Sign-off's timing checks on the finished layout with core_clk at 8.4745 ns, the grade of 118 MHz boards;
+# the reports go to build/signoff/awaji_chip_118
 SIGNOFF_CORES ?= 8
 timing-118:
 	signoff run signoff/awaji_chip.toml --only timing -j $(SIGNOFF_CORES) --out build/signoff/awaji_chip_118

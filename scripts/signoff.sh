@@ -1,6 +1,5 @@
 #!/usr/bin/env bash
-# Release 2.0: the layout of rtl/ to GDS at 125 MHz, the project's own checks on it, a whole sign-off run of
-# the 125 MHz configuration, then sign-off's timing checks of the same layout at 118 MHz.
+# Release 2.0, built from this tree and signed off at 125 MHz, then timed at 118 MHz
 # Every step runs even after a failure; the count of failed steps decides the exit status.
 set -u
 

@@ -24,8 +24,8 @@ step() {
   fi
 }
 
-# Release 1.1 runs core_clk at 118 MHz. The grade goes on each command line, since make exports its own
-# CORE_GRADE to this script and the constraints and side benches read it.
+# Release 1.1 runs core_clk at 118 MHz. The grade goes on each command line, since the make that runs this
+# script exports its own CORE_GRADE of 125, and the constraints and the side benches read it.
 grade=CORE_GRADE=118
 released=build/release-1.0/src/build/flow
 patched="FLOW_DIR=build/eco/flow CHECK_DIR=build/eco/checks IR_DIR=build/eco/ir RTL_DIR=build/eco/src/rtl"
