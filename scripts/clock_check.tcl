@@ -1,5 +1,5 @@
-# Clock trees of the finished design in one mode: insertion delay and skew at the registers, and the slew
-# at every pin of each tree, at the slow and fast corners
+# Clock trees of the finished design in one mode: insertion delay and skew at the registers, the slew at
+# every pin of each tree and the SRAM clock lead, at the slow and fast corners
 
 source flow/load.tcl
 source flow/clocked.tcl
@@ -231,7 +231,196 @@ foreach scene $corners {
 
 if {[llength $faults]} {
   append text "\n[llength $faults] clock pins over their slew limit:\n[join [lrange $faults 0 49] \n]\n"
-  append text "clock-check $mode: FAIL\n"
+}
+
+# SRAM clock lead
+# Each macro's A_CLK takes core_clk ahead of its read registers, the flops whose D pins its A_DOUT pins
+# drive with nothing else on the net. Registers behind a buffer are timed as well, though the buffer fails.
+proc plain_name {name} {
+  string map {\\ {}} $name
+}
+
+set sram_faults {}
+foreach setting {sram_clock_lead_min sram_clock_lead_max} {
+  if {![info exists $setting] || ![string is double -strict [set $setting]]} {
+    error "flow/settings.tcl states no $setting"
+  }
+}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[string match RM_IHPSG13_1P_* [[$inst getMaster] getName]]} {
+    lappend macros [list [plain_name [$inst getName]] $inst]
+  }
+}
+set macros [lsort -dictionary -index 0 $macros]
+
+append text "\nSRAM clock lead\n"
+if {"core_clk" ni [lmap clock [all_clocks] { get_full_name $clock }]} {
+  set macro_clocks {}
+  foreach entry $macros {
+    foreach clock [pin_clocks [get_pins "[[lindex $entry 1] getName]/A_CLK"]] {
+      if {$clock ni $macro_clocks} {
+        lappend macro_clocks $clock
+      }
+    }
+  }
+  if {![llength $macro_clocks]} {
+    set macro_clocks {no clock}
+  }
+  append text "Left out in mode $mode, whose constraints define no core_clk. The macros' A_CLK takes\n"
+  append text "[join $macro_clocks {, }] here, and sign-off's hold check times their read registers in this mode.\n"
+} else {
+  set half_period [expr {[get_property [get_clocks core_clk] period] / 2.0}]
+  set data_pins [dict create]
+  foreach pin [all_registers -edge_triggered -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+  if {![llength $macros]} {
+    lappend sram_faults "no SRAM macro (RM_IHPSG13_1P_*) in the design"
+  }
+
+  # Read registers of each macro, by connectivity from its A_DOUT nets
+  set connections [format "%-46s %-33s %7s %7s %7s %9s\n" macro master outputs direct other registers]
+  set read_registers [dict create]
+  set load_faults {}
+  foreach entry $macros {
+    lassign $entry macro inst
+    set outputs 0
+    set direct 0
+    set registers [dict create]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {![string match A_DOUT* $pin] || [$iterm getNet] eq "NULL"} continue
+      incr outputs
+      set net [$iterm getNet]
+      set others {}
+      set flops 0
+      set queue [list $net]
+      while {[llength $queue]} {
+        set queue [lassign $queue current]
+        if {$current eq "NULL"} continue
+        foreach bterm [$current getBTerms] {
+          lappend others "port [$bterm getName]"
+        }
+        foreach load [$current getITerms] {
+          if {[$load isOutputSignal]} continue
+          set load_inst [$load getInst]
+          set load_master [[$load_inst getMaster] getName]
+          set load_pin [[$load getMTerm] getName]
+          set load_name [plain_name [$load_inst getName]]
+          if {$load_pin eq "D" && ![[$load_inst getMaster] isBlock] && [dict exists $data_pins $load_name/D]} {
+            set clock_pin ""
+            foreach candidate [get_pins -of_objects [get_cells [$load_inst getName]]] {
+              if {[get_property $candidate is_register_clock]} {
+                set clock_pin $candidate
+              }
+            }
+            if {$clock_pin eq ""} {
+              lappend others "$load_name/D ($load_master, no clock pin)"
+              continue
+            }
+            dict set registers $load_name $clock_pin
+            if {$current eq $net} {
+              incr flops
+            }
+            continue
+          }
+          lappend others "$load_name/$load_pin ($load_master)"
+          if {[string match sg13g2_buf_* $load_master] || [string match sg13g2_dlygate* $load_master]} {
+            lappend queue [[$load_inst findITerm X] getNet]
+          }
+        }
+      }
+      if {[llength $others]} {
+        lappend load_faults "net [plain_name [$net getName]] from $macro/$pin drives [join $others {, }]"
+      } elseif {$flops} {
+        incr direct
+      } else {
+        lappend load_faults "net [plain_name [$net getName]] from $macro/$pin drives no flip-flop"
+      }
+    }
+    if {![dict size $registers]} {
+      lappend sram_faults "$macro has no read register"
+    }
+    dict set read_registers $macro $registers
+    append connections [format "%-46s %-33s %7d %7d %7d %9d\n" $macro [[$inst getMaster] getName] $outputs $direct \
+      [expr {$outputs - $direct}] [dict size $registers]]
+  }
+
+  append text "Read registers are the flip-flops whose D pins a macro's A_DOUT nets drive. Each connected\n"
+  append text "A_DOUT net must drive such D pins and nothing else (direct). A net with any other load fails\n"
+  append text "(other), and registers behind a buffer on it are timed as well. Arrivals are the late arrivals of\n"
+  append text "core_clk's rising edge, with the constraints' derates. The lead is the earliest read register's\n"
+  append text "arrival less the arrival at A_CLK.\n\n"
+  append text $connections
+  append text [format "\nStated lead: at least %.3f ns at the slow corner (sram_clock_lead_min) and at most %.3f ns\n" \
+    $sram_clock_lead_min $sram_clock_lead_max]
+  append text "at either corner (sram_clock_lead_max).\n"
+  append text [format "\n%-46s %-6s %9s %8s %9s %8s %8s  %s\n" macro corner registers A_CLK earliest latest lead result]
+
+  foreach entry $macros {
+    lassign $entry macro inst
+    set clock_iterm [$inst findITerm A_CLK]
+    set bist_iterm [$inst findITerm A_BIST_CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+      lappend sram_faults "$macro has no net on A_CLK"
+      continue
+    }
+    if {$bist_iterm ne "NULL" && [$bist_iterm getNet] ne [$clock_iterm getNet]} {
+      lappend sram_faults "$macro takes A_BIST_CLK from another net than A_CLK"
+    }
+    set registers [dict get $read_registers $macro]
+    foreach scene $corners {
+      set macro_arrival [register_arrival [get_pins "[$inst getName]/A_CLK"] core_clk $scene $half_period]
+      if {$macro_arrival eq ""} {
+        lappend sram_faults "no arrival of core_clk at $macro/A_CLK at the $scene corner"
+      }
+      set arrivals {}
+      dict for {register clock_pin} $registers {
+        set arrival [register_arrival $clock_pin core_clk $scene $half_period]
+        if {$arrival eq ""} {
+          lappend sram_faults "no arrival of core_clk at [get_full_name $clock_pin] at the $scene corner"
+        } else {
+          lappend arrivals [lindex $arrival 1]
+        }
+      }
+      if {$macro_arrival eq "" || ![llength $arrivals] || [llength $arrivals] != [dict size $registers]} {
+        append text [format "%-46s %-6s %9d %8s %9s %8s %8s  %s\n" $macro $scene [dict size $registers] \
+          [expr {$macro_arrival eq "" ? "-" : [format %.3f [lindex $macro_arrival 1]]}] - - - \
+          [expr {[dict size $registers] ? "no arrival" : "no register"}]]
+        continue
+      }
+      set macro_late [lindex $macro_arrival 1]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      set latest [tcl::mathfunc::max {*}$arrivals]
+      set lead [expr {$earliest - $macro_late}]
+      set result pass
+      if {$scene eq "slow" && $lead < $sram_clock_lead_min} {
+        set result "under minimum"
+        lappend sram_faults [format "%s: lead under the minimum at the slow corner, %.3f ns against %.3f ns" \
+          $macro $lead $sram_clock_lead_min]
+      }
+      if {$lead > $sram_clock_lead_max} {
+        set result "over maximum"
+        lappend sram_faults [format "%s: lead over the maximum at the %s corner, %.3f ns against %.3f ns" \
+          $macro $scene $lead $sram_clock_lead_max]
+      }
+      append text [format "%-46s %-6s %9d %8.3f %9.3f %8.3f %8.3f  %s\n" $macro $scene [dict size $registers] \
+        $macro_late $earliest $latest $lead $result]
+    }
+  }
+  if {[llength $sram_faults]} {
+    append text "\n[llength $sram_faults] SRAM clock lead faults:\n[join $sram_faults \n]\n"
+  }
+  if {[llength $load_faults]} {
+    append text "\n[llength $load_faults] A_DOUT nets with a load other than a read register's D pin:\n"
+    append text "[join $load_faults \n]\n"
+  }
+  lappend sram_faults {*}$load_faults
+}
+
+if {[llength $faults] || [llength $sram_faults]} {
+  append text "\nclock-check $mode: FAIL\n"
 } else {
   append text "\nclock-check $mode: PASS\n"
 }
@@ -239,6 +428,13 @@ set handle [open $report_file w]
 puts -nonewline $handle $text
 close $handle
 puts $text
+set counts {}
 if {[llength $faults]} {
-  error "[llength $faults] clock pins over their slew limit in mode $mode"
+  lappend counts "[llength $faults] clock pins over their slew limit"
+}
+if {[llength $sram_faults]} {
+  lappend counts "[llength $sram_faults] SRAM clock lead faults"
+}
+if {[llength $counts]} {
+  error "[join $counts { and }] in mode $mode"
 }
