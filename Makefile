@@ -4,7 +4,11 @@
 # picture, flow and equiv); the rules and the tools behind them are in tools/flow.mk
 include tools/flow.mk
 
-SIGNOFF_CONFIG := signoff/awaji_chip.toml
+# Speed grade that the flow, the constraints and the checks build for: 125 (release 2.0, core_clk at
+# 8.0 ns) or 118 (core_clk at 8.4745 ns). The period comes from the constraints' table of grades.
+export CORE_GRADE ?= 125
+CORE_PERIOD_NS := $(shell echo 'source constraints/core_clock.tcl; puts $$core_period' | tclsh)
+SIGNOFF_CONFIG := signoff/awaji_chip_125.toml
 PLACED_DEF := $(FLOW_DIR)/7_place.def
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
@@ -137,9 +141,9 @@ scan-sim: check-netlist
 reset-sim: check-netlist
 	@rm -f $(CHECK_DIR)/reset_rtl.log $(CHECK_DIR)/reset_netlist.log
 	$(SIMULATE_RTL) tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) tb/reset_check_tb.sv $(call simulation_top,reset_check_tb) \
-	  > $(CHECK_DIR)/reset_rtl.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_rtl.log; echo "reset-sim: FAIL (the RTL simulation stopped)"; exit 1; }
+	  +period_ns=$(CORE_PERIOD_NS) > $(CHECK_DIR)/reset_rtl.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_rtl.log; echo "reset-sim: FAIL (the RTL simulation stopped)"; exit 1; }
 	$(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/reset_check_tb.sv $(call simulation_top,reset_check_tb) \
-	  > $(CHECK_DIR)/reset_netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_netlist.log; echo "reset-sim: FAIL (the netlist simulation stopped)"; exit 1; }
+	  +period_ns=$(CORE_PERIOD_NS) > $(CHECK_DIR)/reset_netlist.log 2>&1 || { tail -5 $(CHECK_DIR)/reset_netlist.log; echo "reset-sim: FAIL (the netlist simulation stopped)"; exit 1; }
 	python3 scripts/reset_check.py --log rtl=$(CHECK_DIR)/reset_rtl.log --log netlist=$(CHECK_DIR)/reset_netlist.log \
 	  --report $(CHECK_DIR)/reset.rpt
 
@@ -163,7 +167,7 @@ sfd-latency:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/sfd_latency.log $(CHECK_DIR)/sfd_latency_simulation.log $(CHECK_DIR)/sfd_latency.rpt
 	$(SIMULATE_RTL) tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) tb/sfd_latency_tb.sv $(call simulation_top,sfd_latency_tb) \
-	  > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
+	  +period_ns=$(CORE_PERIOD_NS) > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
 	  || { tail -5 $(CHECK_DIR)/sfd_latency_simulation.log; echo "sfd-latency: FAIL (the RTL simulation stopped)"; exit 1; }
 	python3 scripts/sfd_latency.py $(CHECK_DIR)/sfd_latency.log --report $(CHECK_DIR)/sfd_latency.rpt
 
@@ -180,12 +184,12 @@ mbist-sim: check-netlist
 	  echo "simulating the $$run MBIST run"; \
 	  start=$$(date +%s); \
 	  $(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/mbist_netlist_tb.sv \
-	    $(call simulation_top,mbist_netlist_tb) +group=4 $$fault > $(CHECK_DIR)/mbist/$$run.log 2>&1 \
+	    $(call simulation_top,mbist_netlist_tb) +group=4 +period_ns=$(CORE_PERIOD_NS) $$fault > $(CHECK_DIR)/mbist/$$run.log 2>&1 \
 	    || { tail -5 $(CHECK_DIR)/mbist/$$run.log; echo "mbist-sim: FAIL (the $$run simulation stopped)"; exit 1; }; \
 	  echo "wall $$(( $$(date +%s) - start )) s" >> $(CHECK_DIR)/mbist/$$run.log; \
 	done
 	python3 scripts/mbist_check.py --clean $(CHECK_DIR)/mbist/clean.log --planted $(CHECK_DIR)/mbist/planted.log \
-	  --netlist $(CHECK_NETLIST) --report $(CHECK_DIR)/mbist.rpt
+	  --netlist $(CHECK_NETLIST) --period $(CORE_PERIOD_NS) --report $(CHECK_DIR)/mbist.rpt
 
 # Static IR drop of the finished layout with each MBIST group running, from netlist simulations of a window
 # of each group's March test
@@ -198,7 +202,7 @@ ir-mbist: check-netlist
 	  rm -f $(IR_DIR)/group$$group.vcd; \
 	  echo "simulating MBIST group $$group"; \
 	  $(SIMULATE_NETLIST) $(KIT_CELL_MODELS) $(KIT_SRAM_MODELS) $(CHECK_NETLIST) tb/mbist_power_tb.sv \
-	    $(call simulation_top,mbist_power_tb) +group=$$group +vcd=$(IR_DIR)/group$$group.vcd > $(IR_DIR)/group$$group.log 2>&1 \
+	    $(call simulation_top,mbist_power_tb) +group=$$group +period_ns=$(CORE_PERIOD_NS) +vcd=$(IR_DIR)/group$$group.vcd > $(IR_DIR)/group$$group.log 2>&1 \
 	    || { tail -5 $(IR_DIR)/group$$group.log; echo "ir-mbist: FAIL (the simulation of group $$group stopped)"; exit 1; }; \
 	done
 	@rm -f $(CHECK_DIR)/ir_mbist.rpt
