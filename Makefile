@@ -17,7 +17,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
 .PHONY: ci test model model-test bench bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff \
-  signoff-1.1 timing-118 unit-share
+  signoff-1.1 timing-118 unit-share path-classes
 
 # The checks that every landing passes
 ci test:
@@ -78,6 +78,15 @@ bench-periods:
 # Sign-off's constraint and tap checks on the placed design
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
+
+# Worst core_clk paths of a stage by class (SRAM reads, SRAM inputs, MBIST, core logic, TDM inputs and
+# outputs, registered outputs), at the slow corner: make path-classes PATHS_STAGE=7_place
+PATHS_STAGE ?= 7_place
+path-classes:
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(FLOW_DIR)/path_classes_$(PATHS_STAGE).rpt CHECK_FLOW_DIR=$(FLOW_DIR) \
+	  $(RUN_LAYOUT_SCRIPT) scripts/path_classes.tcl > $(FLOW_DIR)/path_classes_$(PATHS_STAGE).log 2>&1 \
+	  || { tail -5 $(FLOW_DIR)/path_classes_$(PATHS_STAGE).log; echo "path-classes: FAIL"; exit 1; }
+	@sed -n '1,12p' $(FLOW_DIR)/path_classes_$(PATHS_STAGE).rpt
 
 # Floorplan and scan targets held against the placed design and the flow's settings. The check reads the
 # placed DEF as it stands and never starts the flow, so FLOW_DIR may name another layout's folder.

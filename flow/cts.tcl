@@ -74,6 +74,7 @@ place_beside_pad $tdo_inverter $tdo_pad 2
 
 # Core clock outputs timed over the whole cycle: the flop and the buffers behind each pad move beside it,
 # since the tree already takes a third of the cycle
+set pad_flops {}
 foreach port $pad_flop_ports {
   set pad [$block findInst [string cat u_pad_ [string map {\[ _ \] {}} $port]]]
   set net [[$pad findITerm c2p] getNet]
@@ -81,7 +82,10 @@ foreach port $pad_flop_ports {
   while {1} {
     set inst [[net_driver $net] getInst]
     place_beside_pad $inst $pad $rows
-    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} break
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      lappend pad_flops $inst
+      break
+    }
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match sg13g2_inv_* [[$inst getMaster] getName]]} {
       error "$port is driven through [[$inst getMaster] getName], not a flop"
     }
@@ -136,6 +140,169 @@ $inverter_input disconnect
 $inverter_input connect $tck_root
 set_dont_touch [get_cells [$tdo_inverter getName]]
 
+# Early core_clk branch for the output flops beside their pads. Each group of flops within 300 um of each
+# other gets its own chain of buffers from the clock pad's net, down the clock pad's column and then along
+# the core's edge, so that the flops take the clock about 1 ns ahead of the tree and the pad path keeps
+# that much. The chain's nets are named apart from its buffers, since parasitics files take a net's node
+# for a pin of the buffer of the same name.
+proc point_on_route {start_x start_y end_x end_y distance} {
+  set vertical [expr {abs($end_y - $start_y)}]
+  if {$distance <= $vertical} {
+    return [list $start_x [expr {$start_y + ($end_y > $start_y ? $distance : -$distance)}]]
+  }
+  set distance [expr {$distance - $vertical}]
+  return [list [expr {$start_x + ($end_x > $start_x ? $distance : -$distance)}] $end_y]
+}
+
+proc early_branch {root flops name} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [expr {round($::row_height * $::dbu)}]
+  set master [[ord::get_db] findMaster $::early_branch_buffer]
+
+  # From the core's edge beside the clock pad to the flops' centre
+  lassign [[net_driver $root] getAvgXY] found pad_x pad_y
+  set start_x $pad_x
+  set start_y [expr {min(max($pad_y, [$core yMin] + $row), [$core yMax] - $row)}]
+  set end_x 0
+  set end_y 0
+  foreach flop $flops {
+    lassign [[$flop findITerm CLK] getAvgXY] found x y
+    incr end_x $x
+    incr end_y $y
+  }
+  set end_x [expr {$end_x / [llength $flops]}]
+  set end_y [expr {$end_y / [llength $flops]}]
+  set length [expr {abs($end_y - $start_y) + abs($end_x - $start_x)}]
+  set count [expr {max(1, int(ceil(double($length) / ($::early_branch_spacing * $::dbu))))}]
+
+  set net $root
+  for {set index 0} {$index < $count} {incr index} {
+    lassign [point_on_route $start_x $start_y $end_x $end_y [expr {$length * $index / $count}]] x y
+    set buffer [odb::dbInst_create $block $master ${name}_$index]
+    $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - $row / 2}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [string map {branch clock} $name]_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set_dont_touch [get_cells ${name}_$index]
+  }
+  foreach flop $flops {
+    set clock [$flop findITerm CLK]
+    $clock disconnect
+    $clock connect $net
+  }
+  return $count
+}
+
+set clock_root [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set groups {}
+set group {}
+set last_x ""
+foreach flop [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $pad_flops] {
+  set x [lindex [$flop getLocation] 0]
+  if {$last_x ne "" && $x - $last_x > 300 * $dbu} {
+    lappend groups $group
+    set group {}
+  }
+  lappend group $flop
+  set last_x $x
+}
+lappend groups $group
+set branch_report ""
+foreach group $groups {
+  set name early_branch_[llength [split $branch_report \n]]
+  set count [early_branch $clock_root $group $name]
+  append branch_report "$name: $count buffers to [lmap flop $group { string map {\\ {}} [$flop getName] }]\n"
+}
+detailed_placement
+global_connect
+
+# Clock arrival of the active rising edge at a pin, late, at the slow corner
+proc clock_arrival {pin} {
+  with_output_to_variable text { report_arrival -scene slow -digits 4 [get_pins $pin] }
+  if {![regexp {\(core_clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    error "no core_clk arrival at $pin"
+  }
+  return $late
+}
+
+proc sta_name {inst} {
+  return [string map {\\ {}} [$inst getName]]
+}
+
+# SRAM clock lead. Each macro's clock pins move up its branch of the tree, to the next net of the same
+# polarity with room for them under the fanout limit of 8, until they take core_clk at least the lead's
+# target ahead of the macro's read registers, and never past its upper figure. The read then gains that
+# lead, and the macro's inputs, with about 1.5 ns to spare, give it up.
+time_with_tree
+estimate_parasitics -placement
+set lead_report [format "%-52s %6s %9s %9s %7s\n" macro levels macro_clk reads_clk lead]
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set clock_pins [lmap name {A_CLK A_BIST_CLK} { $macro findITerm $name }]
+  set reads {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+        lappend reads "[sta_name [$load getInst]]/CLK"
+      }
+    }
+  }
+  if {![llength $reads]} {
+    error "[sta_name $macro] drives no read register"
+  }
+  set macro_pin "[sta_name $macro]/A_CLK"
+  set levels 0
+  while {1} {
+    set macro_clock [clock_arrival $macro_pin]
+    set read_clock [tcl::mathfunc::min {*}[lmap pin $reads { clock_arrival $pin }]]
+    set lead [expr {$read_clock - $macro_clock}]
+    if {$lead >= $sram_clock_lead_target} break
+
+    # The next net up of the same polarity, driven from the tree
+    set net [[lindex $clock_pins 0] getNet]
+    set inverted 0
+    set climbed {}
+    while {1} {
+      set driver [[net_driver $net] getInst]
+      set cell [[$driver getMaster] getName]
+      if {![string match sg13g2_buf_* $cell] && ![string match sg13g2_inv_* $cell]} {
+        set net ""
+        break
+      }
+      set inverted [expr {$inverted ^ [string match sg13g2_inv_* $cell]}]
+      set net [[$driver findITerm A] getNet]
+      if {!$inverted && [llength [$net getITerms]] + [llength $clock_pins] <= 9} break
+    }
+    if {$net eq ""} break
+    foreach pin $clock_pins {
+      set previous [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+    }
+    estimate_parasitics -placement
+    set new_lead [expr {[tcl::mathfunc::min {*}[lmap pin $reads { clock_arrival $pin }]] - [clock_arrival $macro_pin]}]
+    if {$new_lead > $sram_clock_lead_max - 0.2} {
+      foreach pin $clock_pins {
+        $pin disconnect
+        $pin connect $previous
+      }
+      estimate_parasitics -placement
+      break
+    }
+    incr levels
+  }
+  set macro_clock [clock_arrival $macro_pin]
+  set read_clock [tcl::mathfunc::min {*}[lmap pin $reads { clock_arrival $pin }]]
+  append lead_report [format "%-52s %6d %9.3f %9.3f %7.3f\n" [sta_name $macro] $levels $macro_clock $read_clock \
+    [expr {$read_clock - $macro_clock}]]
+}
+puts $branch_report
+puts $lead_report
+
 time_with_tree
 estimate_parasitics -placement
 set tree_clocks [clock_summary]
@@ -176,7 +343,7 @@ with_output_to_variable tdo_path {
 }
 with_output_to_variable area { report_design_area }
 set summary "Tree before repair\n$tree_clocks\n$tree_timing\nAfter repair\n[clock_summary]\n[timing_summary]"
-append summary "\n$read_report\n$area"
+append summary "\n$read_report\nSRAM clock lead, slow corner, before repair\n$lead_report\nEarly branches\n$branch_report\n$area"
 write_report cts_summary.rpt $summary
 write_report cts_tdo.rpt $tdo_path
 puts $summary

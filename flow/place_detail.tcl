@@ -7,6 +7,31 @@ open_stage 6_stitch
 set_dont_use $dont_use_cells
 set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 
+# Read registers stand in the rows below their macro's A_DOUT pins. Global placement pulls some toward
+# their loads, the template memory's up to 500 um away, which is more wire than the read has time for.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($read_register_reach * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$macro getMaster] getName]]} continue
+  set bottom [expr {[[$macro getBBox] yMin] - round(($macro_halo + $row_height) * $dbu)}]
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [$load getAvgXY] found x y
+      if {abs($x - $pin_x) + abs($y - $pin_y) <= $reach} continue
+      set flop [$load getInst]
+      $flop setLocation [expr {$pin_x - [[$flop getMaster] getWidth] / 2}] $bottom
+      incr moved
+    }
+  }
+}
+puts "read registers moved beside their pins: $moved"
+detailed_placement
+
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -23,8 +48,6 @@ set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 check_constraints
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 set cell_area 0.0
 set macro_area 0.0
 set cells 0

@@ -10,6 +10,17 @@ set_routing_layers -signal [lindex $signal_layers 0]-[lindex $signal_layers end]
 # The shared scan tie is replaced by the chains, so it gets no buffers
 set_dont_touch [get_nets scan_tie_lo]
 
+# SRAM read data goes from each A_DOUT pin straight into its read register. The access takes most of the
+# cycle, and a buffer there costs over 0.1 ns, so no layout step may add one.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  foreach iterm [$inst getITerms] {
+    if {[string match A_DOUT* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 1
+    }
+  }
+}
+
 global_placement -timing_driven -density $place_density
 
 save_stage 5_gplace

@@ -91,6 +91,9 @@ set pad_stub_width 20
 set pad_stub_clearance 6
 set sram_strap_pitch 12
 
+# SRAM read registers farther than this from their A_DOUT pin after global placement are moved below it
+set read_register_reach 40
+
 # Placement. At 0.62 the cells packed the middle channel between the bank columns and left the south
 # empty, and the channel overflowed in global routing.
 set place_density 0.55
@@ -105,8 +108,19 @@ set scan_flop_cell sg13g2_sdfrbp_1
 # no limit on the distance between its buffers: at 150, 200 and 300 um the trees came out 2 to 4.5 times
 # as deep, with their latest registers 0.6 to 2.1 ns later.
 set cts_cluster_size 8
-# Outputs whose flops stand beside their pads
+# Outputs whose flops stand beside their pads, clocked from an early branch of core_clk that runs from the
+# clock pad to them through a buffer about every 700 um. At 300 um each buffer added 0.155 ns, most of it
+# the cell's own delay, so fewer and further apart come out earlier.
 set pad_flop_ports {status[0] status[1] status[2] status[3] mclk_ref ptp_pps}
+set early_branch_buffer sg13g2_buf_8
+set early_branch_spacing 700
+# SRAM clock lead: each macro's A_CLK takes core_clk at least this much ahead of its read registers at
+# the slow corner, and never more than the upper figure at either corner. A_DOUT changes 1.76 ns after
+# A_CLK at the fast corner with the 5% derate, so 1.2 ns leaves the read registers over 0.4 ns of hold.
+set sram_clock_lead_min 0.3
+set sram_clock_lead_max 1.2
+# The tree is built for a lead this large, which leaves room for routing and fill
+set sram_clock_lead_target 0.5
 # Repair margins behind the tree; hold at the SRAM inputs needs about 0.1 ns
 set setup_margin 0.0
 set hold_margin 0.1
