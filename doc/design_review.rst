@@ -238,9 +238,13 @@ Later findings
 Findings for the 125 MHz grade
 ------------------------------
 
-The plan of the next revision, which runs the core at 8.0 ns, was held against the
-release 1.1 layout and bench. Rows G1 to G3 concern that revision's layout and stay open
-until it has one. Row G4 concerns the bench, which is locked before that work starts.
+The plan of release 2.0, which runs the core at 8.0 ns, was held against the release 1.1
+layout and bench. Rows G1 to G3 concern that revision's layout. A trial of the RTL at
+8.0 ns (run 26) kept every class of core_clk path positive before the clock tree, so all
+three are fixed in the layout of release 2.0, as the specification describes in section
+The 125 MHz grade. They are covered by the whole sign-off run of release 2.0 (run 29) and
+by the project's checks named in each row. Row G4 concerns the bench, which was locked
+before the layout work started.
 
 .. list-table::
    :header-rows: 1
@@ -254,18 +258,18 @@ until it has one. Row G4 concerns the bench, which is locked before that work st
    * - G1
      - moderate
      - The plan's fallback of a two-cycle SRAM read gives no relief: ``A_DOUT`` has an arc from every enabled ``A_CLK`` edge, so the capture stays a one-cycle path, and the playout burst needs a read every cycle.
-     - The fallback is dropped. The macros' clock pins are taken ahead of their capture flops by a stated offset, bounded by hold at the read register.
-     - open: sign-off setup and hold on every ``A_DOUT`` capture and the clock check of the offset, on the next revision's layout
+     - The fallback is dropped, and the read stays a one-cycle path with no multicycle path. Each ``A_DOUT`` pin drives its read register's D pin with nothing between, since no layout step may buffer the ``A_DOUT`` nets, and read registers placed more than 40 um from their pin move into the rows below it. After the tree each macro's ``A_CLK`` and ``A_BIST_CLK`` move up the tree, to nets of the same polarity with room under the fanout limit of 8, until they take ``core_clk`` at least 0.5 ns ahead of the read registers. The stated lead is at least 0.3 ns at the slow corner and at most 1.2 ns at either corner, which leaves the read registers over 0.4 ns of hold.
+     - sign-off setup and hold of every ``A_DOUT`` capture in ``awaji_chip_125`` (run 29); ``make clock-check`` (SRAM clock lead), which fails on its self-test case of a lead over the maximum
    * - G2
      - moderate
      - TDM inputs are core_clk paths, and at 8.0 ns their window of 3.76 ns leaves -0.34 ns with 1 ns board edges.
-     - The SDC states the board's input transition, the hold delay is sized from the fast corner's real need, and the TDM input flops stay off early branches.
-     - open: sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` on the next revision's layout
+     - The SDC states the board's edges at every input, 0.12 ns at the fastest and 1 ns at the slowest. The hold delay at the TDM inputs is what the flow's hold repair adds for the fast corner's need with its 0.1 ns margin, about 1.5 ns at the fast corner and 3.8 ns at the slow one, from six delay cells. The TDM input flops stay on the ordinary tree, about 2.7 ns of insertion at the slow corner and 1.5 ns at the fast one. The review's estimate of 0.4 ns of insertion at the fast corner does not hold for this tree, but setup passes with the real figures.
+     - sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` at the slow and fast corners in ``awaji_chip_125`` (run 29)
    * - G3
      - moderate
      - Registered outputs (``status``, ``ptp_pps``, ``mclk_ref``) keep -0.04 to +0.09 ns at 8.0 ns before fill.
-     - Their flops take an early branch of core_clk beside their pads.
-     - open: sign-off output setup in ``func`` and ``mbist`` at the slow corner on the next revision's filled layout
+     - The flops stand beside their pads, as in release 1.0, and take core_clk from an early branch. Each group of flops within 300 um of each other has a chain of ``sg13g2_buf_8`` about every 700 um from the ``core_clk`` pad's net, down the clock pad's column and along the south edge, which delivers the clock about 1.0 to 1.3 ns after the pad at the slow corner against 2.6 ns for the tree. Sign-off's configurations list the six flops as clocked apart for pin timing.
+     - sign-off output setup in ``func`` and ``mbist`` at the slow corner in ``awaji_chip_125`` (run 29); the flow's timing of the filled database
    * - G4
      - serious
      - Release 1.1's bench at 8.0 ns fails the ``window`` run ("the period 128 ahead was silent 8 times and played 0 times"), since its burst sweep aims at a lead of 414 ns that holds only at 118 MHz. The workload prints -1 cycles from FSYNC to the first output bit, where it prints 0 at 8.4745 ns.

@@ -2,11 +2,11 @@ awaji-aoip integration notes
 ============================
 
 awaji-aoip sits between two 100 Mb/s RMII PHYs, four TDM8 codec lanes in each direction
-and a JTAG host. The board supplies three clocks (a 118 MHz core clock, the RMII REF_CLK
-and TCK), is the TDM master, and feeds the chip's 48 kHz reference to its clock cleaner.
-Everything is configured, read back and tested through the TAP, so the host needs no
-other bus. The die measures 3335.52 x 2744.28 um and carries 64 pads around a core with
-eleven SRAM macros.
+and a JTAG host. The board supplies three clocks (a 125 MHz or 118 MHz core clock, the
+RMII REF_CLK and TCK), is the TDM master, and feeds the chip's 48 kHz reference to its
+clock cleaner. Everything is configured, read back and tested through the TAP, so the host
+needs no other bus. The die measures 3335.52 x 2744.28 um and carries 64 pads around a
+core with eleven SRAM macros.
 
 How the chip works is explained in the specification, and every rule seen at the pins and
 registers is in the interface description. We cite both by section.
@@ -63,7 +63,10 @@ Clocks
 clock         pad               frequency            setup / hold      clocks
                                                      uncertainty
 ============  ================  ===================  ================  ====================================
-``core_clk``  ``core_clk``      118 MHz (8.4745 ns)  0.2543 / 0.05 ns  everything but the two rows below
+``core_clk``  ``core_clk``      125 MHz (8.0 ns)     0.24 / 0.05 ns    everything but the two rows below,
+                                                                       in release 2.0
+``core_clk``  ``core_clk``      118 MHz (8.4745 ns)  0.2543 / 0.05 ns  the same, in releases 1.0 and 1.1
+                                                                       and on a 118 MHz board
 ``rmii_clk``  ``rmii_ref_clk``  50 MHz               0.6 / 0.05 ns     both MACs' RMII side, timestamps
 ``tck``       ``jtag_tck``      10 MHz at most       3.0 / 0.05 ns     the TAP and its shift stages
 ``scan_clk``  ``core_clk``      25 MHz (40 ns)       1.2 / 0.05 ns     every flop, in test mode only
@@ -77,10 +80,10 @@ inputs. In test mode the clock muxes pass ``core_clk`` into the RMII and TCK tre
 scan clock shifts every chain from the one pad.
 
 The wallclock advances by ``G_NOMINAL_RATE`` every core cycle until the PTP servo takes
-over, so that field must hold the oscillator's nominal period (0x8797DD4A, that is
-2^28 x 10^9 / 118 MHz). The servo then trims the rest of the oscillator's error. The
-testbench has exercised it only with a rate error of 5 ppm (the verification plan, section
-Not covered).
+over, so that field must hold the oscillator's nominal period, 2^28 x 10^9 / f. That is
+0x80000000 for a 125 MHz core clock and 0x8797DD4A for 118 MHz. The servo then trims the
+rest of the oscillator's error. The testbench has exercised it only with a rate error of
+5 ppm (the verification plan, section Not covered).
 
 ``mclk_ref`` and ``ptp_pps`` are registered in the core clock domain. Their edges
 therefore fall on core clock edges, and the 48 kHz period of ``mclk_ref`` varies by one
@@ -123,10 +126,11 @@ Board timing
 ------------
 
 The constraints time every port against its clock at the pin. Every input is timed with
-a 1 ns transition and every output into the 10 pF board load plus its own bond pad
-(0.12 pF), with 5% on-chip variation on cell and net delays (``constraints/board.sdc``). The table gives the functional mode
-(``constraints/func.sdc``), which the memory test mode uses unchanged
-(``constraints/mbist.sdc``).
+a transition of 0.12 ns at the fastest and 1 ns at the slowest (release 1.1 was timed
+with 1 ns), and every output into the 10 pF board load plus its own bond pad (0.12 pF),
+with 5% on-chip variation on cell and net delays (``constraints/board.sdc``). The table
+gives the functional mode (``constraints/func.sdc``), which the memory test mode uses
+unchanged (``constraints/mbist.sdc``).
 
 =======================  ============  ============  ==============================================
 ports                    clock         delay min,    at the pin
@@ -139,8 +143,9 @@ RMII outputs (``txd``,   ``rmii_clk``  output 0, 8   They change 0 to 12 ns afte
 ``tdm_bclk``,            ``core_clk``  input 0, 4    Asynchronous. The budget covers only the path
 ``tdm_fsync``,                                       into the first synchronizer stage.
 ``tdm_din[3:0]``
-``tdm_dout[3:0]``        ``core_clk``  output 0, 4,  They change 0 to 12.9 ns after the core clock
-                                       two cycles    edge that launches them.
+``tdm_dout[3:0]``        ``core_clk``  output 0, 4,  They change 0 to 12.0 ns after the core clock
+                                       two cycles    edge that launches them (12.9 ns at
+                                                     118 MHz).
 ``mclk_ref``,            ``core_clk``  output 0, 0   They change within one core period of the core
 ``ptp_pps``,                                         clock edge that launches them.
 ``status[3:0]``
@@ -148,23 +153,25 @@ RMII outputs (``txd``,   ``rmii_clk``  output 0, 8   They change 0 to 12 ns afte
 ``jtag_tms``                                         edge of TCK.
 ``jtag_tdo``             ``tck``       output 0, 40  Launched on the falling edge of TCK and valid
                                                      40 ns before the next rising edge.
-``rst_n``,               none          at most 8.47  Assertion reaches every synchronizer within
-``jtag_trst_n``                                      a core period. Release is not timed.
+``rst_n``,               none          at most 8.0   Assertion reaches every synchronizer within
+``jtag_trst_n``                        (8.47 at      a core period. Release is not timed.
+                                       118 MHz)
 =======================  ============  ============  ==============================================
 
 The TDM lanes are timed by the rules of the interface description, section TDM lanes.
 BCLK, FSYNC and the data inputs pass two synchronizer stages, so each BCLK phase must last
-at least two core cycles (16.9 ns), and FSYNC and the data must be stable for two core
-cycles on either side of every rising edge of BCLK. At 12.288 MHz a BCLK phase lasts
-40.7 ns, and FSYNC and the data, which change on the falling edge, are stable for 40.7 ns
-on either side. The board can therefore allow up to about 23 ns of skew between BCLK and
-the other TDM lines.
+at least two core cycles (16.0 ns at 125 MHz, 16.9 ns at 118 MHz), and FSYNC and the data
+must be stable for two core cycles on either side of every rising edge of BCLK. At
+12.288 MHz a BCLK phase lasts 40.7 ns, and FSYNC and the data, which change on the falling
+edge, are stable for 40.7 ns on either side. The board can therefore allow up to about
+23 ns of skew between BCLK and the other TDM lines.
 
-Each ``tdm_dout`` bit is launched at the core clock edge three to four cycles (25.4 to
-33.9 ns) after a rising edge of BCLK at the pin and then holds until the same point after
-the next rising edge. For example, a bit launched 33.9 ns after a BCLK edge is valid at the
-pin by 46.8 ns, which leaves the codec 34.6 ns of setup before the next rising edge of
-BCLK, and it holds for at least 25.4 ns after that edge.
+Each ``tdm_dout`` bit is launched at the core clock edge three to four cycles after a
+rising edge of BCLK at the pin (24.0 to 32.0 ns at 125 MHz, 25.4 to 33.9 ns at 118 MHz)
+and then holds until the same point after the next rising edge. For example, at 125 MHz a
+bit launched 32.0 ns after a BCLK edge is valid at the pin by 44.0 ns, which leaves the
+codec 37.4 ns of setup before the next rising edge of BCLK, and it holds for at least
+24.0 ns after that edge. At 118 MHz the same figures are 33.9, 46.8, 34.6 and 25.4 ns.
 
 A JTAG host that changes TDI and TMS on the falling edge of TCK, as the testbench's host
 does, changes them 50 ns after the rising edge at 10 MHz, later than the 40 ns of the
@@ -249,11 +256,13 @@ group of at most three macros at a time. The host runs it as follows.
 =======  ==============================================  ==============================
 group    macros (indices)                                run time
 =======  ==============================================  ==============================
-0        jitter banks 0, 1, 2 (0 to 2)                   about 70,700 cycles (0.60 ms)
+0        jitter banks 0, 1, 2 (0 to 2)                   about 70,700 cycles (0.57 ms at
+                                                         125 MHz, 0.60 ms at 118 MHz)
 1        jitter bank 3, transmit banks 0, 1 (3 to 5)     the same
 2        transmit banks 2, 3, template memory (6 to 8)   the same
 3        frame FIFOs of ports A and B (9, 10)            the same
-4        groups 0 to 3 in turn                           about 86,000 cycles (0.73 ms)
+4        groups 0 to 3 in turn                           about 86,000 cycles (0.69 ms at
+                                                         125 MHz, 0.73 ms at 118 MHz)
 =======  ==============================================  ==============================
 
 A run holds the core, waits 65,536 cycles for the units to drain, tests its group, resets
@@ -334,16 +343,26 @@ views of 1.1 carry sign-off's own parasitics (section Hand-off views). Host soft
 waited for a set right after a master step should allow one or two more Sync intervals plus
 the Delay_Req interval.
 
+Release 2.0 is the next base-layer revision of the same chip, closed with the core clock
+at 8.0 ns, the 125 MHz grade (the specification, sections Clocks, resets and modes, and
+The 125 MHz grade). Its die, pinout, macros, modes and port budgets are release 1.1's,
+and its RTL is release 1.1's with the P17 fix made in RTL. The board provides a 125 MHz
+core clock for the 2.0 grade, or 118 MHz, which the same die also serves. The host writes
+``G_NOMINAL_RATE`` for that clock as before, 0x80000000 at 125 MHz and 0x8797DD4A at
+118 MHz (section Clocks). Where a figure of these notes depends on the core period, it is
+given at both grades. Everything else that a board must provide is as for release 1.1.
+
 Each release is rebuilt from its own commit, release 1.1 byte for byte as in its release
-run (``runs/release_1_1_rebuild.rst``). The RTL of the repository now carries the P17 fix
-as RTL and is the next revision's, so a layout built from it is no release.
+run (``runs/release_1_1_rebuild.rst``). The RTL of the repository carries the P17 fix as
+RTL and is release 2.0's. ``make signoff`` builds it, signs it off at 125 MHz and then
+runs sign-off's timing checks on the same layout at 118 MHz. ``make signoff-1.1`` rebuilds and signs off release 1.1.
 
 Figures of the last runs
 ------------------------
 
-Each figure names its run and commit, as the README's table of targets does. The
-workload is the testbench's ``workload`` run (32 channels each way on both ports, PTP
-running), and power and IR are taken at the typical corner.
+The figures below are release 1.1's. Each figure names its run and commit, as the README's
+table of targets does. The workload is the testbench's ``workload`` run (32 channels each
+way on both ports, PTP running), and power and IR are taken at the typical corner.
 
 =================================  ==========================================  ================
 figure                             value                                       run, commit
@@ -380,12 +399,14 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view into ``build/handoff/`` from the finished database in
-``build/flow/`` and from sign-off's folder of that layout, ``build/signoff/awaji_chip/``, and
-fails if any view is missing, empty or not of that layout. It follows a ``make signoff`` that
-ends ``SIGNOFF PASS``, which rebuilds the layout and signs it off first. The three folders are
-the make variables ``HANDOFF_DIR``, ``FLOW_DIR`` and ``SIGNOFF_DIR``, so a layout signed off
-with another configuration is handed off from that configuration's folder, for example
-``make handoff SIGNOFF_DIR=build/signoff/awaji_chip_eco``.
+``build/flow/`` and from sign-off's folder of that layout, ``build/signoff/awaji_chip_125/``
+for release 2.0, and fails if any view is missing, empty or not of that layout. It follows a
+``make signoff`` that ends ``SIGNOFF PASS``, which rebuilds the layout and signs it off
+first. Release 2.0's constraints and models are written at the 125 MHz grade. The three
+folders are the make variables ``HANDOFF_DIR``, ``FLOW_DIR`` and ``SIGNOFF_DIR``, so a
+layout signed off with another configuration is handed off from that configuration's
+folder. ``make signoff-1.1`` hands off release 1.1 that way, from
+``build/signoff/awaji_chip_eco/`` into ``build/handoff_1_1/``.
 
 =============  ==========================================  ==========================================
 view           file under ``build/handoff/``               made from
@@ -450,7 +471,8 @@ the constraints on the netlist, and each SPEF for one net record per routed net 
 sign-off's file byte for byte. The models are timed at every port that a clock times (33
 ports, setup and hold) and checked twice: against the full timing of the same database and
 SPEF within 20 ps, and against sign-off's own slack at that port within 2% of the period of
-the port's clock (0.169 ns on ``core_clk``, 0.4 ns on ``rmii_clk``, 2 ns on ``tck``).
+the port's clock (0.16 ns on ``core_clk`` at 125 MHz and 0.169 ns at 118 MHz, 0.4 ns on
+``rmii_clk``, 2 ns on ``tck``).
 
 Sign-off times the typical corner as well as the slow and fast ones, so all three models are
 compared with sign-off directly. Its port slacks come from ``timing/func/CORNER/sta.tsv`` in

@@ -11,7 +11,8 @@ it gives the RTP sample count and a 48 kHz reference for the board's clock clean
 Everything is configured and tested through a JTAG TAP.
 
 The chip is implemented flat as one level, ``awaji_chip``, which holds the 64 pad
-cells and one ``awaji_core``. The core clock runs at 118 MHz. Ports and registers
+cells and one ``awaji_core``. The core clock runs at 118 MHz in releases 1.0 and 1.1
+and at 125 MHz in release 2.0 (section Clocks, resets and modes). Ports and registers
 are listed in the interface description; this document explains how the chip works
 and derives its sizes and margins.
 
@@ -52,12 +53,29 @@ Clocks, resets and modes
 =============  =========  ===================  ==============================================
 clock          period     setup / hold unc.    contents
 =============  =========  ===================  ==============================================
-``core_clk``   8.4745 ns  0.2543 / 0.05 ns     everything but the two rows below
+``core_clk``   by grade   by grade / 0.05 ns   everything but the two rows below
 ``rmii_clk``   20 ns      0.60 / 0.05 ns       both MACs' RMII side, timestamp capture
 ``tck``        100 ns     3.0 / 0.05 ns        TAP, instruction register, data register
                                                shift stages
 ``scan_clk``   40 ns      1.2 / 0.05 ns        every flop, in the shift mode only
 =============  =========  ===================  ==============================================
+
+The core clock has two grades. The constraints take the period and setup uncertainty
+from one table of grades, and the reset and crossing bounds follow the period.
+
+=======  ===============  =========  =================  ================
+grade    releases         period     setup uncertainty  hold uncertainty
+=======  ===============  =========  =================  ================
+118 MHz  1.0, 1.1         8.4745 ns  0.2543 ns (3%)     0.05 ns
+125 MHz  2.0              8.0 ns     0.24 ns (3%)       0.05 ns
+=======  ===============  =========  =================  ================
+
+Release 2.0 is the next base-layer revision of the same chip, closed at the 125 MHz
+grade in the functional and MBIST modes. It keeps the die, pinout, macros, modes, port
+budgets, IR limit, fill, scan, MBIST, spares and decap of releases 1.0 and 1.1, and its
+RTL is release 1.1's with the P17 fix made in RTL. The 2.0 die also serves boards with a
+118 MHz core clock. How the 125 MHz grade meets its timing is in section The 125 MHz
+grade.
 
 The three functional clocks are asynchronous to each other. Every crossing goes
 through a two-stage synchronizer (``sync_bit``), a flop FIFO with Gray pointers, or
@@ -113,12 +131,12 @@ Frame timing
 ------------
 
 The TDM lanes run TDM8: eight 32-bit slots a frame, 256 BCLK periods a frame, BCLK at
-12.288 MHz (9.6 core cycles). The board is the TDM master and drives BCLK and FSYNC.
-The chip and the codec sample data on the rising edge of BCLK. FSYNC and the input data
-change on the falling edge. FSYNC is high for one BCLK period, and the rising edge at
-which it is first seen high samples slot 0 bit 31 (no bit delay). Slots carry audio
-MSB first and left-justified: L24 in bits 31 to 8, L16 in bits 31 to 16, zeros below.
-Lane b carries channels 8b to 8b+7, slot s is channel 8b+s.
+12.288 MHz (9.6 core cycles at 118 MHz, 10.2 at 125 MHz). The board is the TDM master
+and drives BCLK and FSYNC. The chip and the codec sample data on the rising edge of
+BCLK. FSYNC and the input data change on the falling edge. FSYNC is high for one BCLK
+period, and the rising edge at which it is first seen high samples slot 0 bit 31 (no bit
+delay). Slots carry audio MSB first and left-justified: L24 in bits 31 to 8, L16 in bits
+31 to 16, zeros below. Lane b carries channels 8b to 8b+7, slot s is channel 8b+s.
 
 ``tdm_in`` passes BCLK, FSYNC and the four data inputs through two synchronizer
 stages each and detects the BCLK rising edge one cycle later, so the edge is seen 2 to
@@ -129,17 +147,18 @@ bit 31 up to 255 for slot 7 bit 0) is set to 0 by FSYNC and aligns the frame.
 An output bit is launched in the core cycle after a detected sampling edge and then
 holds for the whole BCLK period. After the edge that samples bit k the output flop
 launches bit k+1, so slot 0 bit 31 of the next frame leaves after the edge of slot 7
-bit 0. For example, with the sampling edge of slot 7 bit 0 at t = 0 at the pads, the
-edge is detected 2 to 3 cycles later (the synchronizer adds up to one cycle of
-uncertainty), slot 0 bit 31 is launched one cycle after that and settles at the pad
-about 0.7 cycles later, at 3.7 to 4.7 cycles. FSYNC rises at the pad at 4.8 cycles, and
-the codec samples slot 0 bit 31 at 9.6 cycles. The first bit therefore stands at the pad
-when FSYNC rises or within a cycle of it (the FSYNC-to-first-bit figure that the workload
-run prints, well within the specification's 6 cycles), and holds for the codec's full
-setup time. Because a launch follows a detected edge by one cycle, the
-output flops change at least 9 core cycles apart (9.6 on average), which is what the
-two-cycle setup exception on ``tdm_dout`` relies on. The workload run holds every
-launch to that spacing with an assertion.
+bit 0. For example, with the sampling edge of slot 7 bit 0 at t = 0 at the pads, the edge is
+detected 2 to 3 cycles later (the synchronizer adds up to one cycle of uncertainty),
+slot 0 bit 31 is launched one cycle after that and settles at the pad about 0.7 cycles
+later, at 3.7 to 4.7 cycles. At 118 MHz FSYNC rises at the pad at 4.8 cycles, and the
+codec samples slot 0 bit 31 at 9.6 cycles (5.1 and 10.2 cycles at 125 MHz). The first
+bit therefore stands at the pad when FSYNC rises or within a cycle of it (the
+FSYNC-to-first-bit figure that the workload run prints, well within the specification's
+6 cycles), and holds for the codec's full setup time. Because a launch follows a
+detected edge by one cycle, the output flops change at least 9 core cycles apart (9.6 on
+average at 118 MHz and 10.2 at 125 MHz), which is what the two-cycle setup exception on
+``tdm_dout`` relies on. The workload run holds every launch to that spacing with an
+assertion.
 
 Frame count
 ~~~~~~~~~~~
@@ -368,11 +387,13 @@ transmit banks 0 to 3          RM_IHPSG13_1P_512x64_c2_bm_bist      4      784.4
 header templates               RM_IHPSG13_1P_256x64_c2_bm_bist      1      784.48 x 118.78
 =============================  ===================================  =====  ==============
 
-The read access takes 6.4 to 6.6 ns at the slow corner. Of the 8.47 ns cycle, 0.25 ns
-goes to uncertainty and about 0.35 ns to the 5% derate on the access and the clock path,
-which leaves under 1 ns for the wire and the flop's setup. So ``A_DOUT`` goes straight
-into a register in the wrapper beside the pins, and read data is used two cycles after
-the read is issued.
+The read access takes 6.4 to 6.6 ns at the slow corner. Of the 8.47 ns cycle of the
+118 MHz grade, 0.25 ns goes to uncertainty and about 0.35 ns to the 5% derate on the
+access and the clock path, which leaves under 1 ns for the wire and the flop's setup.
+So ``A_DOUT`` goes straight into a register in the wrapper beside the pins, and read
+data is used two cycles after the read is issued. The 125 MHz grade's cycle is about
+0.46 ns shorter after its uncertainty, and section The 125 MHz grade gives how its reads
+are timed.
 
 Size
 ----
@@ -437,9 +458,11 @@ RMII inputs            2 / 10 ns, rmii     20 - 10 - 0.6 = 9.4 ns for the pad an
 RMII outputs           0 / 8 ns, 10 pF     20 - 8 - 0.6 = 11.4 ns against 1.4 + 0.46 + 4.2
                                            = 6.1 ns
 TDM inputs             0 / 4 ns, core      8.47 - 4 - 0.25 = 4.2 ns into the first
-                                           synchronizer stage
+                                           synchronizer stage, at 125 MHz
+                                           8.0 - 4 - 0.24 = 3.76 ns
 ``tdm_dout``           0 / 4 ns, core      two-cycle setup path: 16.9 - 4 - 0.25 = 12.7 ns
-                                           against about 6.5 ns
+                                           against about 6.5 ns, at 125 MHz
+                                           16.0 - 4 - 0.24 = 11.8 ns
 JTAG inputs            0 / 40 ns, tck      100 - 40 - 3 = 57 ns
 ``jtag_tdo``           0 / 40 ns, tck      launched on the falling edge: 50 - 40 - 3 = 7 ns
 =====================  ==================  ===================================================
@@ -462,6 +485,81 @@ although its tables reach 15 pF for the 16 mA pad. The board load stays 10 pF an
 output pad's outside pin is held to its tables' range. The constraints add the bond pad's
 own metal, 0.12 pF, to that load, because the pad's net has no routed wire and no
 extraction counts it (worked out in the run record of the pad net capacitance).
+
+The 125 MHz grade
+-----------------
+
+A trial at 8.0 ns, synthesis and placement of the RTL with the grade's constraints, scan
+flops, clock gates, OCV and uncertainty, gave these worst setup slacks at the slow corner
+with ideal clocks:
+
+==================  ==========  ==============================================
+paths               slack (ns)  worst
+==================  ==========  ==============================================
+core logic          +0.636      the jitter buffer's ``b_sum``, PTP's ``sum``
+SRAM reads          +0.555
+MBIST               +0.987
+TDM inputs          +1.065
+registered outputs  +0.950
+SRAM inputs         +1.590
+TDM outputs         +5.185
+==================  ==========  ==============================================
+
+Core logic keeps more than the 0.3 ns that the grade asks of it before the clock tree,
+so the RTL was not changed. With the tree added and nothing else changed, the registered
+outputs fell to +0.040 ns and the SRAM reads to +0.421 ns, and timing-driven global
+placement had put a buffer on 576 of the 640 ``A_DOUT`` nets. The SRAM reads, the
+registered outputs and the TDM inputs therefore have a timing design of their own, below.
+
+SRAM read
+~~~~~~~~~
+
+The read stays a one-cycle path, with no two-cycle read and no multicycle path, because
+``A_DOUT`` has an arc from every enabled ``A_CLK`` edge and the playout burst reads every
+cycle. Each ``A_DOUT`` pin drives its read register's D pin with nothing between, since
+the ``A_DOUT`` nets are kept from every layout step's buffers from global placement on. A
+read register placed more than 40 um from its pin moves into the rows below it. Global
+placement had pulled the template memory's up to 500 um toward their loads.
+
+After the tree, each macro's ``A_CLK`` and ``A_BIST_CLK``, which share one net, move up
+the tree to a net of the same polarity with room under Liberty's fanout limit of 8, until
+they take ``core_clk`` at least 0.5 ns ahead of the macro's read registers. The read gains
+that lead, and the macro's inputs, which have time to spare, give it up. The lead is
+stated as at least 0.3 ns at the slow corner, where setup is decided, and at most 1.2 ns
+at either corner. ``A_DOUT`` changes 1.76 ns after ``A_CLK`` at the fast corner with the
+5% derate, so a lead of 1.2 ns leaves the read registers over 0.4 ns of hold. On the
+first layout at 8.0 ns the leads are 0.56 to 0.79 ns at the slow corner and 0.23 to
+0.29 ns at the fast one. The 118 MHz layouts of releases 1.0 and 1.1 were built without
+a lead (-0.04 to +0.22 ns at the slow corner, with 576 ``A_DOUT`` nets buffered), and
+their reads are timed by sign-off alone.
+
+Registered outputs
+~~~~~~~~~~~~~~~~~~
+
+``status[3:0]``, ``ptp_pps`` and ``mclk_ref`` leave from flops beside their pads, as in
+release 1.0, with the whole cycle as their budget. At 125 MHz these flops take
+``core_clk`` from an early branch. Each group of flops within 300 um of each other, one
+for ``mclk_ref`` and ``ptp_pps`` and one for ``status[3:0]``, gets its own chain of
+``sg13g2_buf_8`` from the ``core_clk`` pad's net, a buffer about every 700 um, down the
+clock pad's column (the channel between the two bank columns) and along the south edge.
+The flops take the clock about 1.0 to 1.3 ns after the pad at the slow corner, where the
+tree takes 2.6 ns. With 300 um between buffers each buffer added 0.155 ns, mostly its own
+delay, so the buffers stand about 700 um apart. On the first layout at 8.0 ns the
+outputs keep +0.63 to +0.93 ns after the tree. Sign-off's clock check holds registers on
+port paths near the clock's mean arrival, so its configurations list these six flops as
+clocked apart for pin timing.
+
+TDM inputs
+~~~~~~~~~~
+
+The constraints state the board's edges at every input as 0.12 ns at the fastest and
+1 ns at the slowest. The fast edge sets the hold delay at the inputs and the slow one
+their setup. The hold delay at the TDM inputs is what the flow's hold repair adds for
+the fast corner's need with its margin of 0.1 ns, about 1.5 ns at the fast corner and
+about 3.8 ns at the slow one, from six delay cells. The TDM input flops stay on the
+ordinary tree, which reaches them about 2.7 ns after the pad at the slow corner and
+1.5 ns at the fast one, and no early branch. On the first layout at 8.0 ns the TDM
+inputs keep +0.31 ns of setup at the slow corner after the tree.
 
 Power
 -----

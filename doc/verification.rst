@@ -358,7 +358,7 @@ used to count the core edges between the launch and FSYNC, which gave 0 at 8.474
 is delayed by 30 ns in a copy of the bench.
 
 ``make bench-periods`` runs sign-off's bench check at 7.5, 8.0 and 8.4745 ns, each on a
-copy of ``design.json`` with that period, and CI runs it. In run 25 every run passed at
+copy of the design file with that period, and CI runs it. In run 25 every run passed at
 each period with 32 channels each way and 0 cycles from FSYNC to the first bit, and the
 sweep was both silent and played at each:
 
@@ -381,16 +381,21 @@ The Verilator build of ``tb/bench.mk`` also passed every run at 7.6, 7.7, 7.75, 
 8.0 ns prints "burst sweep summary: period 128 ahead silent 8 times, played 0 times" and
 fails.
 
+Sign-off's function checks of the 125 MHz grade run the bench at ``+period_ns=8.0``, the
+core period of the grade's design file, and its bench check passes all twelve runs there.
+``make bench-periods`` still runs 7.5, 8.0 and 8.4745 ns.
+
 The side benches for reset, SFD latency, the memory test and its power take
-``+period_ns`` too and default to 8.4745 ns, which their make targets use. The scan
-shift bench runs on the shift clock alone. The SFD latency check sorts frames into 8
-bins of core clock phase and wants every bin filled. With REF_CLK at exactly 20 ns, which
-is 2.5 core periods at 8.0 ns, only 2 of the 8 bins were reached there, and the check
-failed. Its bench now runs REF_CLK 100 ppm fast against the core clock, as two board
-oscillators may, and sends 64 frames a port instead of 40, so the SFD edges drift through
-every phase. The bench prints both periods, the script takes the core period from that
-line and fails without it, and every bin is filled at 7.5, 8.0 and 8.4745 ns. The
-release 1.1 layout's RTL gives 2 cycles as before.
+``+period_ns`` too and default to 8.4745 ns. Their make targets pass the grade's period,
+8.0 ns unless ``CORE_GRADE=118``, so release 2.0's checks simulate at 8.0 ns and release
+1.1's at 8.4745 ns. The scan shift bench runs on the shift clock alone. The SFD latency
+check sorts frames into 8 bins of core clock phase and wants every bin filled. With
+REF_CLK at exactly 20 ns, which is 2.5 core periods at 8.0 ns, only 2 of the 8 bins were
+reached there, and the check failed. Its bench now runs REF_CLK 100 ppm fast against the
+core clock, as two board oscillators may, and sends 64 frames a port instead of 40, so
+the SFD edges drift through every phase. The bench prints both periods, the script takes
+the core period from that line and fails without it, and every bin is filled at 7.5, 8.0
+and 8.4745 ns. The release 1.1 layout's RTL gives 2 cycles as before.
 
 Mutants
 -------
@@ -447,9 +452,11 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
                         within 200 um of a whole spare group
 ``clock-check``         insertion delay and skew of each clock at the       a constraint limiting core_clk's clock-path slew to
-                        registers, and the slew at every clock-tree pin     0.2 ns: two pins over it (0.288 and 0.376 ns on run 17)
-                        at both corners in every mode, against any slew
-                        limit that the mode's constraints set
+                        registers, and the slew at every clock-tree pin     0.2 ns: two pins over it (0.288 and 0.376 ns on run 17);
+                        at both corners in every mode, against any slew     a 2.5 ns delay on the clock gate of port 1's FIFO
+                        limit that the mode's constraints set. In func and  read registers, over the lead's maximum
+                        mbist also the SRAM clock lead of every macro
+                        (below)
 ``scan-sim``            a pattern shifted through every chain of the final  the first routed layout, whose reset synchronizers
                         netlist in test mode, read at the scan outputs      reset from scan flops in test mode (chain 0)
 ``reset-sim``           four-state simulation of the RTL and the final      a log with ``status[1]`` unknown after the reset
@@ -481,6 +488,26 @@ check to fail with its own message, and ``make selftest-early`` does the same fo
 floorplan cases in CI. ``mbist-sim`` plants its fault on every run, and the IR cases were
 run once, since the analysis takes too long to repeat.
 
+The clock check's SRAM part holds the 125 MHz grade's clock lead (the specification,
+section The 125 MHz grade). In the func and mbist modes it finds each macro's read
+registers from its ``A_DOUT`` nets and fails any ``A_DOUT`` net with a load other than a
+read register's D pin. For all eleven macros at the slow and fast corners it tables the
+late arrival of ``core_clk`` at ``A_CLK`` and at the read registers, states the lead, and
+fails a lead under 0.3 ns at the slow corner or over 1.2 ns at either corner, a macro
+without read registers, an ``A_BIST_CLK`` on another net than ``A_CLK``, and an arrival
+that it could not read. In the shift mode it says why the lead is left out. The 118 MHz
+layouts of releases 1.0 and 1.1 were built without the lead (-0.04 to +0.22 ns at the
+slow corner, and 576 ``A_DOUT`` nets with a buffer), so with ``CORE_GRADE=118`` the check
+reports their faults and does not fail. Its self-test case puts 2.5 ns on the clock gate
+of port 1's FIFO read registers, and the check must fail on the lead's maximum.
+
+``make path-classes`` reports a stage's worst ``core_clk`` setup paths at the slow corner
+by class: SRAM reads, SRAM inputs, MBIST, core logic, TDM inputs, TDM outputs and
+registered outputs, with the worst core logic path in full. ``PATHS_STAGE`` names the
+stage. A placed stage is timed with ideal clocks and wires estimated from placement, and a
+later one with the tree's clocks. It judges nothing and is no part of ``make signoff``,
+but it fails when it can't run.
+
 Release 1.1 runs every check above on the patched layout, and the RTL simulations on the
 patched RTL. Three checks were added or changed for it, each seen to fail once (the
 second, ``eco_timing.py``, is part of release 1.1's own tree, which ``make release-1.1``
@@ -500,9 +527,9 @@ a finished netlist                                                     RTL (the 
 ``tests/cases/finish-check/spare_untied.sed`` now names the untied spare rather than the
 count of loose spares, so that it fails on the patched layout as well, whose ECO list
 holds 20 spares. ``make selftest`` passes the ECO list to that check as ``make`` does.
-CI runs sign-off's function checks (design, bench, coverage and mutants) and its bench
-check at three core periods on ``rtl/`` and ``tb/``, and the flow through placement and
-its equivalence on ``rtl/``.
+CI runs sign-off's function checks (design, bench, coverage and mutants) in the 125 MHz
+configuration and its bench check at three core periods on ``rtl/`` and ``tb/``, and the
+flow through placement and its equivalence on ``rtl/``.
 
 The SFD latency is measured on the RTL, since the bench finds the stamp entry by its RTL
 name; the equivalence proof carries it to the layout. Its zero-delay simulation shows no
