@@ -417,6 +417,14 @@ if {"core_clk" ni [lmap clock [all_clocks] { get_full_name $clock }]} {
     append text "[join $load_faults \n]\n"
   }
   lappend sram_faults {*}$load_faults
+
+  # The lead belongs to the 125 MHz grade. The 118 MHz layouts of releases 1.0 and 1.1 were built without
+  # it, and sign-off times their reads.
+  if {$::env(CORE_GRADE) ne "125" && [llength $sram_faults]} {
+    append text "\nThe $::env(CORE_GRADE) MHz grade states no SRAM clock lead, so the [llength $sram_faults] faults above are\n"
+    append text "reported and do not fail the check.\n"
+    set sram_faults {}
+  }
 }
 
 if {[llength $faults] || [llength $sram_faults]} {

@@ -126,7 +126,10 @@ def clock_command(settings, run_dir, extra_constraints):
     for name in ("final.odb", "11_finish.spef"):
         (flow_dir / name).symlink_to(real_path(settings, "flow", name).resolve())
     constraints = " ".join(["constraints/func.sdc", *map(str, extra_constraints)])
-    environment = {"CHECK_MODE": "func", "CHECK_SDC": constraints, "CHECK_REPORT": str(run_dir / "clock_func.rpt")}
+    # The SRAM clock lead fails only for the 125 MHz grade, so the cases run at that grade's constraints
+    # whatever layout they edit
+    environment = {"CHECK_MODE": "func", "CHECK_SDC": constraints, "CHECK_REPORT": str(run_dir / "clock_func.rpt"),
+                   "CORE_GRADE": "125"}
     return shlex.split(settings.layout_script) + ["scripts/clock_check.tcl"], environment, run_dir / "run"
 
 
