@@ -80,13 +80,17 @@ early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j 4 --out build/signoff/early
 
 # Worst core_clk paths of a stage by class (SRAM reads, SRAM inputs, MBIST, core logic, TDM inputs and
-# outputs, registered outputs), at the slow corner: make path-classes PATHS_STAGE=7_place
+# outputs, registered outputs), setup at the slow corner and hold at the fast one:
+# make path-classes PATHS_STAGE=7_place. PATHS_SPEF_DIR names sign-off's parasitics folder to time a
+# finished layout (PATHS_STAGE=final) on sign-off's extraction.
 PATHS_STAGE ?= 7_place
+PATHS_REPORT ?= $(FLOW_DIR)/path_classes_$(PATHS_STAGE).rpt
 path-classes:
-	PATHS_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(FLOW_DIR)/path_classes_$(PATHS_STAGE).rpt CHECK_FLOW_DIR=$(FLOW_DIR) \
-	  $(RUN_LAYOUT_SCRIPT) scripts/path_classes.tcl > $(FLOW_DIR)/path_classes_$(PATHS_STAGE).log 2>&1 \
-	  || { tail -5 $(FLOW_DIR)/path_classes_$(PATHS_STAGE).log; echo "path-classes: FAIL"; exit 1; }
-	@sed -n '1,12p' $(FLOW_DIR)/path_classes_$(PATHS_STAGE).rpt
+	PATHS_STAGE=$(PATHS_STAGE) PATHS_REPORT=$(PATHS_REPORT) CHECK_FLOW_DIR=$(FLOW_DIR) \
+	  $(if $(PATHS_SPEF_DIR),PATHS_SPEF_DIR=$(PATHS_SPEF_DIR)) \
+	  $(RUN_LAYOUT_SCRIPT) scripts/path_classes.tcl > $(PATHS_REPORT:.rpt=.log) 2>&1 \
+	  || { tail -5 $(PATHS_REPORT:.rpt=.log); echo "path-classes: FAIL"; exit 1; }
+	@sed -n '1,12p' $(PATHS_REPORT)
 
 # Floorplan and scan targets held against the placed design and the flow's settings. The check reads the
 # placed DEF as it stands and never starts the flow, so FLOW_DIR may name another layout's folder.

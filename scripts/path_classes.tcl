@@ -1,5 +1,5 @@
-# Worst core_clk paths of one stage at the slow corner, by class: SRAM reads, SRAM inputs, MBIST, core
-# logic, TDM inputs, TDM outputs and the registered outputs
+# Worst core_clk paths of one stage by class, setup at the slow corner and hold at the fast one: SRAM
+# reads, SRAM inputs, MBIST, core logic, TDM inputs, TDM outputs and the registered outputs
 
 source flow/load.tcl
 source flow/clocked.tcl
@@ -9,13 +9,19 @@ if {[info exists ::env(CHECK_FLOW_DIR)]} {
 }
 set stage $::env(PATHS_STAGE)
 set report_file $::env(PATHS_REPORT)
-set path_count 20000
+set path_count 60000
 
 # Placed stages are timed with ideal clocks and estimated wires, later ones with the tree and, once
 # routed, the extracted parasitics
 read_corners
 read_db $build/$stage.odb
-if {[regexp {^(7_|6_|5_)} $stage]} {
+if {[info exists ::env(PATHS_SPEF_DIR)]} {
+  time_with_tree
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    read_spef -corner $corner $::env(PATHS_SPEF_DIR)/$name.spef
+  }
+  set timing "propagated clocks, the parasitics of $::env(PATHS_SPEF_DIR)"
+} elseif {[regexp {^(7_|6_|5_)} $stage]} {
   read_flow_sdc
   estimate_parasitics -placement
   set timing "ideal clocks, wires estimated from placement"
@@ -66,40 +72,49 @@ proc path_class {from to} {
 }
 
 set classes {sram_read sram_input mbist core_logic tdm_input tdm_output registered_output}
-set worst [dict create]
-set examples [dict create]
-set counts [dict create]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count $path_count -endpoint_path_count 1 \
-    -sort_by_slack] {
-  set capture [get_property $path_end endpoint_clock]
-  if {$capture eq "" || [get_full_name $capture] ne "core_clk"} continue
-  set from [get_full_name [get_property $path_end startpoint]]
-  set to [get_full_name [get_property $path_end endpoint]]
-  set slack [get_property $path_end slack]
-  set class [path_class $from $to]
-  dict incr counts $class
-  if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
-    dict set worst $class $slack
+
+# Worst slack and a few endpoints of each class, for setup at the slow corner or hold at the fast one
+proc class_table {delay corner} {
+  set worst [dict create]
+  set examples [dict create]
+  set counts [dict create]
+  foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count $::path_count \
+      -endpoint_path_count 1 -sort_by_slack] {
+    set capture [get_property $path_end endpoint_clock]
+    if {$capture eq "" || [get_full_name $capture] ne "core_clk"} continue
+    set from [get_full_name [get_property $path_end startpoint]]
+    set to [get_full_name [get_property $path_end endpoint]]
+    set slack [get_property $path_end slack]
+    set class [path_class $from $to]
+    dict incr counts $class
+    if {![dict exists $worst $class] || $slack < [dict get $worst $class]} {
+      dict set worst $class $slack
+    }
+    if {![dict exists $examples $class] || [llength [dict get $examples $class]] < 5} {
+      dict lappend examples $class [format "  %8.3f  %s -> %s" $slack $from $to]
+    }
   }
-  if {[llength [dict get [dict merge [dict create $class {}] $examples] $class]] < 5} {
-    dict lappend examples $class [format "  %8.3f  %s -> %s" $slack $from $to]
+  set text [format "%-18s %10s %10s\n" class worst_ns endpoints]
+  foreach class $::classes {
+    if {[dict exists $worst $class]} {
+      append text [format "%-18s %10.3f %10d\n" $class [dict get $worst $class] [dict get $counts $class]]
+    } else {
+      append text [format "%-18s %10s %10d\n" $class - 0]
+    }
   }
+  foreach class $::classes {
+    if {[dict exists $examples $class]} {
+      append text "\n$class\n[join [dict get $examples $class] \n]\n"
+    }
+  }
+  return $text
 }
 
 set text "Worst core_clk setup slack by class at stage $stage, slow corner, $timing\n"
 append text "Up to $path_count endpoints of core_clk, one path each\n\n"
-append text [format "%-18s %10s %10s\n" class worst_ns endpoints]
-foreach class $classes {
-  if {[dict exists $worst $class]} {
-    append text [format "%-18s %10.3f %10d\n" $class [dict get $worst $class] [dict get $counts $class]]
-  } else {
-    append text [format "%-18s %10s %10d\n" $class - 0]
-  }
-}
-foreach class $classes {
-  if {![dict exists $examples $class]} continue
-  append text "\n$class\n[join [dict get $examples $class] \n]\n"
-}
+append text [class_table max slow]
+append text "\nWorst core_clk hold slack by class, fast corner\n\n"
+append text [class_table min fast]
 
 # The worst core logic path in full
 foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
