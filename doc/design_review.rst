@@ -263,12 +263,12 @@ before the layout work started.
    * - G2
      - moderate
      - TDM inputs are core_clk paths, and at 8.0 ns their window of 3.76 ns leaves -0.34 ns with 1 ns board edges.
-     - The SDC states the board's edges at every input, 0.12 ns at the fastest and 1 ns at the slowest. The hold delay at the TDM inputs is what the flow's hold repair adds for the fast corner's need with its 0.1 ns margin, about 1.5 ns at the fast corner and 3.8 ns at the slow one, from six delay cells. The TDM input flops stay on the ordinary tree, about 2.7 ns of insertion at the slow corner and 1.5 ns at the fast one. The review's estimate of 0.4 ns of insertion at the fast corner does not hold for this tree, but setup passes with the real figures.
+     - The SDC states the board's edges at every input, 0.12 ns at the fastest and 1 ns at the slowest. The hold delay at the TDM inputs is what the flow's hold repair adds for the fast corner's need with its 0.1 ns margin, in run 29 1.53 ns at the fast corner and 4.2 ns at the slow one on ``tdm_din[1]``, from seven delay cells. The repair sizes it before routing, and sign-off then leaves about two cells more than the margin (the README's open list). The TDM input flops stay on the ordinary tree, about 2.4 ns of insertion at the slow corner and 1.1 ns at the fast one in run 29. The review's estimate of 0.4 ns of insertion at the fast corner does not hold for this tree, but setup passes with the real figures.
      - sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` at the slow and fast corners in ``awaji_chip_125`` (run 29)
    * - G3
      - moderate
      - Registered outputs (``status``, ``ptp_pps``, ``mclk_ref``) keep -0.04 to +0.09 ns at 8.0 ns before fill.
-     - The flops stand beside their pads, as in release 1.0, and take core_clk from an early branch. Each group of flops within 300 um of each other has a chain of ``sg13g2_buf_8`` about every 700 um from the ``core_clk`` pad's net, down the clock pad's column and along the south edge, which delivers the clock about 1.0 to 1.3 ns after the pad at the slow corner against 2.6 ns for the tree. Sign-off's configurations list the six flops as clocked apart for pin timing.
+     - The flops stand beside their pads, as in release 1.0, and take core_clk from an early branch. Each group of flops within 300 um of each other has a chain of ``sg13g2_buf_8`` about every 700 um from the ``core_clk`` pad's net, down the clock pad's column and along the south edge, which delivers the clock 1.14 to 1.49 ns after the clock pin at the slow corner in run 29, against a mean of 2.50 ns for the tree. Sign-off's configurations list the six flops as clocked apart for pin timing.
      - sign-off output setup in ``func`` and ``mbist`` at the slow corner in ``awaji_chip_125`` (run 29); the flow's timing of the filled database
    * - G4
      - serious

@@ -10,8 +10,11 @@ are, is in the specification. ``CONTEXTS`` (4 to 12, set at
 synthesis) is the number of receive and of transmit stream contexts. Figures that
 depend on it are given as formulas and for 8.
 
-The core clock is 118 MHz (8.4745 ns). Unless stated otherwise a "cycle" is a core
-clock cycle, and "65,536 cycles" (555.4 us) is the unit of every long timer.
+The core clock is 125 MHz (8.0 ns) in release 2.0 and 118 MHz (8.4745 ns) in releases 1.0
+and 1.1, and a 2.0 part runs at either. Unless stated otherwise a "cycle" is a core clock
+cycle, and "65,536 cycles" (524.3 us at 125 MHz, 555.4 us at 118 MHz) is the unit of every
+long timer. Times given in microseconds below are for 118 MHz where they come from a
+count of cycles.
 
 Pins
 ----
@@ -25,7 +28,7 @@ the 10 pF board load. No pad is bidirectional or three-state.
 ====================  ====  ==============  ============================================  ============================
 pad                   dir   clock           function                                      in reset
 ====================  ====  ==============  ============================================  ============================
-``core_clk``          in    (118 MHz)       core clock, also the scan clock in test mode  must run
+``core_clk``          in    (125 MHz)       core clock, also the scan clock in test mode  must run
 ``rmii_ref_clk``      in    (50 MHz)        RMII REF_CLK for both PHYs                    must run
 ``rst_n``             in    async           chip reset, low active                        low
 ``test_mode``         in    static          0 in operation, 1 for scan                    0
@@ -312,7 +315,8 @@ field                    bits    width meaning, units and range
 ``G_PTP_KP_SHIFT``       228:224 5     proportional gain, P = abs(offset) x 2^(12 - KP), 0 to 31
 ``G_PTP_KI_SHIFT``       233:229 5     integral gain, the same form with KI, 0 to 31
 ``G_NOMINAL_RATE``       265:234 32    core clock period in ns, 4.28 fixed point
-                                       (2^28 x 10^9 / f, 0x8797DD4A at 118 MHz)
+                                       (2^28 x 10^9 / f, 0x80000000 at 125 MHz,
+                                       0x8797DD4A at 118 MHz)
 ``G_IGMP_ENABLE``        266     1     IGMP membership reports on
 ``G_IGMP_INTERVAL``      282:267 16    report interval, units of 65,536 cycles (0 sends only the
                                        round at enable)

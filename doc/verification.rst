@@ -501,12 +501,14 @@ slow corner, and 576 ``A_DOUT`` nets with a buffer), so with ``CORE_GRADE=118`` 
 reports their faults and does not fail. Its self-test case puts 2.5 ns on the clock gate
 of port 1's FIFO read registers, and the check must fail on the lead's maximum.
 
-``make path-classes`` reports a stage's worst ``core_clk`` setup paths at the slow corner
-by class: SRAM reads, SRAM inputs, MBIST, core logic, TDM inputs, TDM outputs and
-registered outputs, with the worst core logic path in full. ``PATHS_STAGE`` names the
-stage. A placed stage is timed with ideal clocks and wires estimated from placement, and a
-later one with the tree's clocks. It judges nothing and is no part of ``make signoff``,
-but it fails when it can't run.
+``make path-classes`` reports a stage's worst ``core_clk`` paths by class, setup at the
+slow corner and hold at the fast one: SRAM reads, SRAM inputs, MBIST, core logic, TDM
+inputs, TDM outputs and registered outputs, over every ``core_clk`` endpoint, with the
+worst core logic path in full. ``PATHS_STAGE`` names the stage. A placed stage is timed
+with ideal clocks and wires estimated from placement, and a later one with the tree's
+clocks and its own extraction, or with sign-off's parasitics where ``PATHS_SPEF_DIR``
+names them. It judges nothing and is no part of ``make signoff``, but it fails when it
+can't run.
 
 Release 1.1 runs every check above on the patched layout, and the RTL simulations on the
 patched RTL. Three checks were added or changed for it, each seen to fail once (the
