@@ -405,9 +405,10 @@ within 4 to 12 to come nearest 32,000. Even at 4, the lowest accepted setting, t
 has 42,597 logic cells, so 4 it is, and 42,600 logic cells is the planned size from the
 RTL freeze on. The sign-off limit on synthesized cells is 1.5 times a setting of 64,000.
 
-The units' shares of the frozen netlist are below. Flip-flops, latches and clock gates are counted where they stand;
-a gate is shared equally among the units whose registers, macro inputs or pads it feeds
-through other gates, which is how ``make unit-share`` counts them in the flat netlist.
+The units' shares of release 2.0's synthesized netlist are below. Flip-flops, latches
+and clock gates are counted where they stand; a gate is shared equally among the units
+whose registers, macro inputs or pads it feeds through other gates, which is how ``make
+unit-share`` counts them in the flat netlist.
 
 .. include:: unit_share.rst
 
