@@ -360,9 +360,11 @@ runs sign-off's timing checks on the same layout at 118 MHz. ``make signoff-1.1`
 Figures of the last runs
 ------------------------
 
-The figures below are release 1.1's. Each figure names its run and commit, as the README's
-table of targets does. The workload is the testbench's ``workload`` run (32 channels each
-way on both ports, PTP running), and power and IR are taken at the typical corner.
+The figures below are release 1.1's. Release 2.0's are in the README's table of targets
+and in the run record of release 2.0. Each figure names its run and commit, as the
+README's table of targets does. The workload is the testbench's ``workload`` run (32
+channels each way on both ports, PTP running), and power and IR are taken at the typical
+corner.
 
 =================================  ==========================================  ================
 figure                             value                                       run, commit
