@@ -1,30 +1,36 @@
 Runs
 ====
 
-One row per run that decided something. WNS and TNS are setup slack in the func
-mode at the slow corner with 5% derates and the clock uncertainty, with ideal
-clocks before the tree; hold is the worst hold slack of the same report, before any
-hold repair. From the clock tree on, clocks are propagated, and hold is the worst
-after repair at the slow and fast corners. Overflow is in tracks over the global
-router's capacity after the layer cuts, and DRC counts the router's violations.
-Area is the standard-cell area placed (macros take 1.453 mm2 more). A dash means
-the stage did not produce that figure. Runs 6 to 11 were made with intermediate
-settings of the scripts that landed in 9a986ff; their records give the settings.
-From run 16 on, the figures are sign-off's own: setup and hold are the worst over every
-mode and corner on its extraction, DRC counts the markers of the kit's deck that it
-counts, and area is its placed cell area, spares included. Runs 21 to 23 are release 1.1,
-the ECO on release 1.0's layout. Run 21 built it from the working tree just before
-673f26c, whose ECO script differs from it in comments and indentation alone, and signed it
-off with ``--record``, which failed on fanout alone (one gate drove nine loads) and whose
-record was not kept.
-Run 22 is ``make signoff`` from a clean checkout of fcd6cdb through the project's checks,
-followed by sign-off with ``--record`` at cb2e4ce on the same build. Run 23 is
-``SIGNOFF_FLAGS=--release make signoff`` from a clean checkout of e10faac, whose patched
-layout is byte-identical to run 22's. Run 24 is the same command from a clean clone of
-8fa5bd2, where ``rtl/`` and ``tb/`` carry the P17 fix and release 1.1 is rebuilt from its
-own commit; its netlist, patched DEF and GDS equal run 23's. Run 25 is sign-off's bench
-check at three core periods and its function checks on the next revision's ``rtl/`` and
-``tb/``, with no layout.
+One row per run that decided something. WNS and TNS are setup slack in the func mode at
+the slow corner with 5% derates and the clock uncertainty, with ideal clocks before the
+tree; hold is the worst hold slack of the same report, before any hold repair. From the
+clock tree on, clocks are propagated, and hold is the worst after repair at the slow and
+fast corners. Overflow is in tracks over the global router's capacity after the layer
+cuts, and DRC counts the router's violations. Area is the standard-cell area placed
+(macros take 1.453 mm2 more). A dash means the stage did not produce that figure. Runs 6
+to 11 were made with intermediate settings of the scripts that landed in 9a986ff; their
+records give the settings. From run 16 on, the figures are sign-off's own: setup and
+hold are the worst over every mode and corner on its extraction, DRC counts the markers
+of the kit's deck that it counts, and area is its placed cell area, spares included.
+Runs 21 to 23 are release 1.1, the ECO on release 1.0's layout. Run 21 built it from the
+working tree just before 673f26c, whose ECO script differs from it in comments and
+indentation alone, and signed it off with ``--record``, which failed on fanout alone
+(one gate drove nine loads) and whose record was not kept. Run 22 is ``make signoff``
+from a clean checkout of fcd6cdb through the project's checks, followed by sign-off with
+``--record`` at cb2e4ce on the same build. Run 23 is ``SIGNOFF_FLAGS=--release make
+signoff`` from a clean checkout of e10faac, whose patched layout is byte-identical to
+run 22's. Run 24 is the same command from a clean clone of 8fa5bd2, where ``rtl/`` and
+``tb/`` carry the P17 fix and release 1.1 is rebuilt from its own commit; its netlist,
+patched DEF and GDS equal run 23's. Run 25 is sign-off's bench check at three core
+periods and its function checks on the next revision's ``rtl/`` and ``tb/``, with no
+layout. Runs 26 to 30 are release 2.0, the 125 MHz grade: run 26 is the trial at 8.0 ns
+(placement and tree, the flow as release 1.1 left it), run 27 the first layout at 8.0 ns
+and sign-off's timing checks on it, made with intermediate settings of the scripts that
+landed in 92a3028 (``trial_125.rst`` gives them), run 28 the layout of 92a3028 and the
+same checks, run 29 the whole sign-off run of that layout with ``--record``, and run 30
+``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of 20c7f02. Their WNS, TNS
+and hold from run 27 on are the flow's for the routed stages and sign-off's for sign-off
+runs, and area is the placed cell area.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -54,4 +60,9 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 23   e10faac  ``make signoff``, release   0.197     0.000     0.072      -         0    1.332       ``eco_p17.rst``
 24   8fa5bd2  1.1 from its commit         0.197     0.000     0.072      -         0    1.332       ``release_1_1_rebuild.rst``
 25   608b320  bench at 7.5, 8.0, 8.4745   -         -         -          -         -    -           ``bench_periods.rst``
+26   01a3a73  clock tree at 8.0 ns        0.040     0.000     0.062      -         -    1.252       ``trial_125.rst``
+27   92a3028  sign-off timing, 8.0 ns     -0.266    -0.266    0.039      0         0    -           ``trial_125.rst``
+28   92a3028  sign-off timing, 8.0 ns     0.181     0.000     0.056      0         0    1.255       ``trial_125.rst``
+29   c8d174d  sign-off with ``--record``  0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
+30   20c7f02  ``make signoff``, release   0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
