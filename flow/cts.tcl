@@ -265,7 +265,6 @@ foreach macro [$block getInsts] {
     # The next net up of the same polarity, driven from the tree
     set net [[lindex $clock_pins 0] getNet]
     set inverted 0
-    set climbed {}
     while {1} {
       set driver [[net_driver $net] getInst]
       set cell [[$driver getMaster] getName]
