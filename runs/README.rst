@@ -28,7 +28,8 @@ layout. Runs 26 to 30 are release 2.0, the 125 MHz grade: run 26 is the trial at
 and sign-off's timing checks on it, made with intermediate settings of the scripts that
 landed in 92a3028 (``trial_125.rst`` gives them), run 28 the layout of 92a3028 and the
 same checks, run 29 the whole sign-off run of that layout with ``--record``, and run 30
-``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of 20c7f02. Their WNS, TNS
+``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of 20c7f02. Run 31 is ``make
+signoff-1.1``, release 1.1 signed off again from this revision's tree. Their WNS, TNS
 and hold from run 27 on are the flow's for the routed stages and sign-off's for sign-off
 runs, and area is the placed cell area.
 
@@ -65,4 +66,5 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 28   92a3028  sign-off timing, 8.0 ns     0.181     0.000     0.056      0         0    1.255       ``trial_125.rst``
 29   c8d174d  sign-off with ``--record``  0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
 30   20c7f02  ``make signoff``, release   0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
+31   cedcedc  ``make signoff-1.1``        0.197     0.000     0.072      -         0    1.332       ``release_2_0.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

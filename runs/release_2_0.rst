@@ -196,4 +196,9 @@ held the result against the builds of runs 23 and 24:
    PASS release-1.1/src/build/eco/flow/12_eco.odb: 214,600,967 bytes, identical
    compare-builds: 7 of 7 equal
 
-Release 1.1's sign-off (``make signoff-1.1``) was not run again in this revision.
+Run 31 then ran ``SIGNOFF_CORES=12 make signoff-1.1`` at cedcedc on those release builds
+in this tree: release 1.1's checks and self-test at ``CORE_GRADE=118``, sign-off of
+``signoff/awaji_chip_eco.toml``, the port comparison and its hand-off views. All 14 steps
+passed in 50 minutes, and sign-off ended ``SIGNOFF PASS awaji_chip_eco: 31 passed`` with
+the record 22 of 22 within 2%. Its clock check reported release 1.1's SRAM leads and
+buffered ``A_DOUT`` nets without failing on them, since the 118 MHz grade states no lead.

@@ -193,7 +193,9 @@ checks on it at `CORE_GRADE=118` and signs it off. The rebuild from the release'
 commit and its comparison with run 23 are recorded in `runs/release_1_1_rebuild.rst`.
 
 With this tree's Makefile, `make release-1.1` in a clean clone of ae2d39e rebuilt both
-releases byte for byte as runs 23 and 24 did (`runs/release_2_0.rst`).
+releases byte for byte as runs 23 and 24 did, and `make signoff-1.1` at cedcedc (run 31)
+passed its 14 steps and ended `SIGNOFF PASS awaji_chip_eco: 31 passed` with the record
+22 of 22 (`runs/release_2_0.rst`).
 
 `make gds` in this tree builds release 2.0, the layout of `rtl/` at 125 MHz, into
 `build/flow`, and `make signoff` signs it off.
