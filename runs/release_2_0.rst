@@ -92,6 +92,30 @@ Hold at the fast corner was +0.075 ns with the fill. The worst core_clk path the
 TDM input (``make path-classes PATHS_STAGE=11_finish``: TDM inputs +0.074 ns, core logic
 +0.377 ns, SRAM reads +1.131 ns, registered outputs +1.169 ns).
 
+Density
+-------
+
+More nets fall inside the fill's keep-out band at 8.0 ns, since it follows the nets within
+0.5 ns of failing setup, so the density was checked again. Sign-off's DRC ran the kit's
+density rules on the fill of the database and raised no marker. The finishing stage's own
+report of the filled layout (``fill_density.rpt``, 800 um windows) gives:
+
+.. code-block:: text
+
+   layer        shapes   fill um2  density  lowest window  at (um)
+   Metal1       105900     937072    45.3%          37.3%  (1600, 1200)
+   Metal2       298479    2201851    39.3%          29.5%  (1600, 1600)
+   Metal3       186115    1359660    45.7%          31.7%  (1600, 1600)
+   Metal4       202942    1492423    46.7%          34.0%  (1600, 1600)
+   Metal5       215572    1642862    46.0%          33.3%  (1600, 1600)
+   TopMetal1     28476    1423800    43.1%          24.8%  (2400, 2000)
+   TopMetal2     32548    1627400    41.1%          32.2%  (800, 2000)
+
+Metal1 to Metal5 keep at least 29.5% in every window against the kit's 25% (MFil.h) and
+at least 39.3% over the die against 35% (Mn.j). The kit holds TopMetal1 to 25% over the
+whole die only (TM1.c), which its 43.1% meets; its lowest window, in the north-east
+corner, is the only one under 25%, and the kit has no window rule for that layer.
+
 The project's checks (run 28 build)
 -----------------------------------
 
