@@ -480,8 +480,18 @@ Sign-off times the typical corner as well as the slow and fast ones, so all thre
 compared with sign-off directly. Its port slacks come from ``timing/func/CORNER/sta.tsv`` in
 its folder (``report.json`` holds only the worst slack of each check). That file keeps the
 worst path of each endpoint, so an output always has a figure, while an input has one only
-where it starts some endpoint's worst path. On run 19 ``jtag_tms`` has none for hold, and
-that figure is held to the full timing alone. The check's table is ``checks/signoff_ports.rpt``.
+where it starts some endpoint's worst path, and that figure is the input's worst path among
+those endpoints. Where the input's own worst path ends at an endpoint that another path wins
+in sign-off, the two figures are of different paths. The full timing therefore also lists the
+worst slack from each input to each endpoint it reaches (``checks/CORNER_endpoints.txt``), and
+for such an input the check compares the full timing's path to sign-off's endpoint with
+sign-off's figure; the model, held to the full timing's worst path, is then no looser than
+sign-off. On release 2.0's layout this is ``jtag_tms`` hold at every corner: its worst path
+ends at ``u_core.u_tap.state[2]$_DFF_PN0_/D`` (0.717 ns at the slow corner), where sign-off's
+worst path starts at that flop's own ``Q_N`` (0.680 ns), and sign-off's 1.212 ns is the path to
+``state[3]``, which the full timing gives as 1.213 ns. An input with no figure at all (such as
+``jtag_tms`` hold on run 19) is held to the full timing alone. The check's table is
+``checks/signoff_ports.rpt``.
 
 The timing models describe the functional mode only. A port path that crosses into another
 clock under a maximum delay can't be held in a model, so use the handed-off constraints for

@@ -219,6 +219,18 @@ def read_figures(path):
     return figures
 
 
+def read_endpoints(path):
+    """The full timing's worst slack from each input to each endpoint that it reaches, by delay."""
+    endpoints = {}
+    with open(path) as handle:
+        for line in handle:
+            port, delay, end, slack = line.split()
+            endpoints.setdefault((port, delay), {})[end] = float(slack)
+    if not endpoints:
+        raise ValueError(f"{path} holds no endpoint")
+    return endpoints
+
+
 def check_models(checks, folder):
     for corner in CORNERS:
         full = read_figures(os.path.join(folder, "checks", f"{corner}_full.txt"))
@@ -240,7 +252,8 @@ def check_models(checks, folder):
 
 
 def read_signoff(path):
-    """Worst slack of each port by delay, the clock that each port is timed against and every clock's period."""
+    """Worst slack of each port by delay, with the endpoint of that path, the clock that each port is timed
+    against and every clock's period."""
     slacks, clocks, periods, ended = {}, {}, {}, False
     with open(path) as facts:
         for line in facts:
@@ -249,7 +262,8 @@ def read_signoff(path):
                 # An output is the endpoint; an input is the startpoint of its endpoints' worst paths
                 delay, _, at_port, slack, end, start = fields[1:7]
                 key = (end if at_port == "1" else start, delay)
-                slacks[key] = min(slacks.get(key, float("inf")), float(slack))
+                if float(slack) < slacks.get(key, (float("inf"), ""))[0]:
+                    slacks[key] = (float(slack), end)
             elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-clock" in fields:
                 clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
                 for port in fields[-1].split():
@@ -272,7 +286,8 @@ def check_signoff(checks, folder, signoff):
             continue
         slacks, clocks, periods = read_signoff(facts)
         model = read_figures(os.path.join(folder, "checks", f"{corner}_model.txt"))
-        failed, unseen, worst = [], [], None
+        endpoints = read_endpoints(os.path.join(folder, "checks", f"{corner}_endpoints.txt"))
+        failed, unseen, hidden, worst = [], [], [], None
         for (port, delay), (direction, _, slack) in sorted(model.items()):
             clock = clocks.get(port)
             if (port, delay) not in slacks or clock not in periods:
@@ -285,19 +300,42 @@ def check_signoff(checks, folder, signoff):
                     failed.append(f"{port} {delay} not timed by sign-off")
                     lines.append(f"{corner:16} {port:14} {delay:5} not timed by sign-off  FAIL")
                 continue
-            difference = slack - slacks[port, delay]
+            signoff_slack, signoff_end = slacks[port, delay]
             limit = SIGNOFF_TOLERANCE * periods[clock]
+            difference = slack - signoff_slack
             good = abs(difference) <= limit
-            lines.append(f"{corner:16} {port:14} {delay:5} {clock:9} {slack:9.3f} {slacks[port, delay]:9.3f} "
-                         f"{difference:+7.3f} {limit:6.3f}  {'pass' if good else 'FAIL'}")
+            note = ""
+            if direction == "input":
+                # Sign-off keeps each endpoint's worst path only. Where the input's own worst path ends at an
+                # endpoint that another path wins in sign-off, sign-off's figure is the input's path to some
+                # other endpoint, and the full timing of that same path is compared with it. The model, held
+                # to the full timing's worst path by check_models, is then no looser than sign-off's figure.
+                reached = endpoints.get((port, delay), {})
+                if signoff_end not in reached:
+                    failed.append(f"{port} {delay} reaches no {signoff_end} in the full timing")
+                    lines.append(f"{corner:16} {port:14} {delay:5} {clock:9} {slack:9.3f} {signoff_slack:9.3f}  "
+                                 f"the full timing reaches no {signoff_end}  FAIL")
+                    continue
+                own_end = min(reached, key=reached.get)
+                if reached[signoff_end] > reached[own_end]:
+                    difference = reached[signoff_end] - signoff_slack
+                    good = abs(difference) <= limit
+                    hidden.append(f"{port} {delay}")
+                    note = (f"  (model's worst path ends at {own_end}, which another path wins in sign-off; "
+                            f"full {reached[signoff_end]:.3f} at sign-off's {signoff_end})")
+            lines.append(f"{corner:16} {port:14} {delay:5} {clock:9} {slack:9.3f} {signoff_slack:9.3f} "
+                         f"{difference:+7.3f} {limit:6.3f}  {'pass' if good else 'FAIL'}{note}")
             if not good:
-                failed.append(f"{port} {delay} {difference:+.3f} ns against {limit:.3f}")
+                failed.append(f"{port} {delay} {difference:+.3f} ns against {limit:.3f}"
+                              + (f" at {signoff_end}" if note else ""))
             if worst is None or abs(difference) / limit > abs(worst[0]) / worst[1]:
                 worst = (difference, limit, port, delay)
         compared = len(model) - len(unseen)
         detail = f"{compared} of {len(model)} port slacks of the model against sign-off's"
         if worst:
             detail += f", worst {worst[0]:+.3f} ns at {worst[2]} {worst[3]} (limit {worst[1]:.3f})"
+        if hidden:
+            detail += f", {len(hidden)} compared at sign-off's endpoint ({', '.join(hidden)})"
         if unseen:
             detail += f", no sign-off figure for {', '.join(unseen)}"
         if failed:

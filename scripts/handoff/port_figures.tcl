@@ -29,3 +29,31 @@ proc write_port_figures {file} {
   }
   close $handle
 }
+
+# The worst slack from each input of figure_ports to every endpoint that it reaches in its clock's group, one
+# line each: port, delay, endpoint pin, slack. Sign-off keeps one path per endpoint, its worst, so an input's
+# own worst path can be missing there where another path beats it at the same endpoint; these lines let the
+# comparison time the endpoint that sign-off does name.
+proc write_input_endpoints {file} {
+  set handle [open $file w]
+  foreach {patterns group} $::figure_ports {
+    foreach port [get_ports $patterns] {
+      if {[get_property $port direction] ne "input"} {
+        continue
+      }
+      set name [get_full_name $port]
+      foreach delay {max min} {
+        set paths [find_timing_paths -from $port -path_delay $delay -path_group $group \
+          -group_path_count 100000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+        if {[llength $paths] == 0} {
+          error "no $delay path -from $name in group $group"
+        }
+        foreach path $paths {
+          puts $handle [format "%s %s %s %.4f" $name $delay [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
+        }
+      }
+    }
+  }
+  close $handle
+}

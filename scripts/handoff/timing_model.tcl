@@ -47,4 +47,5 @@ if {[regexp -line {^.*(not found|WARNING|ERROR).*$} $log line]} {
 
 file mkdir $out/checks
 write_port_figures $out/checks/${corner}_full.txt
+write_input_endpoints $out/checks/${corner}_endpoints.txt
 write_timing_model -library_name awaji_chip_$corner $out/awaji_chip_$corner.lib
