@@ -18,10 +18,50 @@ proc open_clocked_stage {name} {
   time_with_tree
 }
 
-# Parasitics of a routed stage at each corner: the kit's nominal extraction, with its capacitance scaled as
-# sign-off scales it for maximum and minimum RC
+# The resistance of each cut layer in the kit's technology LEF, in ohms a cut. The platform's RC settings,
+# which the estimates before routing read, set the database's vias to a tenth of these figures (2 ohms for
+# Via1 to Via4), and extraction takes a via's resistance from the database.
+proc lef_cut_resistances {} {
+  set cuts {}
+  set layer ""
+  set cut 0
+  set handle [open $::tech_lef]
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^\s*LAYER\s+(\S+)\s*$} $line -> layer]} {
+      set cut 0
+    } elseif {[regexp {^\s*TYPE\s+CUT\s*;} $line]} {
+      set cut 1
+    } elseif {$cut && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set cuts $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> ended] && $ended eq $layer} {
+      set layer ""
+      set cut 0
+    }
+  }
+  close $handle
+  foreach tech_layer [[ord::get_db_tech] getLayers] {
+    if {[$tech_layer getType] eq "CUT" && ![dict exists $cuts [$tech_layer getName]]} {
+      error "$::tech_lef gives no resistance for the cut layer [$tech_layer getName]"
+    }
+  }
+  return $cuts
+}
+
+# Parasitics of a routed stage at each corner: the kit's nominal extraction, with every cut at the LEF's
+# resistance as sign-off extracts and its capacitance scaled as sign-off scales it for maximum and minimum
+# RC. The database keeps the platform's via figures for the estimates.
 proc extract_corners {name} {
+  set tech [ord::get_db_tech]
+  set estimated {}
+  dict for {layer ohms} [lef_cut_resistances] {
+    set cut [$tech findLayer $layer]
+    dict set estimated $layer [$cut getResistance]
+    $cut setResistance $ohms
+  }
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  dict for {layer ohms} $estimated {
+    [$tech findLayer $layer] setResistance $ohms
+  }
   write_spef $::build/$name.spef
   read_corner_parasitics $name
 }

@@ -34,10 +34,69 @@ proc shift_endpoints {} {
   return $count
 }
 
+# Hold delay at the TDM inputs. Hold repair ahead of routing sized it on estimated wires a delay cell at a
+# time, and on the routed extraction it can stand more than a cell over the margin, which the inputs' setup
+# pays at the slow corner. Each input's worst hold path at the fast and at the slow corner is read; its
+# delay cells whose output drives the path alone are taken longest first at the fast corner while the
+# slack at both corners stays above the margin and the guard. Returns the cells, one line per input and the
+# inputs that lose a cell.
+proc plan_hold_trim {ports margin guard cells} {
+  set plan {}
+  set lines {}
+  set trimmed_ports {}
+  foreach port [get_ports $ports] {
+    set name [get_full_name $port]
+    set delays {}
+    set room {}
+    foreach corner {fast slow} {
+      set path [lindex [find_timing_paths -from $port -path_delay min -corner $corner] 0]
+      if {$path eq ""} {
+        error "no hold path from $name at the $corner corner"
+      }
+      set slack($corner) [get_property $path slack]
+      dict set room $corner [expr {$slack($corner) - $margin - $guard}]
+      set arrival {}
+      foreach point [get_property $path points] {
+        dict set arrival [get_full_name [get_property $point pin]] [get_property $point arrival]
+      }
+      foreach pin [dict keys $arrival] {
+        if {![regexp {^(.*)/X$} $pin -> inst]} continue
+        set cell [get_cells $inst]
+        if {[get_property $cell ref_name] ni $cells || ![dict exists $arrival $inst/A]} continue
+        set loads [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $inst/X]] -filter "direction == input"]
+        if {[llength $loads] != 1} continue
+        dict set delays $inst $corner [expr {[dict get $arrival $pin] - [dict get $arrival $inst/A]}]
+      }
+    }
+    set chosen {}
+    set candidates [lsort -real -decreasing -index 1 [lmap {inst by} $delays {
+      if {![dict exists $by fast] || ![dict exists $by slow]} continue
+      list $inst [dict get $by fast] [dict get $by slow]
+    }]]
+    foreach candidate $candidates {
+      lassign $candidate inst fast slow
+      if {$fast <= [dict get $room fast] && $slow <= [dict get $room slow]} {
+        dict set room fast [expr {[dict get $room fast] - $fast}]
+        dict set room slow [expr {[dict get $room slow] - $slow}]
+        lappend chosen $inst
+      }
+    }
+    lappend lines [format "%-10s hold %.3f fast, %.3f slow; %d delay cells on the path, %d trimmed %s" $name \
+      $slack(fast) $slack(slow) [llength $candidates] [llength $chosen] $chosen]
+    if {[llength $chosen]} {
+      lappend plan {*}$chosen
+      lappend trimmed_ports $name
+    }
+  }
+  return [list $plan $lines $trimmed_ports]
+}
+
 # Repair reads the routed extraction; nets that it changes are estimated from their global routes
 estimate_parasitics -global_routing
 read_corner_parasitics 10_route
 set routed_timing [timing_summary]
+lassign [plan_hold_trim $hold_trim_ports $hold_margin $hold_trim_guard $hold_trim_cells] trim_plan trim_lines \
+  trimmed_ports
 set failing [failing_endpoints $func_checks]
 set shift_failing [shift_endpoints]
 
@@ -47,7 +106,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-if {$failing + $shift_failing > 0} {
+set trimmed_nets {}
+if {$failing + $shift_failing > 0 || [llength $trim_plan] > 0} {
+  global_route -start_incremental
+  # Each trimmed cell's load joins the cell's input net, which is routed again
+  foreach name $trim_plan {
+    if {[$block findInst $name] eq "NULL"} {
+      error "the hold trim's cell $name is not in the design"
+    }
+    set load [lindex [get_pins -of_objects [get_nets -of_objects [get_pins $name/X]] -filter "direction == input"] 0]
+    set load_name [get_full_name $load]
+    remove_buffers $name
+    if {[$block findInst $name] ne "NULL"} {
+      error "remove_buffers left the hold trim's cell $name in place"
+    }
+    lappend trimmed_nets [get_full_name [get_nets -of_objects [get_pins $load_name]]]
+  }
+  # The repairs below leave the trimmed inputs' hold paths alone: their hold padding of endpoints that meet
+  # hold narrowly would put delay back where the trim took it
+  set held_nets {}
+  foreach port $trimmed_ports {
+    set path [lindex [find_timing_paths -from [get_ports $port] -path_delay min -corner fast] 0]
+    foreach point [get_property $path points] {
+      foreach net [get_nets -quiet -of_objects [get_property $point pin]] {
+        if {[lsearch -exact $held_nets [get_full_name $net]] < 0} {
+          lappend held_nets [get_full_name $net]
+        }
+      }
+    }
+  }
+  if {[llength $held_nets]} {
+    set_dont_touch [get_nets $held_nets]
+  }
+
   # Routed cells keep their places; only new and resized cells are legalized
   set routed_cells {}
   foreach inst [$block getInsts] {
@@ -57,7 +148,6 @@ if {$failing + $shift_failing > 0} {
     }
   }
 
-  global_route -start_incremental
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
   repair_timing -hold -hold_margin $eco_hold_margin
   read_sdc $shift_sdc_file
@@ -65,6 +155,9 @@ if {$failing + $shift_failing > 0} {
   repair_timing -hold -hold_margin $eco_hold_margin
   time_with_tree
   repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+  if {[llength $held_nets]} {
+    unset_dont_touch [get_nets $held_nets]
+  }
   detailed_placement
 
   foreach inst $routed_cells {
@@ -85,6 +178,9 @@ if {$failing + $shift_failing > 0} {
         dict set touched [$net getName] $net
       }
     }
+  }
+  foreach name $trimmed_nets {
+    dict set touched $name [$block findNet $name]
   }
   foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} {
@@ -125,7 +221,8 @@ with_output_to_variable paths {
   report_checks -path_delay max -group_path_count 5 -corner slow -digits 3
   report_checks -path_delay min -group_path_count 5 -corner fast -digits 3
 }
-set summary "endpoints within the margins before the ECO: $failing in func, $shift_failing in shift\n"
+set summary "hold delay trimmed at the TDM inputs, on the routed extraction before the ECO:\n[join $trim_lines \n]\n"
+append summary "endpoints within the margins before the ECO: $failing in func, $shift_failing in shift\n"
 append summary "after it: [failing_endpoints $func_checks] in func, [shift_endpoints] in shift\n"
 append summary "cells added, resized or moved $changed\n"
 append summary "router violations $drc_count\nantenna violations $antenna_faults\n"

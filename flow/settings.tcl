@@ -144,6 +144,12 @@ set extraction_scale {slow 1.12 fast 0.88}
 # The ECO on the routed design repairs every endpoint within these margins
 set eco_setup_margin 0.05
 set eco_hold_margin 0.03
+# and first trims the hold delay of the TDM inputs to their need: delay cells go from each input's worst
+# hold path, longest first, while its hold slack keeps the tree's margin plus a guard for the rerouted
+# net at both corners
+set hold_trim_ports {tdm_din[0] tdm_din[1] tdm_din[2] tdm_din[3] tdm_bclk tdm_fsync}
+set hold_trim_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set hold_trim_guard 0.02
 
 # Spare groups, decap and fill, after detailed routing. A grid of 220 um leaves 150 um from a site to
 # the nearest point, and the rest of the 200 um covers the groups moved off the macros.
