@@ -307,6 +307,24 @@ pad-list:
 	@test -s $(FLOW_DIR)/final.def || { echo "pad-list: FAIL (no $(FLOW_DIR)/final.def)"; exit 1; }
 	$(PAD_LIST) --rst doc/pad_list.rst
 
+# The kit's antenna deck made strict, on the finished GDS: a gate's ratio counts against the limit even where
+# the kit's deck clears the net for a diode or for a driver that only a higher metal joins. The deck is the
+# kit's with three edits, written into ANTENNA_DIR; the run takes about half an hour on one core, and any
+# marker fails it.
+ANTENNA_DIR ?= build/antenna
+KIT_ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: antenna-strict
+antenna-strict:
+	@test -s $(FLOW_DIR)/final.gds || { echo "antenna-strict: FAIL (no $(FLOW_DIR)/final.gds)"; exit 1; }
+	@mkdir -p $(ANTENNA_DIR)
+	@rm -f $(ANTENNA_DIR)/antenna.lyrdb
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(KIT_ANTENNA_DECKS)'|" $(KIT_ANTENNA_DECKS)/antenna.drc > $(ANTENNA_DIR)/strict.drc
+	$(KLAYOUT) -b -r $(ANTENNA_DIR)/strict.drc -rd input=$(abspath $(FLOW_DIR)/final.gds) -rd topcell=awaji_chip \
+	  -rd report=$(abspath $(ANTENNA_DIR))/antenna.lyrdb > $(ANTENNA_DIR)/antenna.log 2>&1 \
+	  || { tail -20 $(ANTENNA_DIR)/antenna.log; echo "antenna-strict: FAIL (the deck stopped)"; exit 1; }
+	python3 scripts/antenna_markers.py $(ANTENNA_DIR)/antenna.lyrdb $(ANTENNA_DIR)/strict.drc
+
 # Releases 1.0 and 1.1, each rebuilt from the commit that its file in eco/ names, into build/release-N/src,
 # whose own make writes the layout into its own build folder there. Later stages take the results from those
 # folders.
