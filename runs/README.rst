@@ -64,7 +64,7 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 26   01a3a73  clock tree at 8.0 ns        0.040     0.000     0.062      -         -    1.252       ``trial_125.rst``
 27   92a3028  sign-off timing, 8.0 ns     -0.266    -0.266    0.039      0         0    -           ``trial_125.rst``
 28   92a3028  sign-off timing, 8.0 ns     0.181     0.000     0.056      0         0    1.255       ``trial_125.rst``
-29   c8d174d  sign-off with ``--record``  0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
-30   20c7f02  ``make signoff``, release   0.181     0.000     0.056      -         0    1.337       ``release_2_0.rst``
-31   cedcedc  ``make signoff-1.1``        0.197     0.000     0.072      -         0    1.332       ``release_2_0.rst``
+29   c8d174d  sign-off with ``--record``  0.181     0.000     0.056      -         0    1.337       ``release_2_0_first.rst``
+30   20c7f02  ``make signoff``, release   0.181     0.000     0.056      -         0    1.337       ``release_2_0_first.rst``
+31   cedcedc  ``make signoff-1.1``        0.197     0.000     0.072      -         0    1.332       ``release_2_0_first.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

@@ -1,9 +1,12 @@
-Release 2.0
-===========
+Release 2.0, first signed-off layout
+====================================
 
-Release 2.0 is the layout of 92a3028 at core_clk 8.0 ns, built in this tree with ``make gds``
-and checked there (run 28), then signed off with ``--record`` at c8d174d (run 29). Run 30
-rebuilt it from a clean clone and passed the release bars.
+This is the first layout of the 125 MHz grade to be signed off: the layout of 92a3028 at
+core_clk 8.0 ns, built in this tree with ``make gds`` and checked there (run 28), then
+signed off with ``--record`` at c8d174d (run 29). Run 30 rebuilt it from a clean clone and
+passed the release bars. Release 2.0 was then built again with a corrected extraction in the
+flow and the TDM inputs' hold delay trimmed, and that layout is the release
+(``release_2_0.rst``). The figures below are of the first layout.
 
 Sign-off with ``--record`` (run 29)
 -----------------------------------
