@@ -242,8 +242,9 @@ The plan of release 2.0, which runs the core at 8.0 ns, was held against the rel
 layout and bench. Rows G1 to G3 concern that revision's layout. A trial of the RTL at
 8.0 ns (run 26) kept every class of core_clk path positive before the clock tree, so all
 three are fixed in the layout of release 2.0, as the specification describes in section
-The 125 MHz grade. They are covered by the whole sign-off runs of release 2.0 (runs 29 and 30) and
-by the project's checks named in each row. Row G4 concerns the bench, which was locked
+The 125 MHz grade. They are covered by the whole sign-off runs of release 2.0 (runs 32 and
+33, and runs 29 and 30 on its first signed-off layout) and by the project's checks named in
+each row. Row G4 concerns the bench, which was locked
 before the layout work started.
 
 .. list-table::
@@ -259,17 +260,17 @@ before the layout work started.
      - moderate
      - The plan's fallback of a two-cycle SRAM read gives no relief: ``A_DOUT`` has an arc from every enabled ``A_CLK`` edge, so the capture stays a one-cycle path, and the playout burst needs a read every cycle.
      - The fallback is dropped, and the read stays a one-cycle path with no multicycle path. Each ``A_DOUT`` pin drives its read register's D pin with nothing between, since no layout step may buffer the ``A_DOUT`` nets, and read registers placed more than 40 um from their pin move into the rows below it. After the tree each macro's ``A_CLK`` and ``A_BIST_CLK`` move up the tree, to nets of the same polarity with room under the fanout limit of 8, until they take ``core_clk`` at least 0.5 ns ahead of the read registers. The stated lead is at least 0.3 ns at the slow corner and at most 1.2 ns at either corner, which leaves the read registers over 0.4 ns of hold.
-     - sign-off setup and hold of every ``A_DOUT`` capture in ``awaji_chip_125`` (runs 29 and 30); ``make clock-check`` (SRAM clock lead), which fails on its self-test case of a lead over the maximum
+     - sign-off setup and hold of every ``A_DOUT`` capture in ``awaji_chip_125`` (runs 32 and 33, and runs 29 and 30 on the first signed-off layout); ``make clock-check`` (SRAM clock lead), which fails on its self-test case of a lead over the maximum
    * - G2
      - moderate
      - TDM inputs are core_clk paths, and at 8.0 ns their window of 3.76 ns leaves -0.34 ns with 1 ns board edges.
-     - The SDC states the board's edges at every input, 0.12 ns at the fastest and 1 ns at the slowest. The hold delay at the TDM inputs is what the flow's hold repair adds for the fast corner's need with its 0.1 ns margin, in run 29 1.53 ns at the fast corner and 4.2 ns at the slow one on ``tdm_din[1]``, from seven delay cells. The repair sizes it before routing, and sign-off then leaves about two cells more than the margin (the README's open list). The TDM input flops stay on the ordinary tree, about 2.4 ns of insertion at the slow corner and 1.1 ns at the fast one in run 29. The review's estimate of 0.4 ns of insertion at the fast corner does not hold for this tree, but setup passes with the real figures.
-     - sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` at the slow and fast corners in ``awaji_chip_125`` (runs 29 and 30)
+     - The SDC states the board's edges at every input, 0.12 ns at the fastest and 1 ns at the slowest. The hold delay at the TDM inputs is sized for the fast corner's need: hold repair adds delay cells before routing with its 0.1 ns margin, and the timing ECO trims them on the routed extraction while hold keeps that margin and a guard of 0.02 ns at both corners. In run 32 one cell went from each input, and ``tdm_din[1]`` keeps six (1.31 ns at the fast corner, 3.63 ns at the slow one); sign-off leaves +0.158 to +0.273 ns of hold and +0.777 ns or more of setup. The TDM input flops stay on the ordinary tree, about 2.6 ns of insertion at the slow corner and 1.2 ns at the fast one in run 32. The review's estimate of 0.4 ns of insertion at the fast corner does not hold for this tree, but setup passes with the real figures.
+     - sign-off setup and hold of ``tdm_din*``, ``tdm_bclk`` and ``tdm_fsync`` at the slow and fast corners in ``awaji_chip_125`` (runs 32 and 33, and runs 29 and 30 on the first signed-off layout)
    * - G3
      - moderate
      - Registered outputs (``status``, ``ptp_pps``, ``mclk_ref``) keep -0.04 to +0.09 ns at 8.0 ns before fill.
-     - The flops stand beside their pads, as in release 1.0, and take core_clk from an early branch. Each group of flops within 300 um of each other has a chain of ``sg13g2_buf_8`` about every 700 um from the ``core_clk`` pad's net, down the clock pad's column and along the south edge, which delivers the clock 1.14 to 1.49 ns after the clock pin at the slow corner in run 29, against a mean of 2.50 ns for the tree. Sign-off's configurations list the six flops as clocked apart for pin timing.
-     - sign-off output setup in ``func`` and ``mbist`` at the slow corner in ``awaji_chip_125`` (runs 29 and 30); the flow's timing of the filled database
+     - The flops stand beside their pads, as in release 1.0, and take core_clk from an early branch. Each group of flops within 300 um of each other has a chain of ``sg13g2_buf_8`` about every 700 um from the ``core_clk`` pad's net, down the clock pad's column and along the south edge, which delivers the clock from 1.16 ns after the clock pin at the slow corner in run 32, against a mean of 2.61 ns for the tree. Sign-off's configurations list the six flops as clocked apart for pin timing.
+     - sign-off output setup in ``func`` and ``mbist`` at the slow corner in ``awaji_chip_125`` (runs 32 and 33, and runs 29 and 30 on the first signed-off layout); the flow's timing of the filled database
    * - G4
      - serious
      - Release 1.1's bench at 8.0 ns fails the ``window`` run ("the period 128 ahead was silent 8 times and played 0 times"), since its burst sweep aims at a lead of 414 ns that holds only at 118 MHz. The workload prints -1 cycles from FSYNC to the first output bit, where it prints 0 at 8.4745 ns.

@@ -529,8 +529,8 @@ that lead, and the macro's inputs, which have time to spare, give it up. The lea
 stated as at least 0.3 ns at the slow corner, where setup is decided, and at most 1.2 ns
 at either corner. ``A_DOUT`` changes 1.76 ns after ``A_CLK`` at the fast corner with the
 5% derate, so a lead of 1.2 ns leaves the read registers over 0.4 ns of hold. In the
-signed-off layout (run 29) the leads are 0.534 to 0.834 ns at the slow corner and 0.215
-to 0.322 ns at the fast one, and sign-off's parasitics give the reads +1.107 ns of setup
+signed-off layout (run 32) the leads are 0.540 to 0.823 ns at the slow corner and 0.213
+to 0.332 ns at the fast one, and sign-off's parasitics give the reads +1.107 ns of setup
 and +1.548 ns of hold. The 118 MHz layouts of releases 1.0 and 1.1 were built without
 a lead (-0.04 to +0.22 ns at the slow corner, with 576 ``A_DOUT`` nets buffered), and
 their reads are timed by sign-off alone.
@@ -544,10 +544,12 @@ release 1.0, with the whole cycle as their budget. At 125 MHz these flops take
 for ``mclk_ref`` and ``ptp_pps`` and one for ``status[3:0]``, gets its own chain of
 ``sg13g2_buf_8`` from the ``core_clk`` pad's net, a buffer about every 700 um, down the
 clock pad's column (the channel between the two bank columns) and along the south edge.
-In run 29 the clock reaches them 1.14 ns (``mclk_ref``, ``ptp_pps``) and 1.49 ns
-(``status``) after the clock pin at the slow corner, where the tree's mean is 2.50 ns. With 300 um between buffers each buffer added 0.155 ns, mostly its own
-delay, so the buffers stand about 700 um apart. In run 29 the
-outputs keep +1.170 ns (``status[0]``) to +1.524 ns (``ptp_pps``) of setup at the slow
+In run 29 the clock reached them 1.14 ns (``mclk_ref``, ``ptp_pps``) and 1.49 ns
+(``status``) after the clock pin at the slow corner, where the tree's mean was 2.50 ns; in
+run 32, whose extraction gives the vias their full resistance, the earliest of them is
+reached at 1.16 ns and the tree's mean at 2.61 ns. With 300 um between buffers each buffer
+added 0.155 ns, mostly its own delay, so the buffers stand about 700 um apart. In run 32
+the outputs keep +1.170 ns (``status[0]``) to +1.523 ns (``ptp_pps``) of setup at the slow
 corner. Sign-off's clock check holds registers on
 port paths near the clock's mean arrival, so its configurations list these six flops as
 clocked apart for pin timing.
@@ -557,14 +559,18 @@ TDM inputs
 
 The constraints state the board's edges at every input as 0.12 ns at the fastest and 1
 ns at the slowest. The fast edge sets the hold delay at the inputs and the slow one
-their setup. The hold delay at the TDM inputs is what the flow's hold repair adds for
-the fast corner's need with its margin of 0.1 ns, in run 29 1.53 ns at the fast corner
-and 4.2 ns at the slow one on ``tdm_din[1]``, from seven delay cells. The repair sizes
-it on the wires estimated before routing, and sign-off then finds +0.434 ns of hold on
-that input, about two cells more than the margin asks. The TDM input flops stay on the
-ordinary tree, which reaches them about 2.4 ns after the clock pin at the slow corner
-and 1.1 ns at the fast one, and no early branch. In run 29 the TDM inputs keep +0.210 ns
-of setup at the slow corner and +0.386 ns of hold at the fast one.
+their setup. The hold delay at the TDM inputs is sized for the fast corner's need. Hold
+repair adds delay cells there on the wires estimated before routing, a cell at a time
+with its margin of 0.1 ns, and that left over a cell more than the margin (+0.38 to
++0.48 ns of hold at sign-off in run 29). The timing ECO therefore trims it on the routed
+extraction: on each input's worst hold path it takes the longest delay cells while hold
+keeps 0.1 ns and a guard of 0.02 ns at the fast and the slow corner, and the repairs
+after it leave those paths alone. In run 32 it took one cell from each input, and
+``tdm_din[1]`` keeps six (about 1.3 ns at the fast corner and 3.6 ns at the slow one).
+The TDM input flops stay on the ordinary tree, which reaches them about 2.6 ns after the
+clock pin at the slow corner and 1.2 ns at the fast one, and no early branch. In run 32
+the TDM inputs keep +0.777 ns of setup at the slow corner and +0.158 ns of hold at the
+fast one (+0.210 and +0.386 ns in run 29).
 
 Power
 -----

@@ -501,6 +501,14 @@ slow corner, and 576 ``A_DOUT`` nets with a buffer), so with ``CORE_GRADE=118`` 
 reports their faults and does not fail. Its self-test case puts 2.5 ns on the clock gate
 of port 1's FIFO read registers, and the check must fail on the lead's maximum.
 
+``make antenna-strict`` runs the kit's antenna deck with three edits that take away its
+credit for a diode and for a driver that only a higher metal joins, as sign-off's notes on
+this kit give them, on the finished GDS, and ``scripts/antenna_markers.py`` fails on any
+marker of its report. The script was seen to fail on a report with one marker added, on a
+report cut short and on the kit's own deck, which lacks the edits; the deck has not been
+seen to flag a bad layout. It takes about half an hour on one core and is no part of ``make
+signoff``; it gave no marker on the layouts of runs 28 and 32.
+
 ``make path-classes`` reports a stage's worst ``core_clk`` paths by class, setup at the
 slow corner and hold at the fast one: SRAM reads, SRAM inputs, MBIST, core logic, TDM
 inputs, TDM outputs and registered outputs, over every ``core_clk`` endpoint, with the

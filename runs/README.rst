@@ -29,9 +29,12 @@ and sign-off's timing checks on it, made with intermediate settings of the scrip
 landed in 92a3028 (``trial_125.rst`` gives them), run 28 the layout of 92a3028 and the
 same checks, run 29 the whole sign-off run of that layout with ``--record``, and run 30
 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of 20c7f02. Run 31 is ``make
-signoff-1.1``, release 1.1 signed off again from this revision's tree. Their WNS, TNS
-and hold from run 27 on are the flow's for the routed stages and sign-off's for sign-off
-runs, and area is the placed cell area.
+signoff-1.1``, release 1.1 signed off again from this revision's tree. Runs 32 and 33 are
+release 2.0 built again from the ECO on, with the flow's extraction at the LEF's via
+resistance and the TDM inputs' hold delay trimmed: run 32 is ``SIGNOFF_FLAGS=--record make
+signoff`` at 4498b0a and run 33 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone
+of 1600957. Their WNS, TNS and hold from run 27 on are the flow's for the routed stages and
+sign-off's for sign-off runs, and area is the placed cell area.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -67,4 +70,6 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 29   c8d174d  sign-off with ``--record``  0.181     0.000     0.056      -         0    1.337       ``release_2_0_first.rst``
 30   20c7f02  ``make signoff``, release   0.181     0.000     0.056      -         0    1.337       ``release_2_0_first.rst``
 31   cedcedc  ``make signoff-1.1``        0.197     0.000     0.072      -         0    1.332       ``release_2_0_first.rst``
+32   4498b0a  ``make signoff``, record    0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
+33   1600957  ``make signoff``, release   0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================

@@ -17,13 +17,14 @@ commits (Building each release).
 ![finished layout](doc/layout.png)
 
 The picture is release 2.0's finished layout, drawn by `make readme-picture` from the
-filled DEF of run 28.
+filled DEF of run 32.
 
-Run 29, sign-off of release 2.0 with `--record`, ended `SIGNOFF PASS awaji_chip_125:
-29 passed`. Run 30, `SIGNOFF_FLAGS=--release make signoff` from a clean clone of 20c7f02,
-rebuilt the layout byte for byte, passed every own check and ended `SIGNOFF PASS
-awaji_chip_125: 30 passed` with the release bars and all 19 recorded figures within 2%;
-14 steps passed, 0 failed. Release 2.0 is signed off.
+Run 32, `SIGNOFF_FLAGS=--record make signoff` at 4498b0a, passed its 14 steps and ended
+`SIGNOFF PASS awaji_chip_125: 29 passed`. Run 33, `SIGNOFF_FLAGS=--release make signoff`
+from a clean clone of 1600957, rebuilt the same layout byte for byte (GDS equal but for its
+dates), passed every own check and ended `SIGNOFF PASS awaji_chip_125: 30 passed` with the
+release bars and all 19 recorded figures within 2%; 14 steps passed, 0 failed. Release 2.0
+is signed off.
 
 ## RTL freeze
 
@@ -44,94 +45,94 @@ at 1.3:1, and the specification's limits hold the die area as a goal:
 
 The die adds 60 um from the core to the supply rings, 180 um of pad cells and 140 um of
 bond pads and seal ring on each side. The floorplan check holds the placed design to this
-outline and to 53% within 1.5 points (52.97% in run 19, 53.10% in release 2.0's run 28).
+outline and to 53% within 1.5 points (52.97% in run 19, 53.10% in release 2.0's runs 28 and 32).
 
 ## Targets and results
 
-The figures of release 2.0 come from runs 28 and 29. Run 28 is the layout of 92a3028 built
-in this tree with `make gds`, the project's checks and self-test, the port comparison and
-`make handoff`, and run 29 is sign-off with `--record` at c8d174d on that layout. Run 30 rebuilt the same netlist, placed DEF, finished DEF
-and GDS (equal but for the GDS's dates) from a clean clone of 20c7f02 and gave the same
-figures. The figures of releases 1.0 and 1.1 are in `runs/releases_1_0_1_1.rst`.
+The figures of release 2.0 come from run 32: the layout of 4498b0a built in this tree with
+`make gds`, then `SIGNOFF_FLAGS=--record make signoff` there, which ran the project's checks
+and self-test, sign-off with `--record`, the port comparison, `make handoff` and `make
+timing-118`. Run 33 rebuilt the same netlist, placed, routed and finished DEF and GDS from
+a clean clone of 1600957 and gave the same figures. An earlier layout of the grade was
+signed off in runs 29 and 30 (`runs/release_2_0_first.rst`). The figures of releases 1.0 and 1.1 are in
+`runs/releases_1_0_1_1.rst`.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| core clock | 8.0 ns in `func` and `mbist`, 3% setup uncertainty (the grade's limits) | 8.0 ns, 0.24 ns; the bench runs at 8.0 ns | run 29, c8d174d |
-| standard cells (logic cells) | about 32,000 first estimated; 42,600 planned from the trial synthesis at `CONTEXTS` = 4 (the specification's section Size), at most 64,000 | 42,833 in synthesis (45,862 with buffers and ties) | run 28, 92a3028 |
+| core clock | 8.0 ns in `func` and `mbist`, 3% setup uncertainty (the grade's limits) | 8.0 ns, 0.24 ns; the bench runs at 8.0 ns | run 32, 4498b0a |
+| standard cells (logic cells) | about 32,000 first estimated; 42,600 planned from the trial synthesis at `CONTEXTS` = 4 (the specification's section Size), at most 64,000 | 42,833 in synthesis (45,862 with buffers and ties) | run 32, 4498b0a |
 | stream contexts | 4 to 12, nearest 32,000 cells | 4 | run 4 (trial synthesis), 6634ce5 |
-| core outline, utilization | 1.3:1, 53%, fixed at RTL freeze | 2575.20 x 1980.72 um, 53.10% placed | run 28, 92a3028 |
-| die area | at most 9,153,601 um2 | 9,153,601 um2 | run 29, c8d174d |
-| sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending; with `--release`, 30 passed, record 19 of 19 | runs 29 and 30, c8d174d and 20c7f02 |
+| core outline, utilization | 1.3:1, 53%, fixed at RTL freeze | 2575.20 x 1980.72 um, 53.10% placed | run 32, 4498b0a |
+| die area | at most 9,153,601 um2 | 9,153,601 um2 | run 32, 4498b0a |
+| sign-off verdict | SIGNOFF PASS | PASS, 29 checks passed, none pending; with `--release`, 30 passed, record 19 of 19 | runs 32 and 33, 4498b0a and 1600957 |
 | core logic before the clock tree | at least +0.3 ns placed (the plan, for the fill's cost) | +0.636 ns, so no RTL change | run 26, 76a9c69 |
-| setup and hold, every mode and corner, extracted | no negative slack | setup +0.181 ns (TDO, func, slow), core_clk +0.209 ns (`tdm_din[1]`), hold +0.056 ns (shift, fast) | run 29, c8d174d |
-| the same on the filled database (the flow's extraction, fill as grounded metal) | core_clk positive at the slow corner | core_clk +0.074 ns (+0.061 before fill), TDO +0.180 ns, hold +0.075 ns (fast) | run 28, 92a3028 |
-| SRAM reads (review row G1) | setup and hold met with no logic before the read register and no multicycle path | setup +1.107 ns (slow), hold +1.548 ns (fast); 640 of 640 `A_DOUT` pins drive their read register alone | runs 28 and 29, 122c202 |
-| SRAM clock lead (G1) | at least 0.3 ns at the slow corner, at most 1.2 ns at either (stated in the flow's settings) | 0.534 to 0.834 ns slow, 0.215 to 0.322 ns fast, all eleven macros | run 28, 92a3028 |
-| TDM inputs (G2) | setup and hold of `tdm_din*`, `tdm_bclk`, `tdm_fsync` at both corners | setup +0.210 ns (slow), hold +0.386 ns (fast); +0.074 ns setup on the filled database | runs 28 and 29, 122c202 |
-| registered outputs (G3) | output setup in `func` and `mbist` at the slow corner | +1.170 ns (`status[0]`) in both modes; +1.169 ns on the filled database | run 29, c8d174d |
-| the 2.0 layout at 118 MHz | sign-off's timing checks pass with `signoff/awaji_chip.toml` | 8 of 8 timing checks pass, setup +0.181 ns, hold +0.056 ns | run 28 build, c8d174d |
-| output ports, the flow's timing against sign-off's | within 2% of the clock period | 204 of 204 figures, at most 0.100 ns apart | run 28 build, 20c7f02 |
-| hand-off models against sign-off's port slacks | within 2% of the clock period, at every corner | 66 of 66 at each corner; core_clk and rmii_clk ports at most 0.006 ns apart, `jtag_tms` hold 0.495 ns (see the open list) | run 28 build, 20c7f02 |
-| clock trees, slow corner, func | (own check) | core_clk insertion 2.50 ns mean, 2.72 ns latest, with the six output flops of the early branch from 1.14 ns; skew 0.26 ns on rmii_clk, 0.40 ns on tck | run 28, 92a3028 |
-| router violations, DRC, LVS | none, clean, clean | 0, 0, clean | run 29, c8d174d |
-| antennas | none | the flow's and sign-off's antenna checks clean | run 29, c8d174d |
-| metal and active density | the kit's density rules | met (sign-off's DRC with density rules, on the fill of the database) | run 29, c8d174d |
-| power at the workload | about 47 mW planned | 46.5 mW (typical corner) | run 29, c8d174d |
-| static IR drop at the workload's power | 1.6% | 0.18% (2.15 mV, VSS) | run 29, c8d174d |
-| static IR drop at MBIST group activity | 1.6% | 0.87% at worst (group 2, VSS, 70.0 mW), supply pads as the only sources | run 28, 92a3028 |
-| SFD to timestamp capture | at most 4 REF_CLK cycles, constant | 2, on both ports over 64 frames each | run 28, 92a3028 |
-| scan shift on the final netlist | every chain | six chains of 2,141 flops (2,140 in chain 5), 10 lockup latches, at 25 MHz | run 28, 92a3028 |
-| MBIST on the final netlist | every macro, at 125 MHz | the whole March test of all 11 macros passes; a planted stuck bit fails that macro alone | run 28, 92a3028 |
-| four-state reset | no unknown control output | none after reset, RTL and final netlist | run 28, 92a3028 |
-| decap share of free sites | at least 50% | 80.5% | run 28, 92a3028 |
-| spares | about 1% of instances, every site within 200 um of a whole group | 0.99% (120 groups), 187.2 um | run 28, 92a3028 |
-| RTL coverage by the bench | 90% of lines and branches | lines 96.9%, branches 95.2% | run 29, c8d174d |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | run 29, c8d174d |
-| receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 29, c8d174d |
-| FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 29, c8d174d |
+| setup and hold, every mode and corner, extracted | no negative slack | setup +0.181 ns (TDO, func, slow), core_clk +0.488 ns (core logic), hold +0.075 ns (func, mbist and shift, fast) | run 32, 4498b0a |
+| the same on the filled database (the flow's extraction, fill as grounded metal) | core_clk positive at the slow corner | core_clk +0.319 ns (+0.461 before fill), TDO +0.178 ns, hold +0.085 ns (fast) | run 32, 4498b0a |
+| SRAM reads (review row G1) | setup and hold met with no logic before the read register and no multicycle path | setup +1.107 ns (slow), hold +1.548 ns (fast); 640 of 640 `A_DOUT` pins drive their read register alone | run 32, 4498b0a |
+| SRAM clock lead (G1) | at least 0.3 ns at the slow corner, at most 1.2 ns at either (stated in the flow's settings) | 0.540 to 0.823 ns slow, 0.213 to 0.332 ns fast, all eleven macros | run 32, 4498b0a |
+| TDM inputs (G2) | setup and hold of `tdm_din*`, `tdm_bclk`, `tdm_fsync` at both corners | setup +0.777 ns (slow), hold +0.156 ns (fast), with one delay cell trimmed from each input; +0.777 ns setup on the filled database | run 32, 4498b0a |
+| registered outputs (G3) | output setup in `func` and `mbist` at the slow corner | +1.170 ns (`status[0]`) in both modes; +1.131 ns on the filled database | run 32, 4498b0a |
+| the 2.0 layout at 118 MHz | sign-off's timing checks pass with `signoff/awaji_chip.toml` | 8 of 8 timing checks pass, setup +0.181 ns, hold +0.075 ns | run 32, 4498b0a |
+| output ports, the flow's timing against sign-off's | within 2% of the clock period | 204 of 204 figures, at most 0.111 ns apart | run 32, 4498b0a |
+| hand-off models against sign-off's port slacks | within 2% of the clock period, at every corner | 66 of 66 at each corner, at most 0.005 ns apart; `jtag_tms` hold compared at sign-off's own endpoint | run 32, 4498b0a |
+| clock trees, slow corner, func | (own check) | core_clk insertion 2.61 ns mean, 2.78 ns latest, with the six output flops of the early branch from 1.16 ns; skew 0.24 ns on rmii_clk, 0.47 ns on tck | run 32, 4498b0a |
+| router violations, DRC, LVS | none, clean, clean | 0, 0, clean | run 32, 4498b0a |
+| antennas | none | the flow's and sign-off's antenna checks clean; the kit's deck made strict (`make antenna-strict`) 0 markers | run 32, 4498b0a |
+| metal and active density | the kit's density rules | met (sign-off's DRC with density rules, on the fill of the database); Metal1 to Metal5 at least 29.4% in every 800 um window | run 32, 4498b0a |
+| power at the workload | about 47 mW planned | 46.5 mW (typical corner) | run 32, 4498b0a |
+| static IR drop at the workload's power | 1.6% | 0.18% (2.15 mV, VSS) | run 32, 4498b0a |
+| static IR drop at MBIST group activity | 1.6% | 0.87% at worst (group 2, VSS, 70.0 mW), supply pads as the only sources | run 32, 4498b0a |
+| SFD to timestamp capture | at most 4 REF_CLK cycles, constant | 2, on both ports over 64 frames each | run 32, 4498b0a |
+| scan shift on the final netlist | every chain | six chains of 2,141 flops (2,140 in chain 5), 10 lockup latches, at 25 MHz | run 32, 4498b0a |
+| MBIST on the final netlist | every macro, at 125 MHz | the whole March test of all 11 macros passes; a planted stuck bit fails that macro alone | run 32, 4498b0a |
+| four-state reset | no unknown control output | none after reset, RTL and final netlist | run 32, 4498b0a |
+| decap share of free sites | at least 50% | 80.3% | run 32, 4498b0a |
+| spares | about 1% of instances, every site within 200 um of a whole group | 0.97% (120 groups), 187.2 um | run 32, 4498b0a |
+| RTL coverage by the bench | 90% of lines and branches | lines 96.9%, branches 95.2% | run 32, 4498b0a |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 27 of 30, 19 of 20 | run 32, 4498b0a |
+| receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 32, 4498b0a |
+| FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 32, 4498b0a |
 | the bench at core_clk 7.5, 8.0 and 8.4745 ns | every run passes, with its figures right | 12 of 12 runs at each | run 25, 608b320 |
 
 Figures name the run record in `runs/` and the commit that made them. The SRAM, TDM and
 registered-output rows time the finished layout on sign-off's own parasitics with `make
 path-classes PATHS_STAGE=final PATHS_SPEF_DIR=build/signoff/awaji_chip_125/parasitics`.
-The trial and the first layout at 8.0 ns are in `runs/trial_125.rst`, the release run in
-`runs/release_2_0.rst`.
+The trial and the first layout at 8.0 ns are in `runs/trial_125.rst`, the first signed-off
+layout in `runs/release_2_0_first.rst` and release 2.0 in `runs/release_2_0.rst`.
 
 ## Open list
 
 - tool: sign-off's extraction ignores the metal fill in the DEF, so its timing and IR see
   the finished database without fill (seen by extracting with and without the fill: equal
   SPEF files, `runs/fill_timing.rst`; tried again with sign-off 1.6d for release 1.1,
-  `runs/handoff_views.rst`, and for release 2.0, where sign-off's slow and fast SPEF of the
-  finished DEF equal, but for their date line, those of the same DEF without its 1,070,032
-  fill shapes, `runs/release_2_0.rst`). The flow's own extraction of the filled
-  database, with the fill as grounded metal, stands in; it is the targets' filled-database
-  row, and the hand-off views carry the fill's setup cost as a note. On release 2.0 the
-  fill costs core_clk nothing (its worst path gains 0.013 ns) and the asynchronous and
-  maximum-delay groups 0.14 and 0.12 ns, which keep +0.75 and +1.15 ns.
-- The TDM inputs keep the least setup of core_clk: +0.210 ns in sign-off's extraction and
-  +0.074 ns on the filled database in the flow's. Their hold delay is what the fast corner
-  needs with the board's 0.12 ns edge (seven delay cells on `tdm_din[1]`, 1.53 ns at the
-  fast corner and 4.2 ns at the slow one), and sign-off leaves it +0.434 ns of hold there,
-  so about two cells more than the margin asks. A trim of those cells in the timing ECO was
-  tried and dropped: the flow's own extraction read that path's fast-corner hold as
-  +0.623 ns, 0.19 ns above sign-off's, and the two cells that it trimmed would have left
-  sign-off's hold about 0.05 ns short (`runs/release_2_0.rst`).
-- The hand-off model of the slow corner gives `jtag_tms` 0.495 ns less hold slack than
-  sign-off does (0.315 ns typical, 0.206 ns fast), within the 2% of the TCK period (2 ns)
-  but far above the other ports' 0.006 ns. The model is on the safe side; the cause has
-  not been traced. Release 1.1's views had no sign-off figure for that port to compare.
+  `runs/handoff_views.rst`, and twice for release 2.0, where sign-off's slow, typical and
+  fast SPEF of the finished DEF equal, but for their date line, those of the same DEF
+  without its 1,070,032 fill shapes, `runs/release_2_0_first.rst` and
+  `runs/release_2_0.rst`). The flow's own extraction of the filled database, with the fill
+  as grounded metal, stands in; it is the targets' filled-database row, and the hand-off
+  views carry the fill's setup cost as a note. On release 2.0 the fill costs core_clk
+  0.142 ns, the asynchronous group 0.157 ns and the maximum-delay group 0.091 ns, which
+  keep +0.319, +0.682 and +1.438 ns.
 - The early branch puts six flops 1.0 to 1.4 ns ahead of the core_clk tree, so the clock
-  check's core_clk skew (1.58 ns at the slow corner) counts them with the tree. Sign-off
+  check's core_clk skew (1.62 ns at the slow corner) counts them with the tree. Sign-off
   lists them as clocked apart for pin timing and holds the other port registers within
   0.06 ns of their mean.
+- The TDM inputs' hold delay is trimmed in the timing ECO on the flow's extraction, which
+  now reads that hold within 0.01 ns of sign-off's. The trim keeps 0.1 ns of hold and a
+  guard of 0.02 ns in the flow; sign-off leaves +0.158 to +0.273 ns at the fast corner.
+  Its paths are held from the ECO's repairs, so a later change that shortens the tree at
+  those flops would have to be caught by sign-off's hold check, as it is in every run.
+- The strict antenna deck (`make antenna-strict`) is the kit's deck with the edits that
+  sign-off's notes give. It found nothing on runs 28 and 32, and it has not been seen to
+  flag a bad layout; only the script that reads its report was seen to fail.
 - Findings P3 and P9 of the design review stay host rules and P10 a listed weakness, each
   with its reason in the review table. P16 (the memory test draws more than the workload)
   is covered by the MBIST IR check.
-- The bench's twelve runs took 43 s in run 29, against the 40 s that sign-off asks for to
-  keep gate simulation and mutants quick, and under 40 s in run 30 (37 to 54 s at 8.0 ns
-  over eight earlier runs on this machine, `runs/bench_periods.rst`). Sign-off prints an
-  overrun as a note.
+- The bench's twelve runs took 54 s in run 32, with the strict antenna deck running beside
+  sign-off, and 50 s in run 33, against the 40 s that sign-off asks for to keep gate
+  simulation and mutants quick (43 s in run 29, under 40 s in run 30, 37 to 54 s at 8.0 ns
+  over eight earlier runs on this machine, `runs/bench_periods.rst`). The bench runs beside
+  sign-off's other checks on 12 cores. Sign-off prints an overrun as a note.
 - Mutant survivors 8, 13, 19 and 94 show nothing at the pins that the interface
   description fixes; the reasons are in the verification plan, section Mutants.
 - The kit's extra DRC rules are left out, as sign-off does at a release over 10,000 cells.
@@ -153,10 +154,19 @@ grade. No RTL changed for the grade: the trial at 8.0 ns left core logic +0.636 
   they lead their read registers by 0.5 ns. The clock check states the lead (0.3 to 1.2 ns)
   and measures it for all eleven macros at both corners. There is no two-cycle read.
 - TDM inputs (G2). The constraints state the board's edges as 0.12 to 1 ns. The hold delay
-  is what the fast corner needs, and the input flops stay on the ordinary tree.
+  is what the fast corner needs: the timing ECO trims the delay cells that hold repair had
+  added before routing while hold keeps 0.1 ns, one cell per input, which gives the inputs
+  0.57 ns more setup. The input flops stay on the ordinary tree.
 - Registered outputs (G3). The status, PPS and media reference flops beside their pads take
   core_clk from buffer chains off the clock pad (a `sg13g2_buf_8` about every 700 um), 1.0
   to 1.4 ns ahead of the tree's mean arrival.
+
+The flow's extraction of the routed design gives each via the technology LEF's resistance,
+as sign-off's does; before, the platform's estimate settings had left the vias at a tenth
+of it, and the flow read the core_clk tree up to 0.17 ns faster at the fast corner than
+sign-off. Release 2.0 was therefore built again from the timing ECO on (run 32), with
+placement, trees and routing unchanged; the first signed-off layout (runs 29 and 30) is
+recorded in `runs/release_2_0_first.rst`.
 
 The constraints read the core period and uncertainty from one table of both grades
 (`constraints/core_clock.tcl`), chosen by `CORE_GRADE`, which each sign-off configuration
@@ -167,7 +177,8 @@ anew. Sign-off's timing checks with the 118 MHz configuration pass on the same l
 
 Closed in this release: review rows G1 to G3 (the review table names the runs), the
 grade's configuration and design file, the trial and its records, the project's checks and
-hand-off views on the 2.0 layout.
+hand-off views on the 2.0 layout, the flow's extraction against sign-off's, and the
+hand-off check of an input whose worst path sign-off's table does not hold.
 
 ## Building each release
 
@@ -195,7 +206,7 @@ commit and its comparison with run 23 are recorded in `runs/release_1_1_rebuild.
 With this tree's Makefile, `make release-1.1` in a clean clone of ae2d39e rebuilt both
 releases byte for byte as runs 23 and 24 did, and `make signoff-1.1` at cedcedc (run 31)
 passed its 14 steps and ended `SIGNOFF PASS awaji_chip_eco: 31 passed` with the record
-22 of 22 (`runs/release_2_0.rst`).
+22 of 22 (`runs/release_2_0_first.rst`).
 
 `make gds` in this tree builds release 2.0, the layout of `rtl/` at 125 MHz, into
 `build/flow`, and `make signoff` signs it off.
@@ -221,6 +232,7 @@ passed its 14 steps and ended `SIGNOFF PASS awaji_chip_eco: 31 passed` with the 
 | `make release-1.1` | release 1.1, rebuilt from its commit into `build/release-1.1` on the rebuilt 1.0 layout; `build/eco` links to the results (needs a full clone) |
 | `make selftest` | every own check run on its bad inputs in `tests/cases`, each of which must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LVS netlists, netlist, sign-off's SPEF of each corner, SDC per mode, LEF abstract, Liberty models, pad list and the fill's setup cost; `FLOW_DIR` and `SIGNOFF_DIR` (default `build/signoff/awaji_chip_125`) name the layout and its sign-off folder |
+| `make antenna-strict` | the kit's antenna deck made strict, on `build/flow/final.gds` (about half an hour on one core), its report in `build/antenna`; fails on any marker |
 | `make pad-list`, `make unit-share` | the generated tables `doc/pad_list.rst` and `doc/unit_share.rst` |
 | `make readme-picture` | the layout picture above |
 
