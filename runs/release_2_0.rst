@@ -275,5 +275,9 @@ Sign-off's extraction and the fill
 The open item that sign-off's extraction ignores the metal fill was tried again with sign-off
 1.6d on run 28's layout: sign-off's parasitics check on ``11_unfilled.def`` (``final.def``
 without its 1,070,032 fill shapes) wrote slow, typical and fast SPEF files equal, but for
-their date, to those that run 29 wrote from ``final.def``. The flow's filled extraction keeps
-standing in.
+their date, to those that run 29 wrote from ``final.def``. It was tried once more on run 32's
+layout, with the same sign-off 1.6d: ``signoff run --only parasitics`` with its own ``--out``,
+on a configuration that differed from ``signoff/awaji_chip_125.toml`` only in reading run 32's
+``11_unfilled.def`` (``final.def`` without its 1,070,610 fill shapes), wrote slow, typical and
+fast SPEF files that differ from run 32's sign-off SPEF files only in their date line (94 s).
+The flow's filled extraction keeps standing in.

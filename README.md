@@ -105,10 +105,10 @@ layout in `runs/release_2_0_first.rst` and release 2.0 in `runs/release_2_0.rst`
 - tool: sign-off's extraction ignores the metal fill in the DEF, so its timing and IR see
   the finished database without fill (seen by extracting with and without the fill: equal
   SPEF files, `runs/fill_timing.rst`; tried again with sign-off 1.6d for release 1.1,
-  `runs/handoff_views.rst`, and twice for release 2.0, where sign-off's slow, typical and
-  fast SPEF of the finished DEF equal, but for their date line, those of the same DEF
-  without its 1,070,032 fill shapes, `runs/release_2_0_first.rst` and
-  `runs/release_2_0.rst`). The flow's own extraction of the filled database, with the fill
+  `runs/handoff_views.rst`, and three times for release 2.0, where sign-off's slow, typical
+  and fast SPEF of the finished DEF equal, but for their date line, those of the same DEF
+  without its fill shapes: 1,070,032 on run 28's layout and 1,070,610 on run 32's,
+  `runs/release_2_0_first.rst` and `runs/release_2_0.rst`). The flow's own extraction of the filled database, with the fill
   as grounded metal, stands in; it is the targets' filled-database row, and the hand-off
   views carry the fill's setup cost as a note. On release 2.0 the fill costs core_clk
   0.142 ns, the asynchronous group 0.157 ns and the maximum-delay group 0.091 ns, which
