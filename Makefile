@@ -102,6 +102,17 @@ floorplan-check:
 unit-share: $(SYNTH_DIR)/awaji_chip.v
 	python3 scripts/unit_share.py $< --rst doc/unit_share.rst
 
+# Power at the workload by unit and class, from sign-off's power report and netlist of a layout; the
+# table names the run that made it
+POWER_SIGNOFF_DIR ?= build/signoff/awaji_chip_125
+POWER_LABEL ?= $(error POWER_LABEL names the release, run and commit of the sign-off folder)
+POWER_TABLE ?= runs/power_table.rst
+
+.PHONY: power-table
+power-table:
+	python3 scripts/power_table.py $(POWER_SIGNOFF_DIR)/power/instances.tsv $(POWER_SIGNOFF_DIR)/layout/final.v \
+	  --label "$(POWER_LABEL)" --out $(POWER_TABLE)
+
 # The README's small picture of the finished design, drawn by flow/picture.tcl
 readme-picture: $(FLOW_DIR)/final.def
 	PICTURE_DEF=$< PICTURE_PNG=doc/layout.png PICTURE_RESOLUTION=5 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/readme_picture.log 2>&1 || (tail -20 $(FLOW_DIR)/readme_picture.log; exit 1)
