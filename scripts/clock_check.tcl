@@ -138,17 +138,42 @@ proc register_arrival {pin clock scene half_period} {
 set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/final.odb with $build/11_finish.spef scaled for each corner\n\n"
 append text "Insertion delay is the late arrival of the active edge at each register's clock pin, with the\n"
 append text "constraints' derates; skew is the spread of those arrivals (latest less earliest).\n\n"
-append text [format "%-9s %-5s %7s %9s %9s %9s %9s  %s\n" clock corner sinks min mean max skew "latest register"]
+append text "The output flops that the flow clocks from an early branch ahead of the tree form a group of their\n"
+append text "own (early), so that the tree's skew is the tree's alone.\n\n"
+append text [format "%-9s %-6s %-5s %7s %9s %9s %9s %9s  %s\n" clock group corner sinks min mean max skew "latest register"]
 
-set registers [all_registers -edge_triggered -clock_pins]
-foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
-  set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
-  set sinks {}
-  foreach pin $registers {
-    if {$clock in [pin_clocks $pin]} {
-      lappend sinks $pin
+# A register on an early branch takes its clock from one of the branch's buffers
+proc clock_group {pin} {
+  set iterm [[ord::get_db_block] findITerm [string map {\\ {}} [get_full_name $pin]]]
+  if {$iterm eq "NULL"} {
+    error "no pin [get_full_name $pin] in the database"
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal] && [string match early_branch_* [[$other getInst] getName]]} {
+      return early
     }
   }
+  return tree
+}
+
+set registers [all_registers -edge_triggered -clock_pins]
+set group_pins [dict create]
+foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
+  foreach pin $registers {
+    if {$clock in [pin_clocks $pin]} {
+      dict lappend group_pins [list $clock [clock_group $pin]] $pin
+    }
+  }
+}
+foreach clock [all_clocks] {
+  if {![llength [lsearch -all -index 0 [dict keys $group_pins] [get_full_name $clock]]]} {
+    error "clock [get_full_name $clock] reaches no register in mode $mode"
+  }
+}
+foreach key [lsort [dict keys $group_pins]] {
+  lassign $key clock group
+  set half_period [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  set sinks [dict get $group_pins $key]
   foreach scene $corners {
     set arrivals {}
     foreach pin $sinks {
@@ -168,7 +193,7 @@ foreach clock [lsort [lmap clock [all_clocks] { get_full_name $clock }]] {
     foreach arrival $arrivals {
       set total [expr {$total + [lindex $arrival 2]}]
     }
-    append text [format "%-9s %-5s %7d %9.3f %9.3f %9.3f %9.3f  %s\n" $clock $scene [llength $arrivals] \
+    append text [format "%-9s %-6s %-5s %7d %9.3f %9.3f %9.3f %9.3f  %s\n" $clock $group $scene [llength $arrivals] \
       [lindex $earliest 2] [expr {$total / [llength $arrivals]}] [lindex $latest 2] \
       [expr {[lindex $latest 2] - [lindex $earliest 2]}] [lindex $latest 0]]
   }
