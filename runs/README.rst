@@ -73,3 +73,22 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 32   4498b0a  ``make signoff``, record    0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
 33   1600957  ``make signoff``, release   0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
+
+Other records
+-------------
+
+These records belong to no single row of the table.
+
+===========================  ====================================================
+file                         contents
+===========================  ====================================================
+``releases.rst``             Releases, from the RTL freeze to release 2.0
+``releases_1_0_1_1.rst``     Releases 1.0 and 1.1, their targets and release runs
+``release_1_0_rebuild.rst``  Rebuild of release 1.0
+``bench_bringup.rst``        Testbench bring-up on the whole chip
+``fill_timing.rst``          Metal fill in the database
+``pad_capacitance.rst``      Pad net capacitance
+``handoff_views.rst``        Hand-off views from sign-off's parasitics
+``final_reports.rst``        Final sign-off reports of run 23, generated
+``signoff.csv``              the figures that sign-off's record check compares
+===========================  ====================================================

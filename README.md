@@ -10,52 +10,22 @@ and 11 SRAM macros.
 
 Release 2.0 is the 125 MHz grade: the same die, pinout and macros, with the core clock at
 8.0 ns. Releases 1.0 and 1.1 are the 118 MHz part (8.4745 ns), and the 2.0 die serves
-118 MHz boards as well. `make signoff` builds release 2.0 from this tree and signs it off
-with `signoff/awaji_chip_125.toml`; releases 1.0 and 1.1 are rebuilt from their own
-commits (Building each release).
+118 MHz boards as well. Release 2.0 is signed off (runs 32 and 33), and the story of each
+release from the RTL freeze on is told in [Releases](runs/releases.rst).
 
 ![finished layout](doc/layout.png)
 
 The picture is release 2.0's finished layout, drawn by `make readme-picture` from the
 filled DEF of run 32.
 
-Run 32, `SIGNOFF_FLAGS=--record make signoff` at 4498b0a, passed its 14 steps and ended
-`SIGNOFF PASS awaji_chip_125: 29 passed`. Run 33, `SIGNOFF_FLAGS=--release make signoff`
-from a clean clone of 1600957, rebuilt the same layout byte for byte (GDS equal but for its
-dates), passed every own check and ended `SIGNOFF PASS awaji_chip_125: 30 passed` with the
-release bars and all 19 recorded figures within 2%; 14 steps passed, 0 failed. Release 2.0
-is signed off.
-
-## RTL freeze
-
-The RTL was frozen at e58928f. Since then it has changed twice in `rtl/`: for the fixes of
-review findings P8 and P12 (f4ebb63), each with a testbench case that fails on the frozen
-RTL, and for the fix of P17 (7d5912d), which release 1.1 made in metal and which is now
-folded into `rtl/` and `tb/` with its case, which fails on the 1.0 RTL. `rtl/` and `tb/`
-are therefore release 2.0's sources, and releases 1.0 and 1.1 are built from their own
-commits (Building each release). Any further change needs a reason from a report, a
-review or a failing test. The outline
-is fixed in the flow's settings from the frozen netlist at 53% utilization, with the core
-at 1.3:1, and the specification's limits hold the die area as a goal:
-
-| outline | width x height | area |
-|---|---|---|
-| core | 2575.20 x 1980.72 um | 5,100,750 um2 |
-| die | 3335.52 x 2744.28 um | 9,153,601 um2 (sign-off's `die_area_um2`, at most 9,153,601) |
-
-The die adds 60 um from the core to the supply rings, 180 um of pad cells and 140 um of
-bond pads and seal ring on each side. The floorplan check holds the placed design to this
-outline and to 53% within 1.5 points (52.97% in run 19, 53.10% in release 2.0's runs 28 and 32).
-
 ## Targets and results
 
-The figures of release 2.0 come from run 32: the layout of 4498b0a built in this tree with
-`make gds`, then `SIGNOFF_FLAGS=--record make signoff` there, which ran the project's checks
-and self-test, sign-off with `--record`, the port comparison, `make handoff` and `make
-timing-118`. Run 33 rebuilt the same netlist, placed, routed and finished DEF and GDS from
-a clean clone of 1600957 and gave the same figures. An earlier layout of the grade was
-signed off in runs 29 and 30 (`runs/release_2_0_first.rst`). The figures of releases 1.0 and 1.1 are in
-`runs/releases_1_0_1_1.rst`.
+The figures are release 2.0's, from run 32 (`SIGNOFF_FLAGS=--record make signoff` at
+4498b0a), and run 33 gave the same from a clean clone of 1600957. Each names its record in
+[runs/](runs/README.rst) and its commit. The SRAM, TDM and registered-output rows time the
+finished layout on sign-off's parasitics with `make path-classes PATHS_STAGE=final
+PATHS_SPEF_DIR=build/signoff/awaji_chip_125/parasitics`. Releases 1.0 and 1.1's figures
+are in [Releases 1.0 and 1.1](runs/releases_1_0_1_1.rst).
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -94,122 +64,60 @@ signed off in runs 29 and 30 (`runs/release_2_0_first.rst`). The figures of rele
 | FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 32, 4498b0a |
 | the bench at core_clk 7.5, 8.0 and 8.4745 ns | every run passes, with its figures right | 12 of 12 runs at each | run 25, 608b320 |
 
-Figures name the run record in `runs/` and the commit that made them. The SRAM, TDM and
-registered-output rows time the finished layout on sign-off's own parasitics with `make
-path-classes PATHS_STAGE=final PATHS_SPEF_DIR=build/signoff/awaji_chip_125/parasitics`.
-The trial and the first layout at 8.0 ns are in `runs/trial_125.rst`, the first signed-off
-layout in `runs/release_2_0_first.rst` and release 2.0 in `runs/release_2_0.rst`.
-
 ## Open list
 
 - tool: sign-off's extraction ignores the metal fill in the DEF, so its timing and IR see
-  the finished database without fill (seen by extracting with and without the fill: equal
-  SPEF files, `runs/fill_timing.rst`; tried again with sign-off 1.6d for release 1.1,
-  `runs/handoff_views.rst`, and three times for release 2.0, where sign-off's slow, typical
-  and fast SPEF of the finished DEF equal, but for their date line, those of the same DEF
-  without its fill shapes: 1,070,032 on run 28's layout and 1,070,610 on run 32's,
-  `runs/release_2_0_first.rst` and `runs/release_2_0.rst`). The flow's own extraction of the filled database, with the fill
-  as grounded metal, stands in; it is the targets' filled-database row, and the hand-off
-  views carry the fill's setup cost as a note. On release 2.0 the fill costs core_clk
-  0.142 ns, the asynchronous group 0.157 ns and the maximum-delay group 0.091 ns, which
-  keep +0.319, +0.682 and +1.438 ns.
+  the database without fill. Extracting with and without the fill gave equal SPEF files
+  (`runs/fill_timing.rst`), as did sign-off 1.6d for release 1.1 (`runs/handoff_views.rst`)
+  and three times for release 2.0, at the slow, typical and fast corners but for the date
+  line (1,070,032 fill shapes on run 28's layout, 1,070,610 on run 32's,
+  `runs/release_2_0_first.rst` and `runs/release_2_0.rst`). The flow's own extraction of
+  the filled database, with the fill as grounded metal, stands in. It gives the targets'
+  filled-database row, and the hand-off views carry the fill's setup cost as a note. On
+  release 2.0 the fill costs core_clk 0.142 ns, the asynchronous group 0.157 ns and the
+  maximum-delay group 0.091 ns, which keep +0.319, +0.682 and +1.438 ns.
 - The early branch puts six flops 1.0 to 1.4 ns ahead of the core_clk tree, so the clock
   check's core_clk skew (1.62 ns at the slow corner) counts them with the tree. Sign-off
   lists them as clocked apart for pin timing and holds the other port registers within
   0.06 ns of their mean.
 - The TDM inputs' hold delay is trimmed in the timing ECO on the flow's extraction, which
-  now reads that hold within 0.01 ns of sign-off's. The trim keeps 0.1 ns of hold and a
-  guard of 0.02 ns in the flow; sign-off leaves +0.158 to +0.273 ns at the fast corner.
-  Its paths are held from the ECO's repairs, so a later change that shortens the tree at
-  those flops would have to be caught by sign-off's hold check, as it is in every run.
+  reads that hold within 0.01 ns of sign-off's. The trim keeps 0.1 ns of hold and a guard of
+  0.02 ns in the flow, and sign-off leaves +0.158 to +0.273 ns at the fast corner. Its paths
+  are held from the ECO's repairs, so a later change that shortens the tree at those flops
+  would have to be caught by sign-off's hold check, as it is in every run.
 - The strict antenna deck (`make antenna-strict`) is the kit's deck with the edits that
-  sign-off's notes give. It found nothing on runs 28 and 32, and it has not been seen to
-  flag a bad layout; only the script that reads its report was seen to fail.
+  sign-off's notes give. It found nothing on runs 28 and 32 and has not been seen to flag a
+  bad layout. Only the script that reads its report was seen to fail.
 - Findings P3 and P9 of the design review stay host rules and P10 a listed weakness, each
   with its reason in the review table. P16 (the memory test draws more than the workload)
   is covered by the MBIST IR check.
-- The bench's twelve runs took 54 s in run 32, with the strict antenna deck running beside
-  sign-off, and 50 s in run 33, against the 40 s that sign-off asks for to keep gate
-  simulation and mutants quick (43 s in run 29, under 40 s in run 30, 37 to 54 s at 8.0 ns
-  over eight earlier runs on this machine, `runs/bench_periods.rst`). The bench runs beside
-  sign-off's other checks on 12 cores. Sign-off prints an overrun as a note.
+- The bench's twelve runs took 54 s in run 32 (with the strict antenna deck beside sign-off)
+  and 50 s in run 33, against the 40 s that sign-off asks for to keep gate simulation and
+  mutants quick. They took 43 s in run 29, under 40 s in run 30 and 37 to 54 s at 8.0 ns
+  over eight earlier runs on this machine (`runs/bench_periods.rst`). The bench runs beside
+  sign-off's other checks on 12 cores, and sign-off prints an overrun as a note.
 - Mutant survivors 8, 13, 19 and 94 show nothing at the pins that the interface
-  description fixes; the reasons are in the verification plan, section Mutants.
+  description fixes. The reasons are in the verification plan, section Mutants.
 - The kit's extra DRC rules are left out, as sign-off does at a release over 10,000 cells.
 - The timing models in the hand-off views cover the functional mode, leave the board's 5%
   derate out of their arcs and give the I/O supply at the core voltage.
 - `tb/pending` is empty and nothing is pending in sign-off (no `signoff/pending`).
 
-## Release 2.0
-
-Release 2.0 closes the chip at 125 MHz on the die, pinout, floorplan and outline of release
-1.0, with `rtl/` (release 1.1's RTL, the P17 fix made in RTL) and the bench locked for the
-grade. No RTL changed for the grade: the trial at 8.0 ns left core logic +0.636 ns placed
-(run 26). The layout changed where the review's rows G1 to G3 asked:
-
-- SRAM reads (G1). `A_DOUT` nets are dont-touch from global placement on, so no buffer
-  stands before a read register (timing-driven placement had put one on 576 of 640), and
-  read registers over 40 um from their pin move below it. After the tree each macro's clock
-  pins climb to a tree net of the same polarity with room under the fanout limit, until
-  they lead their read registers by 0.5 ns. The clock check states the lead (0.3 to 1.2 ns)
-  and measures it for all eleven macros at both corners. There is no two-cycle read.
-- TDM inputs (G2). The constraints state the board's edges as 0.12 to 1 ns. The hold delay
-  is what the fast corner needs: the timing ECO trims the delay cells that hold repair had
-  added before routing while hold keeps 0.1 ns, one cell per input, which gives the inputs
-  0.57 ns more setup. The input flops stay on the ordinary tree.
-- Registered outputs (G3). The status, PPS and media reference flops beside their pads take
-  core_clk from buffer chains off the clock pad (a `sg13g2_buf_8` about every 700 um), 1.0
-  to 1.4 ns ahead of the tree's mean arrival.
-
-The flow's extraction of the routed design gives each via the technology LEF's resistance,
-as sign-off's does; before, the platform's estimate settings had left the vias at a tenth
-of it, and the flow read the core_clk tree up to 0.17 ns faster at the fast corner than
-sign-off. Release 2.0 was therefore built again from the timing ECO on (run 32), with
-placement, trees and routing unchanged; the first signed-off layout (runs 29 and 30) is
-recorded in `runs/release_2_0_first.rst`.
-
-The constraints read the core period and uncertainty from one table of both grades
-(`constraints/core_clock.tcl`), chosen by `CORE_GRADE`, which each sign-off configuration
-sets for its modes and make exports (125 unless given). Spares, decap and fill were placed
-anew. Sign-off's timing checks with the 118 MHz configuration pass on the same layout
-(`make timing-118`), so the 2.0 die serves 118 MHz boards. A 125 MHz board writes
-`G_NOMINAL_RATE` = 0x80000000 (the integration notes, section Clocks).
-
-Closed in this release: review rows G1 to G3 (the review table names the runs), the
-grade's configuration and design file, the trial and its records, the project's checks and
-hand-off views on the 2.0 layout, the flow's extraction against sign-off's, and the
-hand-off check of an input whose worst path sign-off's table does not hold.
-
 ## Building each release
 
-Release 1.0 is rebuilt by `make release-1.0` from the commit named in
-`eco/release-1.0.commit`. The target extracts that commit's tree into
-`build/release-1.0/src` and runs the tree's own `make gds` there, so the layout lands in
-`build/release-1.0/src/build/flow` and the netlist in `build/release-1.0/src/build/synth`.
-It needs a full clone, because a shallow one lacks the commit. A second run finds nothing
-to redo. The rebuild and its comparison with run 19 are recorded in
-`runs/release_1_0_rebuild.rst`.
+| release | command | what it does |
+|---|---|---|
+| 2.0 | `make gds` | the layout of `rtl/` at 125 MHz into `build/flow`: the clock trees, routing, the timing ECO, spares, decap and fill, and the GDS with seal ring and fill (`CORE_GRADE=118` builds the same RTL at 118 MHz, which is no release) |
+| 2.0 | `make signoff` | release 2.0 from a clean checkout: `make gds`, the floorplan and finish checks, `make checks` and `make selftest`, a whole sign-off run of `signoff/awaji_chip_125.toml` into `build/signoff/awaji_chip_125` (about 40 minutes on 12 cores, 30 GB; `SIGNOFF_FLAGS=--record` or `--release` pass on, `SIGNOFF_CORES` sets the cores), the port comparison, `make handoff` and `make timing-118`; step logs in `build/signoff_steps`; fails if any step fails |
+| 2.0 | `make timing-118` | sign-off's timing checks of the layout in `build/flow` with core_clk at 8.4745 ns (`signoff/awaji_chip.toml`), into `build/signoff/awaji_chip_118` |
+| 1.0 | `make release-1.0` | release 1.0's layout, rebuilt from its commit into `build/release-1.0` |
+| 1.1 | `make release-1.1` | release 1.1, rebuilt from its commit into `build/release-1.1` on the rebuilt 1.0 layout; `build/eco` links to the results |
+| 1.1 | `make signoff-1.1` | release 1.0 rebuilt and release 1.1 built on it, the project's checks and self-test on the patched layout at `CORE_GRADE=118`, a whole sign-off run of `signoff/awaji_chip_eco.toml`, the port comparison and the hand-off views in `build/handoff_1_1`; step logs in `build/signoff_1_1_steps` |
 
-Release 1.1 is built by `make release-1.1`, which runs `make release-1.0` first. It
-extracts the commit named in `eco/release-1.1.commit` (4e920ff, the last commit of release
-1.1) into `build/release-1.1/src` and runs that tree's own `make release-1.1`, whose
-`build/release-1.0` is a link to the folder above, so release 1.0 is built once. There the
-patches of that tree's `eco/` are applied to copies of release 1.0's `rtl/` and `tb/`, the
-patched RTL is synthesized, and the rebuilt 1.0 database is patched with its
-`flow/eco_p17.tcl`; the patched layout keeps the finished layout's file names (`final.def`,
-`final.gds`, `11_finish.spef` and so on). `build/eco` is a link to that tree's
-`build/eco`, which the checks and `signoff/awaji_chip_eco.toml` read. Like release 1.0, it
-needs a full clone. `make signoff-1.1` builds release 1.1 this way, runs the project's
-checks on it at `CORE_GRADE=118` and signs it off. The rebuild from the release's own
-commit and its comparison with run 23 are recorded in `runs/release_1_1_rebuild.rst`.
-
-With this tree's Makefile, `make release-1.1` in a clean clone of ae2d39e rebuilt both
-releases byte for byte as runs 23 and 24 did, and `make signoff-1.1` at cedcedc (run 31)
-passed its 14 steps and ended `SIGNOFF PASS awaji_chip_eco: 31 passed` with the record
-22 of 22 (`runs/release_2_0_first.rst`).
-
-`make gds` in this tree builds release 2.0, the layout of `rtl/` at 125 MHz, into
-`build/flow`, and `make signoff` signs it off.
+Releases 1.0 and 1.1 are built from the commits named in `eco/release-1.0.commit` and
+`eco/release-1.1.commit` (4e920ff), each in its own tree by that commit's make rules, so
+they need a full clone. [Releases](runs/releases.rst), section Releases 1.0 and 1.1, tells
+how the two trees are built and patched, and how run 31 signed release 1.1 off again.
 
 ## Using the repository
 
@@ -218,23 +126,15 @@ passed its 14 steps and ended `SIGNOFF PASS awaji_chip_eco: 31 passed` with the 
 | `make ci` | the landing checks: reference model tests, sign-off's function checks on `rtl/` and `tb/` at 125 MHz, sign-off's bench check at three core periods, the flow of `rtl/` through placement, sign-off's early checks, the floorplan and scan check and equivalence; ends with `N passed, N failed` |
 | `make bench` | the testbench in Verilator, every run |
 | `make bench-periods` | sign-off's bench check at core_clk periods of 7.5, 8.0 and 8.4745 ns, each with its own reports in `build/signoff/bench_PERIOD`, and each window run's burst sweep summary |
-| `make model-test` | the reference model's tests |
-| `make model` | the two Murphi protocol models (outside CI; needs `rumur`) |
+| `make model-test`, `make model` | the reference model's tests, and the two Murphi protocol models (outside CI; needs `rumur`) |
 | `make flow` | synthesis and layout through detailed placement, and the placed picture |
 | `make path-classes` | a stage's worst core_clk paths by class, setup at the slow corner and hold at the fast one (`PATHS_STAGE`, and `PATHS_SPEF_DIR` for sign-off's parasitics) |
 | `make equiv` | equivalence of the placed netlist with the RTL |
-| `make gds` | release 2.0's layout at 125 MHz: the clock trees, routing, the timing ECO, spares, decap and fill, and the GDS with seal ring and fill (`CORE_GRADE=118` builds the same RTL at 118 MHz, which is no release) |
 | `make checks` | the project's own checks on the finished layout: scan shift, four-state reset, clock trees with the SRAM clock lead, SFD-to-timestamp latency, IR at MBIST activity and the whole memory test |
-| `make signoff` | release 2.0 from a clean checkout: `make gds`, the floorplan and finish checks, `make checks` and `make selftest`, a whole sign-off run of `signoff/awaji_chip_125.toml` into `build/signoff/awaji_chip_125` (about 40 minutes on 12 cores, 30 GB; `SIGNOFF_FLAGS=--record` or `--release` pass on, `SIGNOFF_CORES` sets the cores), the port comparison, `make handoff` and `make timing-118`; step logs in `build/signoff_steps`; fails if any step fails |
-| `make timing-118` | sign-off's timing checks of the layout in `build/flow` with core_clk at 8.4745 ns (`signoff/awaji_chip.toml`), into `build/signoff/awaji_chip_118` |
-| `make signoff-1.1` | release 1.0 rebuilt and release 1.1 built on it, the project's checks and self-test on the patched layout at `CORE_GRADE=118`, a whole sign-off run of `signoff/awaji_chip_eco.toml`, the port comparison and the hand-off views in `build/handoff_1_1`; step logs in `build/signoff_1_1_steps` (needs a full clone) |
-| `make release-1.0` | release 1.0's layout, rebuilt from its commit into `build/release-1.0` (needs a full clone) |
-| `make release-1.1` | release 1.1, rebuilt from its commit into `build/release-1.1` on the rebuilt 1.0 layout; `build/eco` links to the results (needs a full clone) |
 | `make selftest` | every own check run on its bad inputs in `tests/cases`, each of which must fail |
 | `make handoff` | the hand-off views in `build/handoff`: GDS, LVS netlists, netlist, sign-off's SPEF of each corner, SDC per mode, LEF abstract, Liberty models, pad list and the fill's setup cost; `FLOW_DIR` and `SIGNOFF_DIR` (default `build/signoff/awaji_chip_125`) name the layout and its sign-off folder |
 | `make antenna-strict` | the kit's antenna deck made strict, on `build/flow/final.gds` (about half an hour on one core), its report in `build/antenna`; fails on any marker |
-| `make pad-list`, `make unit-share` | the generated tables `doc/pad_list.rst` and `doc/unit_share.rst` |
-| `make readme-picture` | the layout picture above |
+| `make pad-list`, `make unit-share`, `make readme-picture` | the generated tables `doc/pad_list.rst` and `doc/unit_share.rst`, and the layout picture above |
 
 The test command is `make ci`; `.ci/run` installs what it needs and calls it.
 
