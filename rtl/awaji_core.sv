@@ -179,6 +179,7 @@ module awaji_core
   mbist u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .start(mbist_start),
     .group(mbist_group),
     .busy(mbist_busy),

@@ -6,6 +6,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  group,
   output logic        busy,
@@ -89,8 +90,21 @@ module mbist (
 
   assign accept = start && (state == IDLE) && (group <= 3'd4);
 
+  // Run gate. Idle and without a start, no register of the controller changes.
+  logic run_enable;
+  logic run_clk;
+
+  assign run_enable = (state != IDLE) | start;
+
+  clock_gate u_run_gate (
+    .clk(clk),
+    .enable(run_enable),
+    .test_enable(scan_en),
+    .gated_clk(run_clk)
+  );
+
   // Sequence
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       count <= '0;
@@ -172,7 +186,7 @@ module mbist (
   end
 
   // Run state and core control
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -205,7 +219,19 @@ module mbist (
   end
 
   // Port switch, one group at a time to stay within the power budget
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic port_enable;
+  logic port_clk;
+
+  assign port_enable = (state == ENABLE) | (state == DISABLE) | (state == UNBLOCK);
+
+  clock_gate u_port_gate (
+    .clk(clk),
+    .enable(port_enable),
+    .test_enable(scan_en),
+    .gated_clk(port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_en <= '0;
       bist_select <= '0;
@@ -220,7 +246,7 @@ module mbist (
   end
 
   // Memory operations, registered towards the collars
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_men <= 1'b0;
       bist_wen <= 1'b0;
@@ -244,7 +270,7 @@ module mbist (
   logic read_delay;
   logic expect_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_delay <= 1'b0;
       expect_delay <= 1'b0;
