@@ -6,6 +6,7 @@ module mbist_collar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 bist_select,
   input  logic                 bist_clear,
   input  logic                 bist_men,
@@ -42,7 +43,22 @@ module mbist_collar #(
 
   logic [1:0] range_delay;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Collar gate, open in test steps and while the range delay settles
+  logic range_change;
+  logic collar_enable;
+  logic collar_clk;
+
+  assign range_change = (range_delay[1] ^ range_delay[0]) | (range_delay[0] ^ in_range);
+  assign collar_enable = bist_men | bist_check | bist_clear | range_change;
+
+  clock_gate u_collar_gate (
+    .clk(clk),
+    .enable(collar_enable),
+    .test_enable(scan_en),
+    .gated_clk(collar_clk)
+  );
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       range_delay <= 2'b00;
     end else begin
@@ -53,7 +69,7 @@ module mbist_collar #(
   assign expected = {WIDTH{bist_expect}};
   assign check_now = bist_select & bist_check & range_delay[1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist_clear) begin

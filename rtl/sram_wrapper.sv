@@ -52,6 +52,7 @@ module sram_wrapper #(
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .bist_select(bist_select),
     .bist_clear(bist_clear),
     .bist_men(bist_men),
