@@ -2,8 +2,11 @@
 // Each side keeps a binary pointer and a registered Gray copy, and the other
 // side sees that copy through one synchronizer per bit. The writer must not
 // push when write_used equals the depth, and the reader must not pop when
-// read_count is zero. With GATED set, each entry is loaded through its own
-// clock gate, so write_push must settle early in the write clock's cycle.
+// read_count is zero. With GATED set, each entry and the write pointer are
+// loaded through their own clock gates, so write_push must settle early in the
+// write clock's cycle. Without it, an entry's clock runs only while the write
+// pointer is at that entry, and write_push selects its data through a mux.
+// The read pointer has a gate too, so read_pop must also settle early.
 module cdc_fifo #(
   parameter int WIDTH = 32,
   parameter int ADDR_BITS = 3,
@@ -20,6 +23,7 @@ module cdc_fifo #(
   input  logic                 read_pop,
   output logic [WIDTH-1:0]     read_data,
   output logic [ADDR_BITS:0]   read_count,
+  output logic                 read_ready,
 
   input  logic                 scan_en
 );
@@ -44,13 +48,34 @@ module cdc_fifo #(
 
   assign write_ptr_next = write_ptr + {{ADDR_BITS{1'b0}}, write_push};
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_ptr <= '0;
-      write_gray <= '0;
-    end else begin
-      write_ptr <= write_ptr_next;
-      write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+  if (GATED) begin : g_write_gated
+    logic write_ptr_clk;
+
+    clock_gate u_write_gate (
+      .clk(write_clk),
+      .enable(write_push),
+      .test_enable(scan_en),
+      .gated_clk(write_ptr_clk)
+    );
+
+    always_ff @(posedge write_ptr_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_ptr <= '0;
+        write_gray <= '0;
+      end else begin
+        write_ptr <= write_ptr_next;
+        write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+      end
+    end
+  end else begin : g_write_plain
+    always_ff @(posedge write_clk or negedge write_rst_n) begin
+      if (!write_rst_n) begin
+        write_ptr <= '0;
+        write_gray <= '0;
+      end else begin
+        write_ptr <= write_ptr_next;
+        write_gray <= write_ptr_next ^ (write_ptr_next >> 1);
+      end
     end
   end
 
@@ -79,7 +104,19 @@ module cdc_fifo #(
         end
       end
     end else begin : g_plain
-      always_ff @(posedge write_clk or negedge write_rst_n) begin
+      logic entry_slot;
+      logic entry_clk;
+
+      assign entry_slot = write_ptr[ADDR_BITS-1:0] == index;
+
+      clock_gate u_entry_gate (
+        .clk(write_clk),
+        .enable(entry_slot),
+        .test_enable(scan_en),
+        .gated_clk(entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge write_rst_n) begin
         if (!write_rst_n) begin
           entry <= '0;
         end else if (entry_write) begin
@@ -111,7 +148,16 @@ module cdc_fifo #(
 
   assign read_ptr_next = read_ptr + {{ADDR_BITS{1'b0}}, read_pop};
 
-  always_ff @(posedge read_clk or negedge read_rst_n) begin
+  logic read_ptr_clk;
+
+  clock_gate u_read_gate (
+    .clk(read_clk),
+    .enable(read_pop),
+    .test_enable(scan_en),
+    .gated_clk(read_ptr_clk)
+  );
+
+  always_ff @(posedge read_ptr_clk or negedge read_rst_n) begin
     if (!read_rst_n) begin
       read_ptr <= '0;
       read_gray <= '0;
@@ -139,5 +185,8 @@ module cdc_fifo #(
 
   assign read_count = write_ptr_seen - read_ptr;
   assign read_data = entries[read_ptr[ADDR_BITS-1:0]];
+
+  // Not empty, from the Gray copies without the subtraction
+  assign read_ready = write_gray_seen != read_gray;
 
 endmodule

@@ -307,31 +307,32 @@ module rmii_mac
   always_ff @(posedge rmii_clk or negedge rmii_rst_n) begin
     if (!rmii_rst_n) begin
       rx_stamp_due <= 1'b0;
-      rx_byte_count <= '0;
-      rx_error_seen <= 1'b0;
-      rx_overflow <= 1'b0;
     end else begin
       rx_stamp_due <= rx_sfd && rx_take;
-
-      if (rx_sfd) begin
-        rx_byte_count <= '0;
-        rx_error_seen <= 1'b0;
-        rx_overflow <= 1'b0;
-      end else if (rx_dibit_valid) begin
-        if (rx_byte_done) begin
-          rx_byte_count <= rx_byte_count_next;
-        end
-        if (rx_error_out) begin
-          rx_error_seen <= 1'b1;
-        end
-        if (rx_word_done && !rx_room) begin
-          rx_overflow <= 1'b1;
-        end
-      end
     end
   end
 
-  // CRC and dibit count restart at the SFD, the word keeps its bytes
+  // Byte count, per byte and at the SFD
+  logic rx_byte_clk;
+
+  clock_gate u_rx_byte_gate (
+    .clk(rmii_clk),
+    .enable(rx_sfd | rx_byte_done),
+    .test_enable(scan_en),
+    .gated_clk(rx_byte_clk)
+  );
+
+  always_ff @(posedge rx_byte_clk or negedge rmii_rst_n) begin
+    if (!rmii_rst_n) begin
+      rx_byte_count <= '0;
+    end else if (rx_sfd) begin
+      rx_byte_count <= '0;
+    end else begin
+      rx_byte_count <= rx_byte_count_next;
+    end
+  end
+
+  // CRC, dibit count and error flags restart at the SFD, the word keeps its bytes
   logic rx_crc_clk;
   logic rx_word_clk;
 
@@ -353,12 +354,22 @@ module rmii_mac
     if (!rmii_rst_n) begin
       rx_crc <= '1;
       rx_dibit_count <= '0;
+      rx_error_seen <= 1'b0;
+      rx_overflow <= 1'b0;
     end else if (rx_sfd) begin
       rx_crc <= '1;
       rx_dibit_count <= '0;
+      rx_error_seen <= 1'b0;
+      rx_overflow <= 1'b0;
     end else begin
       rx_crc <= rx_crc_next;
       rx_dibit_count <= rx_dibit_count + 2'd1;
+      if (rx_error_out) begin
+        rx_error_seen <= 1'b1;
+      end
+      if (rx_word_done && !rx_room) begin
+        rx_overflow <= 1'b1;
+      end
     end
   end
 
@@ -386,6 +397,7 @@ module rmii_mac
 
   logic [TX_WIDTH-1:0]        tx_head;
   logic [TX_ADDR_BITS:0]      tx_count;
+  logic                       tx_waiting;
   logic                       tx_pop;
   logic [5:0]                 tx_counter;
   logic [31:0]                tx_shift;
@@ -410,6 +422,7 @@ module rmii_mac
   logic [FRAME_COUNT_BITS-1:0] tx_complete_gray;
   logic [FRAME_COUNT_BITS-1:0] tx_complete_seen;
 
+  logic       tx_gap_idle;
   logic       tx_start;
   logic       tx_load;
   logic       tx_word_end;
@@ -426,14 +439,15 @@ module rmii_mac
     );
   end
 
-  assign tx_start = tx_phase == TX_GAP && tx_counter == '0 && tx_count != '0
+  assign tx_gap_idle = tx_phase == TX_GAP && tx_counter == '0;
+  assign tx_start = tx_gap_idle && tx_waiting
                  && (tx_count >= TX_START_WORDS || tx_complete_seen != tx_started_gray);
   assign tx_byte_end = tx_dibit_index[1:0] == 2'd3;
   assign tx_word_end = tx_dibit_index == {tx_word_bytes, 2'b11};
   assign tx_load = (tx_phase == TX_PREAMBLE && tx_counter == 6'd31)
                 || (tx_phase == TX_DATA && tx_word_end && !tx_word_last);
   assign tx_byte_count_next = (tx_byte_count == 6'(PAD_BYTES)) ? tx_byte_count : tx_byte_count + 6'd1;
-  assign tx_pop = (tx_load && tx_count != '0) || (tx_phase == TX_FLUSH && tx_count != '0);
+  assign tx_pop = (tx_load && tx_waiting) || (tx_phase == TX_FLUSH && tx_waiting);
 
   assign tx_crc_input = (tx_phase == TX_DATA) ? tx_shift[1:0] : 2'b00;
 
@@ -467,31 +481,59 @@ module rmii_mac
 
   // Frame sequencer. An underrun ends the frame with an inverted FCS, so every
   // receiver drops it, and the rest of the frame is then read out and discarded.
-  always_ff @(posedge rmii_clk or negedge rmii_rst_n) begin
+  // Idle in the gap with nothing to send, no sequencer register changes.
+  logic tx_sequence_clk;
+  logic tx_frame_clk;
+  logic tx_byte_clk;
+  logic tx_word_clk;
+  logic tx_frame_enable;
+  logic tx_word_enable;
+
+  assign tx_frame_enable = tx_gap_idle & tx_waiting;
+  assign tx_word_enable = tx_phase == TX_DATA || tx_phase == TX_PAD
+                       || (tx_phase == TX_PREAMBLE && tx_counter == 6'd31);
+
+  clock_gate u_tx_sequence_gate (
+    .clk(rmii_clk),
+    .enable(~tx_gap_idle | tx_waiting),
+    .test_enable(scan_en),
+    .gated_clk(tx_sequence_clk)
+  );
+
+  clock_gate u_tx_frame_gate (
+    .clk(rmii_clk),
+    .enable(tx_frame_enable),
+    .test_enable(scan_en),
+    .gated_clk(tx_frame_clk)
+  );
+
+  clock_gate u_tx_byte_gate (
+    .clk(rmii_clk),
+    .enable(tx_frame_enable | (tx_word_enable & tx_byte_end)),
+    .test_enable(scan_en),
+    .gated_clk(tx_byte_clk)
+  );
+
+  clock_gate u_tx_word_gate (
+    .clk(rmii_clk),
+    .enable(tx_word_enable),
+    .test_enable(scan_en),
+    .gated_clk(tx_word_clk)
+  );
+
+  always_ff @(posedge tx_sequence_clk or negedge rmii_rst_n) begin
     if (!rmii_rst_n) begin
       tx_phase <= TX_GAP;
       tx_counter <= GAP_COUNT;
-      tx_dibit_index <= '0;
-      tx_word_last <= 1'b0;
-      tx_word_bytes <= '0;
-      tx_byte_count <= '0;
       tx_corrupt <= 1'b0;
-      tx_frame_stamp <= 1'b0;
-      tx_started <= '0;
-      tx_started_gray <= '0;
       tx_sent_toggle <= 1'b0;
     end else begin
-      if (tx_load) begin
-        if (tx_count != '0) begin
-          tx_phase <= TX_DATA;
-          tx_word_bytes <= tx_head[33:32];
-          tx_word_last <= tx_head[34];
-          tx_dibit_index <= '0;
-        end else begin
-          tx_phase <= TX_FCS;
-          tx_corrupt <= 1'b1;
-          tx_counter <= '0;
-        end
+      if (tx_load && !tx_waiting) begin
+        tx_phase <= TX_FCS;
+        tx_corrupt <= 1'b1;
+        tx_counter <= '0;
+      end else if (tx_load) begin
+        tx_phase <= TX_DATA;
       end
 
       case (tx_phase)
@@ -500,11 +542,7 @@ module rmii_mac
             tx_counter <= tx_counter - 6'd1;
           end else if (tx_start) begin
             tx_phase <= TX_PREAMBLE;
-            tx_frame_stamp <= tx_head[35];
-            tx_byte_count <= '0;
             tx_corrupt <= 1'b0;
-            tx_started <= tx_started + 1'b1;
-            tx_started_gray <= (tx_started + 1'b1) ^ ((tx_started + 1'b1) >> 1);
           end
         end
         TX_PREAMBLE: begin
@@ -513,24 +551,14 @@ module rmii_mac
           end
         end
         TX_DATA: begin
-          if (!tx_load) begin
-            tx_dibit_index <= tx_dibit_index + 4'd1;
-          end
-          if (tx_byte_end) begin
-            tx_byte_count <= tx_byte_count_next;
-          end
           if (tx_word_end && tx_word_last) begin
             tx_phase <= (tx_byte_count_next == 6'(PAD_BYTES)) ? TX_FCS : TX_PAD;
             tx_counter <= '0;
           end
         end
         TX_PAD: begin
-          tx_dibit_index <= tx_dibit_index + 4'd1;
-          if (tx_byte_end) begin
-            tx_byte_count <= tx_byte_count_next;
-            if (tx_byte_count_next == 6'(PAD_BYTES)) begin
-              tx_phase <= TX_FCS;
-            end
+          if (tx_byte_end && tx_byte_count_next == 6'(PAD_BYTES)) begin
+            tx_phase <= TX_FCS;
           end
         end
         TX_FCS: begin
@@ -544,7 +572,7 @@ module rmii_mac
           end
         end
         TX_FLUSH: begin
-          if (tx_count != '0 && tx_head[34]) begin
+          if (tx_waiting && tx_head[34]) begin
             tx_phase <= TX_GAP;
           end
         end
@@ -555,13 +583,54 @@ module rmii_mac
     end
   end
 
+  // Frame start
+  always_ff @(posedge tx_frame_clk or negedge rmii_rst_n) begin
+    if (!rmii_rst_n) begin
+      tx_frame_stamp <= 1'b0;
+      tx_started <= '0;
+      tx_started_gray <= '0;
+    end else if (tx_start) begin
+      tx_frame_stamp <= tx_head[35];
+      tx_started <= tx_started + 1'b1;
+      tx_started_gray <= (tx_started + 1'b1) ^ ((tx_started + 1'b1) >> 1);
+    end
+  end
+
+  // Byte count, up to the padding length
+  always_ff @(posedge tx_byte_clk or negedge rmii_rst_n) begin
+    if (!rmii_rst_n) begin
+      tx_byte_count <= '0;
+    end else if (tx_start) begin
+      tx_byte_count <= '0;
+    end else if ((tx_phase == TX_DATA || tx_phase == TX_PAD) && tx_byte_end) begin
+      tx_byte_count <= tx_byte_count_next;
+    end
+  end
+
+  // Word in progress
+  always_ff @(posedge tx_word_clk or negedge rmii_rst_n) begin
+    if (!rmii_rst_n) begin
+      tx_dibit_index <= '0;
+      tx_word_last <= 1'b0;
+      tx_word_bytes <= '0;
+    end else if (tx_load) begin
+      if (tx_waiting) begin
+        tx_word_bytes <= tx_head[33:32];
+        tx_word_last <= tx_head[34];
+        tx_dibit_index <= '0;
+      end
+    end else if (tx_phase == TX_DATA || tx_phase == TX_PAD) begin
+      tx_dibit_index <= tx_dibit_index + 4'd1;
+    end
+  end
+
   // Data shift register and CRC
   logic tx_shift_clk;
   logic tx_crc_clk;
   logic tx_shift_enable;
   logic tx_crc_enable;
 
-  assign tx_shift_enable = tx_load ? tx_count != '0 : tx_phase == TX_DATA;
+  assign tx_shift_enable = tx_load ? tx_waiting : tx_phase == TX_DATA;
   assign tx_crc_enable = tx_start || tx_phase == TX_DATA || tx_phase == TX_PAD || tx_phase == TX_FCS;
 
   clock_gate u_tx_shift_gate (
@@ -639,6 +708,7 @@ module rmii_mac
 
   logic [RX_WIDTH-1:0]   rx_head;
   logic [RX_ADDR_BITS:0] rx_count;
+  logic                  rx_waiting;
   logic                  rx_pop;
   logic                  tx_push;
   logic [TX_WIDTH-1:0]   tx_entry;
@@ -658,11 +728,13 @@ module rmii_mac
     .read_pop(rx_pop),
     .read_data(rx_head),
     .read_count(rx_count),
+    .read_ready(rx_waiting),
     .scan_en(scan_en)
   );
 
   // The transmit push depends on the other port's ready in the same cycle, too
-  // late for a clock gate, so these entries keep their load multiplexers.
+  // late for a clock gate, so these entries keep their load multiplexers behind
+  // a gate that opens at the write pointer.
   cdc_fifo #(
     .WIDTH(TX_WIDTH),
     .ADDR_BITS(TX_ADDR_BITS),
@@ -678,6 +750,7 @@ module rmii_mac
     .read_pop(tx_pop),
     .read_data(tx_head),
     .read_count(tx_count),
+    .read_ready(tx_waiting),
     .scan_en(scan_en)
   );
 
@@ -688,35 +761,46 @@ module rmii_mac
   logic rx_popped;
   logic rx_first_pending;
 
-  assign rx_pop = rx_count != '0 && !rx_popped;
+  assign rx_pop = rx_waiting && !rx_popped;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rx_popped <= 1'b0;
-      rx_first_pending <= 1'b0;
       rx_valid <= 1'b0;
+    end else begin
+      rx_popped <= rx_pop;
+      rx_valid <= rx_pop && rx_head[36:35] != KIND_STAMP;
+    end
+  end
+
+  logic rx_output_clk;
+
+  clock_gate u_rx_output_gate (
+    .clk(clk),
+    .enable(rx_pop),
+    .test_enable(scan_en),
+    .gated_clk(rx_output_clk)
+  );
+
+  always_ff @(posedge rx_output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_first_pending <= 1'b0;
       rx_first <= 1'b0;
       rx_last <= 1'b0;
       rx_good <= 1'b0;
       rx_data <= '0;
       rx_bytes <= '0;
       rx_stamp <= '0;
+    end else if (rx_head[36:35] == KIND_STAMP) begin
+      rx_stamp <= rx_head[STAMP_BITS-1:0];
+      rx_first_pending <= 1'b1;
     end else begin
-      rx_popped <= rx_pop;
-      rx_valid <= rx_pop && rx_head[36:35] != KIND_STAMP;
-      if (rx_pop) begin
-        if (rx_head[36:35] == KIND_STAMP) begin
-          rx_stamp <= rx_head[STAMP_BITS-1:0];
-          rx_first_pending <= 1'b1;
-        end else begin
-          rx_first <= rx_first_pending;
-          rx_first_pending <= 1'b0;
-          rx_last <= rx_head[36:35] == KIND_LAST;
-          rx_good <= rx_head[34];
-          rx_bytes <= rx_head[33:32];
-          rx_data <= rx_head[31:0];
-        end
-      end
+      rx_first <= rx_first_pending;
+      rx_first_pending <= 1'b0;
+      rx_last <= rx_head[36:35] == KIND_LAST;
+      rx_good <= rx_head[34];
+      rx_bytes <= rx_head[33:32];
+      rx_data <= rx_head[31:0];
     end
   end
 
@@ -816,26 +900,57 @@ module rmii_mac
   assign tx_stamp_valid = tx_dropped_request || tx_stamp_pending;
   assign tx_stamp_ok = tx_stamp_pending && !tx_dropped_request;
 
+  logic tx_stamp_arrived;
+  logic tx_sent_arrived;
+  logic tx_stamp_copy_clk;
+  logic tx_frames_clk;
+
+  assign tx_stamp_arrived = tx_stamp_toggle_seen != tx_stamp_toggle_last;
+  assign tx_sent_arrived = tx_sent_toggle_seen != tx_sent_toggle_last;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_stamp_toggle_last <= 1'b0;
       tx_stamp_pending <= 1'b0;
-      tx_stamp <= '0;
       tx_sent_toggle_last <= 1'b0;
-      tx_frames <= '0;
     end else begin
       tx_stamp_toggle_last <= tx_stamp_toggle_seen;
-      if (tx_stamp_toggle_seen != tx_stamp_toggle_last) begin
-        tx_stamp <= tx_stamp_captured;
+      if (tx_stamp_arrived) begin
         tx_stamp_pending <= 1'b1;
       end else if (tx_stamp_ok) begin
         tx_stamp_pending <= 1'b0;
       end
-
       tx_sent_toggle_last <= tx_sent_toggle_seen;
-      if (tx_sent_toggle_seen != tx_sent_toggle_last) begin
-        tx_frames <= tx_frames + 16'd1;
-      end
+    end
+  end
+
+  clock_gate u_tx_stamp_copy_gate (
+    .clk(clk),
+    .enable(tx_stamp_arrived),
+    .test_enable(scan_en),
+    .gated_clk(tx_stamp_copy_clk)
+  );
+
+  always_ff @(posedge tx_stamp_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_stamp <= '0;
+    end else begin
+      tx_stamp <= tx_stamp_captured;
+    end
+  end
+
+  clock_gate u_tx_frames_gate (
+    .clk(clk),
+    .enable(tx_sent_arrived),
+    .test_enable(scan_en),
+    .gated_clk(tx_frames_clk)
+  );
+
+  always_ff @(posedge tx_frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tx_frames <= '0;
+    end else begin
+      tx_frames <= tx_frames + 16'd1;
     end
   end
 
