@@ -92,15 +92,29 @@ module playout
   end
 
   for (genvar pair = 0; pair < PAIRS; pair++) begin : g_owner
-    always_ff @(posedge clk or negedge rst_n) begin
+    logic owned;
+    logic [CTX_BITS-1:0] owner;
+    logic owner_clk;
+
+    clock_gate u_owner_gate (
+      .clk(clk),
+      .enable(scan_pair_held == 4'(pair)),
+      .test_enable(scan_en),
+      .gated_clk(owner_clk)
+    );
+
+    always_ff @(posedge owner_clk or negedge rst_n) begin
       if (!rst_n) begin
-        pair_owned[pair] <= 1'b0;
-        pair_owner[pair] <= '0;
-      end else if (scan_pair_held == 4'(pair)) begin
-        pair_owned[pair] <= |scan_claim;
-        pair_owner[pair] <= scan_owner;
+        owned <= 1'b0;
+        owner <= '0;
+      end else begin
+        owned <= |scan_claim;
+        owner <= scan_owner;
       end
     end
+
+    assign pair_owned[pair] = owned;
+    assign pair_owner[pair] = owner;
   end
 
   // Burst sequence: step 0 is the burst_start cycle, reads leave in steps 1 to 4,
@@ -114,10 +128,25 @@ module playout
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_start <= 1'b0;
+    end else begin
+      burst_start <= burst_trigger;
+    end
+  end
+
+  logic burst_clk;
+
+  clock_gate u_burst_gate (
+    .clk(clk),
+    .enable(frame_reload | burst_trigger | burst_active),
+    .test_enable(scan_en),
+    .gated_clk(burst_clk)
+  );
+
+  always_ff @(posedge burst_clk or negedge rst_n) begin
+    if (!rst_n) begin
       burst_active <= 1'b0;
       burst_step <= '0;
     end else begin
-      burst_start <= burst_trigger;
       if (frame_reload) begin
         burst_active <= 1'b0;
       end else if (burst_trigger) begin
@@ -251,9 +280,17 @@ module playout
   logic [1:0] mask_pair;
   logic mask_now;
   logic [BANKS-1:0] pair_plays;
+  logic mask_clk;
 
   assign mask_pair = burst_step[1:0] + 2'd1;
   assign mask_now = burst_active & (burst_step >= 3'd3) & (burst_step <= 3'd6);
+
+  clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(mask_now),
+    .test_enable(scan_en),
+    .gated_clk(mask_clk)
+  );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_mask
     logic [3:0] mask_index;
@@ -270,10 +307,10 @@ module playout
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge mask_clk or negedge rst_n) begin
       if (!rst_n) begin
         pair_plays[bank] <= 1'b0;
-      end else if (mask_now) begin
+      end else begin
         pair_plays[bank] <= pair_owned[mask_index] & owner_hit;
       end
     end
