@@ -516,7 +516,17 @@ module cfg_ring
     .acknowledge(mbist_acknowledge)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The start pulse falls one cycle after the take
+  logic mbist_start_clk;
+
+  clock_gate u_mbist_start_gate (
+    .clk(clk),
+    .enable(mbist_take | mbist_start),
+    .test_enable(scan_en),
+    .gated_clk(mbist_start_clk)
+  );
+
+  always_ff @(posedge mbist_start_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_start <= 1'b0;
       mbist_group <= 3'd0;
