@@ -148,7 +148,16 @@ module jitter_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_a_clk;
+
+  clock_gate u_stage_a_gate (
+    .clk(clk),
+    .enable(smp_valid & smp_ready),
+    .test_enable(scan_en),
+    .gated_clk(stage_a_clk)
+  );
+
+  always_ff @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_ctx <= '0;
       a_period <= '0;
@@ -158,7 +167,7 @@ module jitter_buffer
       a_end <= 1'b0;
       a_offset <= '0;
       a_enable <= 1'b0;
-    end else if (smp_valid && smp_ready) begin
+    end else begin
       a_ctx <= smp_ctx;
       a_period <= smp_period;
       a_channel <= smp_channel;
@@ -189,7 +198,16 @@ module jitter_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_b_clk;
+
+  clock_gate u_stage_b_gate (
+    .clk(clk),
+    .enable(~sample_stall & a_valid),
+    .test_enable(scan_en),
+    .gated_clk(stage_b_clk)
+  );
+
+  always_ff @(posedge stage_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       b_ctx <= '0;
       b_sum <= '0;
@@ -199,7 +217,7 @@ module jitter_buffer
       b_mono <= 1'b0;
       b_end <= 1'b0;
       b_enable <= 1'b0;
-    end else if (!sample_stall && a_valid) begin
+    end else begin
       b_ctx <= a_ctx;
       b_sum <= a_period + a_offset;
       b_index <= a_period[6:0];
@@ -230,7 +248,16 @@ module jitter_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic stage_c_clk;
+
+  clock_gate u_stage_c_gate (
+    .clk(clk),
+    .enable(~sample_stall & b_valid),
+    .test_enable(scan_en),
+    .gated_clk(stage_c_clk)
+  );
+
+  always_ff @(posedge stage_c_clk or negedge rst_n) begin
     if (!rst_n) begin
       c_ctx <= '0;
       c_sum <= '0;
@@ -240,7 +267,7 @@ module jitter_buffer
       c_mono <= 1'b0;
       c_end <= 1'b0;
       c_enable <= 1'b0;
-    end else if (!sample_stall && b_valid) begin
+    end else begin
       c_ctx <= b_ctx;
       c_sum <= b_sum;
       c_index <= b_index;
@@ -256,7 +283,9 @@ module jitter_buffer
   // 0 <= sum - P < 128, split at bit 7 so that no 32-bit subtract is needed.
   // It is recomputed every cycle against the current play position. P moves only
   // in stalled cycles, and play_upper lags P by one cycle, which the stall also
-  // covers, so the flag always matches P in a cycle that writes.
+  // covers, so the flag always matches P in a cycle that writes. Playout loads P
+  // only with burst_trigger or frame_reload, so P is new only in a burst_start or
+  // first reload_settle cycle, and play_upper loads in stalled cycles only.
   logic [24:0] play_upper;
   logic [31:0] window_sum;
   logic window_next;
@@ -272,12 +301,27 @@ module jitter_buffer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic upper_clk;
+
+  clock_gate u_upper_gate (
+    .clk(clk),
+    .enable(sample_stall),
+    .test_enable(scan_en),
+    .gated_clk(upper_clk)
+  );
+
+  always_ff @(posedge upper_clk or negedge rst_n) begin
     if (!rst_n) begin
       play_upper <= 25'd1;
-      window_ok <= 1'b0;
     end else begin
       play_upper <= play_position[31:7] + 25'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window_ok <= 1'b0;
+    end else begin
       window_ok <= window_next;
     end
   end
@@ -305,16 +349,27 @@ module jitter_buffer
   end
 
   // Bank ports. The write data and mask registers are shared by the four banks.
+  // The strobes load while an access starts or one is still raised. With every
+  // enable low the read and write strobes are low too.
   logic [63:0] write_word;
   logic write_high;
   logic write_low;
+  logic strobe_clk;
+
+  clock_gate u_strobe_gate (
+    .clk(clk),
+    .enable(burst_read | write_now | (|mem_men)),
+    .test_enable(scan_en),
+    .gated_clk(strobe_clk)
+  );
 
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     logic bank_write;
+    logic address_clk;
 
     assign bank_write = write_now & (c_channel[4:3] == 2'(bank));
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge strobe_clk or negedge rst_n) begin
       if (!rst_n) begin
         mem_men[bank] <= 1'b0;
         mem_wen[bank] <= 1'b0;
@@ -326,12 +381,19 @@ module jitter_buffer
       end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    clock_gate u_address_gate (
+      .clk(clk),
+      .enable(burst_read | bank_write),
+      .test_enable(scan_en),
+      .gated_clk(address_clk)
+    );
+
+    always_ff @(posedge address_clk or negedge rst_n) begin
       if (!rst_n) begin
         mem_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= '0;
       end else if (burst_read) begin
         mem_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= burst_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS];
-      end else if (bank_write) begin
+      end else begin
         mem_addr[bank*BANK_ADDR_BITS +: BANK_ADDR_BITS] <= {c_index, c_channel[2:1]};
       end
     end
@@ -341,12 +403,21 @@ module jitter_buffer
   end
 
   // Even channel in the upper half. A mono sample also writes zeros to its partner.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic word_clk;
+
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(write_now),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_word <= '0;
       write_high <= 1'b0;
       write_low <= 1'b0;
-    end else if (write_now) begin
+    end else begin
       write_word <= c_channel[0] ? {32'd0, c_data} : {c_data, 32'd0};
       write_high <= ~c_channel[0] | c_mono;
       write_low <= c_channel[0] | c_mono;
@@ -494,20 +565,185 @@ module jitter_buffer
     return (&value) ? value : value + 4'd1;
   endfunction
 
+  // Header registers, one gate per group of states that loads it
+  logic header_select;
+  logic header_add_adjust;
+  logic header_add_offset;
+  logic header_subtract_play;
+  logic header_decide;
+  logic header_resync_negate;
+  logic header_resync_add;
+
+  assign header_select = header_state == HEADER_SELECT;
+  assign header_add_adjust = header_state == HEADER_ADD_ADJUST;
+  assign header_add_offset = header_state == HEADER_ADD_OFFSET;
+  assign header_subtract_play = header_state == HEADER_SUBTRACT_PLAY;
+  assign header_decide = header_state == HEADER_DECIDE;
+  assign header_resync_negate = header_state == HEADER_RESYNC_NEGATE;
+  assign header_resync_add = header_state == HEADER_RESYNC_ADD;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      hdr_done <= 1'b0;
+    end else begin
+      hdr_done <= header_decide;
+    end
+  end
+
+  // Header state
+  logic header_clk;
+
+  clock_gate u_header_gate (
+    .clk(clk),
+    .enable(header_take | header_busy),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
       header_state <= HEADER_IDLE;
+    end else begin
+      case (header_state)
+        HEADER_IDLE: header_state <= HEADER_SELECT;
+        HEADER_SELECT: header_state <= HEADER_ADD_ADJUST;
+        HEADER_ADD_ADJUST: header_state <= HEADER_ADD_OFFSET;
+        HEADER_ADD_OFFSET: header_state <= HEADER_SUBTRACT_PLAY;
+        HEADER_SUBTRACT_PLAY: header_state <= HEADER_DECIDE;
+        HEADER_DECIDE: begin
+          if (work_enable && !duplicate && !start_in_window && resync_due) begin
+            header_state <= HEADER_RESYNC_NEGATE;
+          end else begin
+            header_state <= HEADER_WRITE;
+          end
+        end
+        HEADER_RESYNC_NEGATE: header_state <= HEADER_RESYNC_ADD;
+        HEADER_RESYNC_ADD: header_state <= HEADER_WRITE;
+        default: header_state <= HEADER_IDLE;
+      endcase
+    end
+  end
+
+  // Header as taken
+  logic take_clk;
+
+  clock_gate u_take_gate (
+    .clk(clk),
+    .enable(header_take),
+    .test_enable(scan_en),
+    .gated_clk(take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_ctx <= '0;
+      work_seq <= '0;
+    end else begin
+      work_ctx <= hdr_ctx;
+      work_seq <= hdr_seq;
+    end
+  end
+
+  // Adder operands
+  logic accumulator_clk;
+  logic operand_clk;
+
+  clock_gate u_accumulator_gate (
+    .clk(clk),
+    .enable(header_take | header_add_adjust | header_add_offset | header_subtract_play | header_resync_negate),
+    .test_enable(scan_en),
+    .gated_clk(accumulator_clk)
+  );
+
+  always_ff @(posedge accumulator_clk or negedge rst_n) begin
+    if (!rst_n) begin
       accumulator <= '0;
+    end else if (header_busy) begin
+      accumulator <= adder_sum;
+    end else begin
+      accumulator <= hdr_timestamp;
+    end
+  end
+
+  clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(header_select | header_add_adjust | header_add_offset | header_decide | header_resync_negate),
+    .test_enable(scan_en),
+    .gated_clk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
       operand <= '0;
+    end else begin
+      case (header_state)
+        HEADER_SELECT: operand <= select_adjust;
+        HEADER_ADD_ADJUST: operand <= input_offset;
+        HEADER_ADD_OFFSET: operand <= ~play_position;
+        HEADER_DECIDE: operand <= RESYNC_MARGIN;
+        // resync negate
+        default: operand <= work_adjust;
+      endcase
+    end
+  end
+
+  // Sequence distance
+  logic delta_clk;
+
+  clock_gate u_delta_gate (
+    .clk(clk),
+    .enable(header_add_adjust),
+    .test_enable(scan_en),
+    .gated_clk(delta_clk)
+  );
+
+  always_ff @(posedge delta_clk or negedge rst_n) begin
+    if (!rst_n) begin
       seq_delta <= '0;
+    end else begin
+      seq_delta <= work_seq - work_last;
+    end
+  end
+
+  // Period and merge result
+  logic merge_clk;
+
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(header_add_offset),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_period <= '0;
       duplicate <= 1'b0;
       merge_last <= '0;
       merge_seen <= '0;
-      work_ctx <= '0;
-      work_seq <= '0;
+    end else begin
+      hdr_period <= accumulator;
+      duplicate <= duplicate_next;
+      merge_last <= merge_last_next;
+      merge_seen <= merge_seen_next;
+    end
+  end
+
+  // Working context state
+  logic work_clk;
+  logic adjust_clk;
+
+  clock_gate u_work_gate (
+    .clk(clk),
+    .enable(header_select | header_decide),
+    .test_enable(scan_en),
+    .gated_clk(work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
       work_enable <= 1'b0;
       work_limit <= '0;
-      work_adjust <= '0;
       work_last <= '0;
       work_seen <= '0;
       work_run <= '0;
@@ -516,117 +752,68 @@ module jitter_buffer
       work_late <= '0;
       work_duplicates <= '0;
       work_resync <= 1'b0;
-      hdr_done <= 1'b0;
       hdr_accept <= 1'b0;
-      hdr_period <= '0;
+    end else if (header_select) begin
+      work_enable <= input_enable;
+      work_limit <= select_limit;
+      work_last <= select_last;
+      work_seen <= select_seen;
+      work_run <= select_run;
+      work_synced <= select_synced;
+      work_accepted <= select_accepted;
+      work_late <= select_late;
+      work_duplicates <= select_duplicates;
+      work_resync <= 1'b0;
     end else begin
-      hdr_done <= 1'b0;
-      case (header_state)
-        HEADER_IDLE: begin
-          if (header_take) begin
-            work_ctx <= hdr_ctx;
-            work_seq <= hdr_seq;
-            accumulator <= hdr_timestamp;
-            header_state <= HEADER_SELECT;
-          end
-        end
-
-        HEADER_SELECT: begin
-          work_enable <= input_enable;
-          work_limit <= select_limit;
-          work_adjust <= select_adjust;
-          work_last <= select_last;
-          work_seen <= select_seen;
-          work_run <= select_run;
-          work_synced <= select_synced;
-          work_accepted <= select_accepted;
-          work_late <= select_late;
-          work_duplicates <= select_duplicates;
-          work_resync <= 1'b0;
-          operand <= select_adjust;
-          header_state <= HEADER_ADD_ADJUST;
-        end
-
-        HEADER_ADD_ADJUST: begin
-          accumulator <= adder_sum;
-          operand <= input_offset;
-          seq_delta <= work_seq - work_last;
-          header_state <= HEADER_ADD_OFFSET;
-        end
-
-        HEADER_ADD_OFFSET: begin
-          hdr_period <= accumulator;
-          accumulator <= adder_sum;
-          operand <= ~play_position;
-          duplicate <= duplicate_next;
-          merge_last <= merge_last_next;
-          merge_seen <= merge_seen_next;
-          header_state <= HEADER_SUBTRACT_PLAY;
-        end
-
-        HEADER_SUBTRACT_PLAY: begin
-          accumulator <= adder_sum;
-          header_state <= HEADER_DECIDE;
-        end
-
-        HEADER_DECIDE: begin
-          hdr_done <= 1'b1;
-          hdr_accept <= 1'b0;
-          operand <= RESYNC_MARGIN;
-          header_state <= HEADER_WRITE;
-          if (!work_enable) begin
-            hdr_accept <= 1'b0;
-          end else if (duplicate) begin
-            work_duplicates <= saturate8(work_duplicates);
-          end else if (start_in_window) begin
-            hdr_accept <= 1'b1;
-            work_accepted <= saturate16(work_accepted);
-            work_run <= '0;
-            work_synced <= 1'b1;
+      hdr_accept <= 1'b0;
+      if (!work_enable) begin
+        hdr_accept <= 1'b0;
+      end else if (duplicate) begin
+        work_duplicates <= saturate8(work_duplicates);
+      end else if (start_in_window) begin
+        hdr_accept <= 1'b1;
+        work_accepted <= saturate16(work_accepted);
+        work_run <= '0;
+        work_synced <= 1'b1;
+        work_last <= merge_last;
+        work_seen <= merge_seen;
+      end else begin
+        work_late <= saturate8(work_late);
+        if (resync_due) begin
+          work_resync <= 1'b1;
+          work_run <= '0;
+          work_synced <= 1'b0;
+          work_last <= '0;
+          work_seen <= '0;
+        end else begin
+          // A packet that starts late is still offered, since its later periods
+          // can lie inside the window. Its early samples are refused one by one.
+          work_run <= saturate4(work_run);
+          hdr_accept <= start_late;
+          if (start_late) begin
             work_last <= merge_last;
             work_seen <= merge_seen;
-          end else begin
-            work_late <= saturate8(work_late);
-            if (resync_due) begin
-              work_resync <= 1'b1;
-              work_run <= '0;
-              work_synced <= 1'b0;
-              work_last <= '0;
-              work_seen <= '0;
-              header_state <= HEADER_RESYNC_NEGATE;
-            end else begin
-              // A packet that starts late is still offered, since its later periods
-              // can lie inside the window. Its early samples are refused one by one.
-              work_run <= saturate4(work_run);
-              hdr_accept <= start_late;
-              if (start_late) begin
-                work_last <= merge_last;
-                work_seen <= merge_seen;
-              end
-            end
           end
         end
+      end
+    end
+  end
 
-        // A = A + 64 - d puts the packet's first period 64 periods ahead of P
-        HEADER_RESYNC_NEGATE: begin
-          accumulator <= adder_sum;
-          operand <= work_adjust;
-          header_state <= HEADER_RESYNC_ADD;
-        end
+  // A = A + 64 - d puts the packet's first period 64 periods ahead of P
+  clock_gate u_adjust_gate (
+    .clk(clk),
+    .enable(header_select | header_resync_add),
+    .test_enable(scan_en),
+    .gated_clk(adjust_clk)
+  );
 
-        HEADER_RESYNC_ADD: begin
-          work_adjust <= adder_sum;
-          header_state <= HEADER_WRITE;
-        end
-
-        HEADER_WRITE: begin
-          header_state <= HEADER_IDLE;
-        end
-
-        default: begin
-          header_state <= HEADER_IDLE;
-        end
-      endcase
+  always_ff @(posedge adjust_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_adjust <= '0;
+    end else if (header_select) begin
+      work_adjust <= select_adjust;
+    end else begin
+      work_adjust <= adder_sum;
     end
   end
 
@@ -715,17 +902,27 @@ module jitter_buffer
   // context or a resync clears the whole map and drops a set in the same cycle.
   logic [PERIODS-1:0] map_bits [CONTEXTS];
 
+  // Each map sits behind one gate. Its enable takes stage C's last sample of a
+  // period for the set, which covers set_now without its stall and window terms.
   for (genvar ctx = 0; ctx < CONTEXTS; ctx++) begin : g_map
     logic map_clear;
     logic map_write;
     logic [6:0] map_index;
+    logic map_clk;
 
     assign map_clear = frame_reload | ~ctx_enable[ctx] | (header_write & work_resync & (work_ctx == CTX_BITS'(ctx)));
     assign map_write = burst_start | (set_now & (c_ctx == CTX_BITS'(ctx)));
     assign map_index = burst_start ? burst_clear_index[ctx*7 +: 7] : c_index;
 
+    clock_gate u_map_gate (
+      .clk(clk),
+      .enable(map_clear | burst_start | (c_valid & c_end & (c_ctx == CTX_BITS'(ctx)))),
+      .test_enable(scan_en),
+      .gated_clk(map_clk)
+    );
+
     for (genvar period = 0; period < PERIODS; period++) begin : g_bit
-      always_ff @(posedge clk or negedge rst_n) begin
+      always_ff @(posedge map_clk or negedge rst_n) begin
         if (!rst_n) begin
           map_bits[ctx][period] <= 1'b0;
         end else if (map_clear) begin
