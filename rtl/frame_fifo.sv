@@ -103,49 +103,134 @@ module frame_fifo
   // when the descriptor is written.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_ptr <= '0;
-      commit_ptr <= '0;
-      in_frame <= 1'b0;
-      frame_words <= '0;
       room <= 1'b0;
       desc_pending <= 1'b0;
-      rx_frames <= '0;
-      rx_errors <= '0;
-      rx_overflows <= '0;
     end else if (!port_running) begin
-      write_ptr <= commit_ptr;
-      in_frame <= 1'b0;
       room <= 1'b0;
       desc_pending <= 1'b0;
-      rx_frames <= '0;
-      rx_errors <= '0;
-      rx_overflows <= '0;
     end else begin
       room <= used <= ROOM_LIMIT;
-      rx_errors <= rx_errors + {15'd0, frame_abandoned} + {15'd0, frame_bad};
-
       if (desc_write) begin
-        commit_ptr <= write_ptr;
         desc_pending <= 1'b0;
-        rx_frames <= rx_frames + 16'd1;
       end
+      if (word_write && in_last && in_good) begin
+        desc_pending <= 1'b1;
+      end
+    end
+  end
 
-      if (word_write) begin
-        write_ptr <= word_addr + 1'b1;
-        frame_words <= words_before + 1'b1;
-        in_frame <= !in_last;
-        if (in_last && in_good) begin
-          desc_pending <= 1'b1;
-        end else if (in_last) begin
-          write_ptr <= commit_ptr;
-        end
-      end
+  // Write pointer
+  logic write_clk;
 
-      if (word_overflow) begin
-        write_ptr <= commit_ptr;
-        in_frame <= 1'b0;
-        rx_overflows <= rx_overflows + 8'd1;
-      end
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(~port_running | word_write | word_overflow),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      in_frame <= 1'b0;
+    end else if (!port_running || word_overflow) begin
+      write_ptr <= commit_ptr;
+      in_frame <= 1'b0;
+    end else begin
+      write_ptr <= (in_last && !in_good) ? commit_ptr : word_addr + 1'b1;
+      in_frame <= !in_last;
+    end
+  end
+
+  // Frame length so far
+  logic words_clk;
+
+  clock_gate u_words_gate (
+    .clk(clk),
+    .enable(word_write),
+    .test_enable(scan_en),
+    .gated_clk(words_clk)
+  );
+
+  always_ff @(posedge words_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_words <= '0;
+    end else begin
+      frame_words <= words_before + 1'b1;
+    end
+  end
+
+  // Commit pointer
+  logic commit_clk;
+
+  clock_gate u_commit_gate (
+    .clk(clk),
+    .enable(desc_write),
+    .test_enable(scan_en),
+    .gated_clk(commit_clk)
+  );
+
+  always_ff @(posedge commit_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      commit_ptr <= '0;
+    end else begin
+      commit_ptr <= write_ptr;
+    end
+  end
+
+  // Counters, cleared while the port is held in reset
+  logic frames_clk;
+  logic errors_clk;
+  logic overflows_clk;
+
+  clock_gate u_frames_gate (
+    .clk(clk),
+    .enable(~port_running | desc_write),
+    .test_enable(scan_en),
+    .gated_clk(frames_clk)
+  );
+
+  always_ff @(posedge frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_frames <= '0;
+    end else if (!port_running) begin
+      rx_frames <= '0;
+    end else begin
+      rx_frames <= rx_frames + 16'd1;
+    end
+  end
+
+  clock_gate u_errors_gate (
+    .clk(clk),
+    .enable(~port_running | frame_abandoned | frame_bad),
+    .test_enable(scan_en),
+    .gated_clk(errors_clk)
+  );
+
+  always_ff @(posedge errors_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_errors <= '0;
+    end else if (!port_running) begin
+      rx_errors <= '0;
+    end else begin
+      rx_errors <= rx_errors + {15'd0, frame_abandoned} + {15'd0, frame_bad};
+    end
+  end
+
+  clock_gate u_overflows_gate (
+    .clk(clk),
+    .enable(~port_running | word_overflow),
+    .test_enable(scan_en),
+    .gated_clk(overflows_clk)
+  );
+
+  always_ff @(posedge overflows_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rx_overflows <= '0;
+    end else if (!port_running) begin
+      rx_overflows <= '0;
+    end else begin
+      rx_overflows <= rx_overflows + 8'd1;
     end
   end
 
@@ -254,21 +339,32 @@ module frame_fifo
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       flush_request <= 1'b0;
-      flush_target <= '0;
     end else if (!port_running) begin
       flush_request <= 1'b1;
-      flush_target <= commit_ptr;
     end else if (flush_now) begin
       flush_request <= 1'b0;
     end
   end
 
+  logic flush_clk;
+
+  clock_gate u_flush_gate (
+    .clk(clk),
+    .enable(~port_running),
+    .test_enable(scan_en),
+    .gated_clk(flush_clk)
+  );
+
+  always_ff @(posedge flush_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flush_target <= '0;
+    end else begin
+      flush_target <= commit_ptr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_state <= READ_IDLE;
-      read_ptr <= '0;
-      frame_end <= '0;
-      desc_length <= '0;
       frame_active <= 1'b0;
       stage_one_valid <= 1'b0;
       stage_one_first <= 1'b0;
@@ -284,12 +380,42 @@ module frame_fifo
       stage_two_first <= stage_one_first;
       stage_two_last <= stage_one_last;
 
-      if (read_issue) begin
-        read_ptr <= read_ptr_next;
-      end
-
       if (consume && out_last) begin
         frame_active <= 1'b0;
+      end
+
+      if (read_state == READ_DESC && stage_two_valid) begin
+        frame_active <= 1'b1;
+      end
+
+      // Skip drops the rest of the frame, in flight and buffered
+      if (skip) begin
+        stage_one_valid <= 1'b0;
+        stage_two_valid <= 1'b0;
+        frame_active <= 1'b0;
+      end
+    end
+  end
+
+  // Read pointer and state. The enable leaves out the memory port and credit
+  // terms of read_issue. Outside a frame the reader moves only with committed
+  // words waiting or a flush pending.
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(skip | (read_state != READ_IDLE) | (port_running & (flush_request | (read_ptr != commit_ptr)))),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_state <= READ_IDLE;
+      read_ptr <= '0;
+    end else begin
+      if (read_issue) begin
+        read_ptr <= read_ptr_next;
       end
 
       case (read_state)
@@ -302,13 +428,10 @@ module frame_fifo
         end
         READ_DESC: begin
           if (stage_two_valid) begin
-            desc_length <= mem_dout[10:0];
-            frame_active <= 1'b1;
             read_state <= READ_LENGTH;
           end
         end
         READ_LENGTH: begin
-          frame_end <= frame_end_sum;
           read_state <= READ_DATA;
         end
         default: begin
@@ -318,18 +441,58 @@ module frame_fifo
         end
       endcase
 
-      // Skip drops the rest of the frame, in flight and buffered
       if (skip) begin
-        stage_one_valid <= 1'b0;
-        stage_two_valid <= 1'b0;
-        frame_active <= 1'b0;
         read_state <= READ_IDLE;
         read_ptr <= (read_state == READ_LENGTH) ? frame_end_sum : frame_end;
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Descriptor length and frame end
+  logic length_clk;
+  logic end_clk;
+
+  clock_gate u_length_gate (
+    .clk(clk),
+    .enable(read_state == READ_DESC & stage_two_valid),
+    .test_enable(scan_en),
+    .gated_clk(length_clk)
+  );
+
+  always_ff @(posedge length_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      desc_length <= '0;
+    end else begin
+      desc_length <= mem_dout[10:0];
+    end
+  end
+
+  clock_gate u_end_gate (
+    .clk(clk),
+    .enable(read_state == READ_LENGTH),
+    .test_enable(scan_en),
+    .gated_clk(end_clk)
+  );
+
+  always_ff @(posedge end_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_end <= '0;
+    end else begin
+      frame_end <= frame_end_sum;
+    end
+  end
+
+  // Buffer pointers
+  logic pointer_clk;
+
+  clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(skip | stage_two_valid | consume),
+    .test_enable(scan_en),
+    .gated_clk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_head <= '0;
       buffer_tail <= '0;
