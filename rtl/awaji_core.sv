@@ -237,6 +237,7 @@ module awaji_core
   ptp_slave u_ptp (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .cfg_global(cfg_global),
     .datapath_reset(datapath_reset),
     .stamp_gray(stamp_gray),

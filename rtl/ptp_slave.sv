@@ -8,6 +8,7 @@ module ptp_slave
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
   input  logic [G_WIDTH-1:0]      cfg_global,
   input  logic                    datapath_reset,
   output logic [STAMP_BITS-1:0]   stamp_gray,
@@ -167,21 +168,24 @@ module ptp_slave
     end
   end
 
-  // Core cycle count, its Gray copy for the MACs, and the 65,536-cycle tick
+  // Core cycle count, its Gray copy for the MACs, and the 65,536-cycle tick.
+  // The tick is registered, high while the count is all ones, so that it can
+  // open the timers' clock gates.
   logic [15:0] cycle_count;
   logic [15:0] cycle_next;
   logic        prescale_tick;
 
   assign cycle_next = cycle_count + 16'd1;
-  assign prescale_tick = &cycle_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cycle_count <= '0;
       stamp_gray <= '0;
+      prescale_tick <= 1'b0;
     end else begin
       cycle_count <= cycle_next;
       stamp_gray <= cycle_next[STAMP_BITS-1:0] ^ {1'b0, cycle_next[STAMP_BITS-1:1]};
+      prescale_tick <= &cycle_next;
     end
   end
 
@@ -281,9 +285,34 @@ module ptp_slave
                                 ? msg_correction[29:0]
                                 : {msg_correction[31], {29{~msg_correction[31]}}};
 
+  logic event_load;
+
+  assign event_load = ptp_enable && msg_valid && msg_useful && (!event_full || event_take);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_full <= 1'b0;
+    end else if (!ptp_enable) begin
+      event_full <= 1'b0;
+    end else if (event_load) begin
+      event_full <= 1'b1;
+    end else if (event_take) begin
+      event_full <= 1'b0;
+    end
+  end
+
+  // Event fields
+  logic event_clk;
+
+  clock_gate u_event_gate (
+    .clk(clk),
+    .enable(msg_valid),
+    .test_enable(scan_en),
+    .gated_clk(event_clk)
+  );
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       event_port <= 1'b0;
       event_kind <= KIND_SYNC;
       event_seq <= '0;
@@ -292,10 +321,7 @@ module ptp_slave
       event_correction <= '0;
       event_two_step <= 1'b0;
       event_stamp <= '0;
-    end else if (!ptp_enable) begin
-      event_full <= 1'b0;
-    end else if (msg_valid && msg_useful && (!event_full || event_take)) begin
-      event_full <= 1'b1;
+    end else if (event_load) begin
       event_port <= msg_port;
       event_kind <= msg_kind;
       event_seq <= msg_seq;
@@ -304,8 +330,6 @@ module ptp_slave
       event_correction <= msg_correction_clamped;
       event_two_step <= msg_two_step;
       event_stamp <= msg_stamp;
-    end else if (event_take) begin
-      event_full <= 1'b0;
     end
   end
 
@@ -315,21 +339,44 @@ module ptp_slave
   logic [STAMP_BITS-1:0] stamp_value [2];
 
   for (genvar port = 0; port < 2; port++) begin : g_egress
+    logic                  stamp_load;
+    logic                  stamp_clk;
+    logic                  good;
+    logic [STAMP_BITS-1:0] value;
+
+    assign stamp_load = ptp_enable && !port_held[port] && tx_stamp_valid[port];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         stamp_full[port] <= 1'b0;
-        stamp_good[port] <= 1'b0;
-        stamp_value[port] <= '0;
       end else if (!ptp_enable || port_held[port]) begin
         stamp_full[port] <= 1'b0;
       end else if (tx_stamp_valid[port]) begin
         stamp_full[port] <= 1'b1;
-        stamp_good[port] <= tx_stamp_ok[port];
-        stamp_value[port] <= tx_stamp[port*STAMP_BITS +: STAMP_BITS];
       end else if (stamp_take[port]) begin
         stamp_full[port] <= 1'b0;
       end
     end
+
+    clock_gate u_stamp_gate (
+      .clk(clk),
+      .enable(stamp_load),
+      .test_enable(scan_en),
+      .gated_clk(stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        good <= 1'b0;
+        value <= '0;
+      end else begin
+        good <= tx_stamp_ok[port];
+        value <= tx_stamp[port*STAMP_BITS +: STAMP_BITS];
+      end
+    end
+
+    assign stamp_good[port] = good;
+    assign stamp_value[port] = value;
   end
 
   // Event selection
@@ -922,20 +969,120 @@ module ptp_slave
     end
   end
 
-  // Datapath registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock enables per register group, decoded from registered bits only.
+  // Where a data condition picks the value, the enable covers every step
+  // that may load and the register keeps its hold for the rest.
+  logic       event_offer;
+  logic       job_offer;
+  logic       busy;
+  logic       p_seconds_step;
+  logic       p_ns_step;
+  logic       q_step;
+  logic       x_step;
+  logic       count_step;
+  logic       flag_step;
+  logic       integral_step;
+  logic       rate_step;
+  logic       offset_step;
+  logic [1:0] sync_capture;
+
+  assign event_offer = state == S_IDLE && event_full;
+  assign job_offer = state == S_IDLE && (event_full || |stamp_full);
+  assign busy = state != S_IDLE;
+
+  assign p_seconds_step = job_offer
+                       || state == S_DISPATCH
+                       || state == S_PAIR_SUB_WRITE
+                       || state == S_NORM_SECONDS
+                       || state == S_DELAY_RESTORE
+                       || state == S_ABS_WRITE
+                       || state == S_STEP_SNAPSHOT;
+
+  assign p_ns_step = job_offer
+                  || state == S_DISPATCH
+                  || state == S_MUL_START
+                  || state == S_PRODUCT_WRITE
+                  || state == S_FU_CORRECT_WRITE
+                  || state == S_RESP_CORRECT_WRITE
+                  || state == S_PAIR_SUB_SECONDS
+                  || state == S_NORM_CHECK
+                  || state == S_NORM_UP
+                  || state == S_DELAY_RESTORE
+                  || state == S_MEASURE_WRITE
+                  || state == S_STEP_SNAPSHOT
+                  || state == S_STEP_NS_WRITE;
+
+  assign q_step = event_offer
+               || state == S_PAIR_DONE
+               || state == S_STEP_SNAPSHOT;
+
+  assign x_step = event_offer
+               || state == S_MUL_DONE
+               || state == S_TO_NS_WRITE
+               || state == S_DELAY_CHECK
+               || state == S_ABS_WRITE
+               || state == S_STEP_SNAPSHOT
+               || state == S_STEP_NS
+               || state == S_SHIFT
+               || state == S_INTEGRAL_WRITE
+               || state == S_TOTAL_WRITE;
+
+  assign count_step = ptp_enable
+                   && (state == S_MUL_START
+                    || state == S_MUL
+                    || state == S_DECIDE
+                    || state == S_INTEGRAL_WRITE
+                    || state == S_SHIFT);
+
+  assign flag_step = !ptp_enable
+                  || event_offer
+                  || state == S_CONVERTED
+                  || state == S_DELAY_CHECK
+                  || state == S_DECIDE
+                  || state == S_STEP_WAIT
+                  || state == S_RATE_WRITE;
+
+  assign integral_step = !ptp_enable || state == S_STEP_WAIT || state == S_INTEGRAL_WRITE;
+  assign rate_step = !ptp_enable || !set_done || state == S_RATE_WRITE;
+  assign offset_step = ptp_enable && state == S_OFFSET;
+
+  for (genvar port = 0; port < 2; port++) begin : g_capture
+    assign sync_capture[port] = ptp_enable && event_offer && event_kind == KIND_SYNC && event_port == 1'(port);
+  end
+
+  // Adder result
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(busy),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_seconds <= '0;
-      p_ns <= '0;
-      q_seconds <= '0;
-      q_ns <= '0;
-      x <= '0;
       sum <= '0;
     end else begin
-      if (state != S_IDLE) begin
-        sum <= alu_sum;
-      end
+      sum <= alu_sum;
+    end
+  end
 
+  // Time operand P
+  logic p_seconds_clk;
+  logic p_ns_clk;
+
+  clock_gate u_p_seconds_gate (
+    .clk(clk),
+    .enable(p_seconds_step),
+    .test_enable(scan_en),
+    .gated_clk(p_seconds_clk)
+  );
+
+  always_ff @(posedge p_seconds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_seconds <= '0;
+    end else begin
       case (p_seconds_source)
         T_SUM: p_seconds <= sum[31:0];
         T_WALLCLOCK: p_seconds <= wc_seconds;
@@ -944,7 +1091,20 @@ module ptp_slave
         default: begin
         end
       endcase
+    end
+  end
 
+  clock_gate u_p_ns_gate (
+    .clk(clk),
+    .enable(p_ns_step),
+    .test_enable(scan_en),
+    .gated_clk(p_ns_clk)
+  );
+
+  always_ff @(posedge p_ns_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_ns <= '0;
+    end else begin
       case (p_ns_source)
         T_SUM: p_ns <= sum[31:0];
         T_WALLCLOCK: p_ns <= {2'b00, wc_ns};
@@ -953,7 +1113,24 @@ module ptp_slave
         default: begin
         end
       endcase
+    end
+  end
 
+  // Time operand Q
+  logic q_clk;
+
+  clock_gate u_q_gate (
+    .clk(clk),
+    .enable(q_step),
+    .test_enable(scan_en),
+    .gated_clk(q_clk)
+  );
+
+  always_ff @(posedge q_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      q_seconds <= '0;
+      q_ns <= '0;
+    end else begin
       case (q_source)
         Q_EVENT: begin
           q_seconds <= event_seconds;
@@ -970,7 +1147,23 @@ module ptp_slave
         default: begin
         end
       endcase
+    end
+  end
 
+  // Operand X
+  logic x_clk;
+
+  clock_gate u_x_gate (
+    .clk(clk),
+    .enable(x_step),
+    .test_enable(scan_en),
+    .gated_clk(x_clk)
+  );
+
+  always_ff @(posedge x_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x <= '0;
+    end else begin
       case (x_source)
         X_SUM: x <= sum[31:0];
         X_CORRECTION: x <= {{2{event_correction[29]}}, event_correction};
@@ -986,124 +1179,272 @@ module ptp_slave
     end
   end
 
-  // Sequencer state, servo state and per-port times
+  // Sequencer state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
-      return_state <= S_IDLE;
-      job_port <= 1'b0;
-      job_kind <= KIND_SYNC;
-      job_two_step <= 1'b0;
-      job_match <= 1'b0;
-      age <= '0;
-      count <= '0;
-      shift_left <= 1'b0;
-      negative <= 1'b0;
-      saturated <= 1'b0;
-      step_count <= '0;
-      set_done <= 1'b0;
-      integral <= '0;
-      servo_updates <= '0;
-      locked_servo <= 1'b0;
-      rate <= '0;
-      offset <= '0;
-      sync_pending <= 2'b00;
-      delay_valid <= 2'b00;
-      delay_restart <= 2'b00;
-      for (int port = 0; port < 2; port++) begin
-        sync_seq[port] <= '0;
-        sync_seconds[port] <= '0;
-        sync_ns[port] <= '0;
-        req_seconds[port] <= '0;
-        req_ns[port] <= '0;
-        resp_seconds[port] <= '0;
-        resp_ns[port] <= '0;
-        delay_quad[port] <= '0;
-      end
     end else if (!ptp_enable) begin
       state <= S_IDLE;
-      set_done <= 1'b0;
-      integral <= '0;
-      servo_updates <= '0;
-      locked_servo <= 1'b0;
-      rate <= nominal_rate;
-      sync_pending <= 2'b00;
-      delay_valid <= 2'b00;
     end else begin
       state <= next_state;
-      return_state <= next_return;
+    end
+  end
 
+  // Return state, step counter and saturation. The step counter is read only in
+  // S_STEP_WAIT, which S_STEP_SNAPSHOT reaches without passing S_IDLE, so it
+  // holds while idle.
+  logic sequence_clk;
+
+  clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(ptp_enable && busy),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      return_state <= S_IDLE;
+      step_count <= '0;
+      saturated <= 1'b0;
+    end else begin
+      return_state <= next_return;
       if (state == S_STEP_SNAPSHOT) begin
         step_count <= 5'd1;
       end else begin
         step_count <= step_count + 5'd1;
       end
+      if (state == S_TO_NS) begin
+        saturated <= !((&p_seconds[31:1]) || !(|p_seconds[31:1]));
+      end
+    end
+  end
 
-      // New job
+  // Job
+  logic job_clk;
+
+  clock_gate u_job_gate (
+    .clk(clk),
+    .enable(job_offer),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      job_port <= 1'b0;
+      job_kind <= KIND_SYNC;
+      job_two_step <= 1'b0;
+      job_match <= 1'b0;
+      age <= '0;
+    end else begin
       if (job_from_event) begin
         job_port <= event_port;
         job_kind <= event_kind;
         job_two_step <= event_two_step;
         job_match <= event_match;
         age <= {1'b0, event_age} + 13'(CAPTURE_SYNC_CYCLES);
-        if (event_kind == KIND_SYNC) begin
-          sync_seq[event_port] <= event_seq;
-          sync_pending[event_port] <= 1'b0;
-        end else if (event_kind == KIND_FOLLOW_UP && event_match) begin
-          sync_pending[event_port] <= 1'b0;
-        end
       end
       if (job_from_stamp) begin
         job_port <= egress_port;
         job_kind <= KIND_TX_STAMP;
         age <= {1'b0, egress_age} + 13'(CAPTURE_SYNC_CYCLES);
       end
+    end
+  end
 
-      // Stored times
-      if (sync_write) begin
-        sync_seconds[job_port] <= p_seconds;
-        sync_ns[job_port] <= p_ns[29:0];
+  // Loop counter for the multiplier and the shifter
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(count_step),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      shift_left <= 1'b0;
+    end else begin
+      case (state)
+        S_MUL_START: begin
+          count <= 5'd12;
+        end
+        S_DECIDE: begin
+          count <= ki_distance;
+          shift_left <= ki_shift < 5'd12;
+        end
+        S_INTEGRAL_WRITE: begin
+          count <= kp_distance;
+          shift_left <= kp_shift < 5'd12;
+        end
+        default: begin
+          count <= count - 5'd1;
+        end
+      endcase
+    end
+  end
+
+  // Per-port times and mean path delay
+  for (genvar port = 0; port < 2; port++) begin : g_store
+    logic        job_here;
+    logic        sequence_number_clk;
+    logic        sync_time_clk;
+    logic        req_time_clk;
+    logic        resp_time_clk;
+    logic        delay_clk;
+    logic [15:0] stored_sync_seq;
+    logic [31:0] stored_sync_seconds;
+    logic [29:0] stored_sync_ns;
+    logic [31:0] stored_req_seconds;
+    logic [29:0] stored_req_ns;
+    logic [31:0] stored_resp_seconds;
+    logic [29:0] stored_resp_ns;
+    logic [31:0] stored_delay_quad;
+
+    assign job_here = ptp_enable && job_port == 1'(port);
+
+    // Sync sequence number
+    clock_gate u_sequence_number_gate (
+      .clk(clk),
+      .enable(sync_capture[port]),
+      .test_enable(scan_en),
+      .gated_clk(sequence_number_clk)
+    );
+
+    always_ff @(posedge sequence_number_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_sync_seq <= '0;
+      end else begin
+        stored_sync_seq <= event_seq;
       end
-      if (req_write) begin
-        req_seconds[job_port] <= p_seconds;
-        req_ns[job_port] <= p_ns[29:0];
+    end
+
+    // Sync time
+    clock_gate u_sync_time_gate (
+      .clk(clk),
+      .enable(job_here && (state == S_CONVERTED || state == S_PAIR_DONE || state == S_OFFSET)),
+      .test_enable(scan_en),
+      .gated_clk(sync_time_clk)
+    );
+
+    always_ff @(posedge sync_time_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_sync_seconds <= '0;
+        stored_sync_ns <= '0;
+      end else if (sync_write) begin
+        stored_sync_seconds <= p_seconds;
+        stored_sync_ns <= p_ns[29:0];
       end
-      if (resp_write) begin
-        resp_seconds[job_port] <= p_seconds;
-        resp_ns[job_port] <= p_ns[29:0];
+    end
+
+    // Delay_Req time
+    clock_gate u_req_time_gate (
+      .clk(clk),
+      .enable(job_here && req_write),
+      .test_enable(scan_en),
+      .gated_clk(req_time_clk)
+    );
+
+    always_ff @(posedge req_time_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_req_seconds <= '0;
+        stored_req_ns <= '0;
+      end else begin
+        stored_req_seconds <= p_seconds;
+        stored_req_ns <= p_ns[29:0];
+      end
+    end
+
+    // Delay_Resp difference
+    clock_gate u_resp_time_gate (
+      .clk(clk),
+      .enable(job_here && resp_write),
+      .test_enable(scan_en),
+      .gated_clk(resp_time_clk)
+    );
+
+    always_ff @(posedge resp_time_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_resp_seconds <= '0;
+        stored_resp_ns <= '0;
+      end else begin
+        stored_resp_seconds <= p_seconds;
+        stored_resp_ns <= p_ns[29:0];
+      end
+    end
+
+    // Mean path delay, averaged with weight 1/4 after the first sample
+    clock_gate u_delay_gate (
+      .clk(clk),
+      .enable(job_here && (state == S_DELAY_CHECK || state == S_DELAY_DECAY || state == S_DELAY_WRITE)),
+      .test_enable(scan_en),
+      .gated_clk(delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        stored_delay_quad <= '0;
+      end else if (state == S_DELAY_CHECK) begin
+        if (!delay_reject && delay_first) begin
+          stored_delay_quad <= {x[30:0], 1'b0};
+        end
+      end else begin
+        stored_delay_quad <= sum[31:0];
+      end
+    end
+
+    assign sync_seq[port] = stored_sync_seq;
+    assign sync_seconds[port] = stored_sync_seconds;
+    assign sync_ns[port] = stored_sync_ns;
+    assign req_seconds[port] = stored_req_seconds;
+    assign req_ns[port] = stored_req_ns;
+    assign resp_seconds[port] = stored_resp_seconds;
+    assign resp_ns[port] = stored_resp_ns;
+    assign delay_quad[port] = stored_delay_quad;
+  end
+
+  // Pairing, delay and servo flags
+  logic flag_clk;
+
+  clock_gate u_flag_gate (
+    .clk(clk),
+    .enable(flag_step),
+    .test_enable(scan_en),
+    .gated_clk(flag_clk)
+  );
+
+  always_ff @(posedge flag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      set_done <= 1'b0;
+      servo_updates <= '0;
+      locked_servo <= 1'b0;
+      sync_pending <= 2'b00;
+      delay_valid <= 2'b00;
+      delay_restart <= 2'b00;
+    end else if (!ptp_enable) begin
+      set_done <= 1'b0;
+      servo_updates <= '0;
+      locked_servo <= 1'b0;
+      sync_pending <= 2'b00;
+      delay_valid <= 2'b00;
+    end else begin
+      if (job_from_event) begin
+        if (event_kind == KIND_SYNC) begin
+          sync_pending[event_port] <= 1'b0;
+        end else if (event_kind == KIND_FOLLOW_UP && event_match) begin
+          sync_pending[event_port] <= 1'b0;
+        end
       end
       if (state == S_CONVERTED && job_kind == KIND_SYNC && job_two_step) begin
         sync_pending[job_port] <= 1'b1;
       end
 
-      // Loop counter for the multiplier and the shifter
-      case (state)
-        S_MUL_START: count <= 5'd12;
-        S_DECIDE: count <= ki_distance;
-        S_INTEGRAL_WRITE: count <= kp_distance;
-        S_MUL, S_SHIFT: count <= count - 5'd1;
-        default: begin
-        end
-      endcase
-      if (state == S_DECIDE) begin
-        shift_left <= ki_shift < 5'd12;
-      end
-      if (state == S_INTEGRAL_WRITE) begin
-        shift_left <= kp_shift < 5'd12;
-      end
-
-      if (state == S_TO_NS) begin
-        saturated <= !((&p_seconds[31:1]) || !(|p_seconds[31:1]));
-      end
-
-      // Mean path delay, averaged with weight 1/4 after the first sample
       if (state == S_DELAY_CHECK && !delay_reject && delay_first) begin
-        delay_quad[job_port] <= {x[30:0], 1'b0};
         delay_valid[job_port] <= 1'b1;
         delay_restart[job_port] <= 1'b0;
-      end
-      if (state == S_DELAY_DECAY || state == S_DELAY_WRITE) begin
-        delay_quad[job_port] <= sum[31:0];
       end
 
       // A step decided after the first set may follow a step of the master's time, and then
@@ -1113,11 +1454,6 @@ module ptp_slave
         delay_valid <= 2'b00;
       end
 
-      // Offset, lock and step
-      if (state == S_OFFSET) begin
-        offset <= x;
-        negative <= x[31];
-      end
       if (state == S_DECIDE) begin
         if (step_now) begin
           locked_servo <= 1'b0;
@@ -1131,26 +1467,10 @@ module ptp_slave
       if (wc_load) begin
         set_done <= 1'b1;
         delay_restart <= 2'b11;
-        integral <= '0;
         servo_updates <= '0;
         sync_pending <= 2'b00;
       end
 
-      // Servo registers
-      if (state == S_INTEGRAL_WRITE) begin
-        if (sum[31:23] == 9'h000 || sum[31:23] == 9'h1FF) begin
-          integral <= sum[23:0];
-        end else if (sum[31]) begin
-          integral <= 24'h80_0000;
-        end else begin
-          integral <= 24'h7F_FFFF;
-        end
-      end
-      if (!set_done) begin
-        rate <= nominal_rate;
-      end else if (state == S_RATE_WRITE) begin
-        rate <= sum[31:0];
-      end
       if (state == S_RATE_WRITE && servo_updates != 2'd3) begin
         servo_updates <= servo_updates + 2'd1;
       end
@@ -1158,7 +1478,7 @@ module ptp_slave
   end
 
   // Cleared by the next decision, which sets the wallclock or updates the rate
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge flag_clk or negedge rst_n) begin
     if (!rst_n) begin
       set_deferred <= 1'b0;
     end else if (state == S_DECIDE) begin
@@ -1166,15 +1486,97 @@ module ptp_slave
     end
   end
 
+  // Integral term
+  logic integral_clk;
+
+  clock_gate u_integral_gate (
+    .clk(clk),
+    .enable(integral_step),
+    .test_enable(scan_en),
+    .gated_clk(integral_clk)
+  );
+
+  always_ff @(posedge integral_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      integral <= '0;
+    end else if (!ptp_enable) begin
+      integral <= '0;
+    end else if (wc_load) begin
+      integral <= '0;
+    end else if (state == S_INTEGRAL_WRITE) begin
+      if (sum[31:23] == 9'h000 || sum[31:23] == 9'h1FF) begin
+        integral <= sum[23:0];
+      end else if (sum[31]) begin
+        integral <= 24'h80_0000;
+      end else begin
+        integral <= 24'h7F_FFFF;
+      end
+    end
+  end
+
+  // Rate, nominal until the first set
+  logic rate_clk;
+
+  clock_gate u_rate_gate (
+    .clk(clk),
+    .enable(rate_step),
+    .test_enable(scan_en),
+    .gated_clk(rate_clk)
+  );
+
+  always_ff @(posedge rate_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rate <= '0;
+    end else if (!ptp_enable || !set_done) begin
+      rate <= nominal_rate;
+    end else begin
+      rate <= sum[31:0];
+    end
+  end
+
+  // Offset and its sign
+  logic offset_clk;
+
+  clock_gate u_offset_gate (
+    .clk(clk),
+    .enable(offset_step),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offset <= '0;
+      negative <= 1'b0;
+    end else begin
+      offset <= x;
+      negative <= x[31];
+    end
+  end
+
   // Delay_Req requests, loss timers per port
   logic [7:0] req_ticks [2];
   logic [1:0] req_timing;
   logic [8:0] loss_ticks [2];
+  logic       loss_clk;
+
+  clock_gate u_loss_gate (
+    .clk(clk),
+    .enable(!ptp_enable || prescale_tick || state == S_PAIR_DONE),
+    .test_enable(scan_en),
+    .gated_clk(loss_clk)
+  );
 
   for (genvar port = 0; port < 2; port++) begin : g_port
-    logic req_start;
-    logic req_fire;
+    logic        port_clear;
+    logic        req_start;
+    logic        req_fire;
+    logic        ticks_clk;
+    logic        req_seq_clk;
+    logic [7:0]  ticks;
+    logic [15:0] taken_seq;
 
+    assign port_clear = !ptp_enable || !port_enable[port] || port_held[port];
     assign req_start = sync_seen[port] && !req_timing[port] && req_state[port] != REQ_PENDING;
     assign req_fire = req_timing[port] && req_ticks[port] >= delay_interval && req_state[port] != REQ_WAIT_STAMP;
 
@@ -1182,23 +1584,14 @@ module ptp_slave
       if (!rst_n) begin
         req_state[port] <= REQ_IDLE;
         req_timing[port] <= 1'b0;
-        req_ticks[port] <= '0;
-        req_seq[port] <= '0;
-      end else if (!ptp_enable || !port_enable[port] || port_held[port]) begin
+      end else if (port_clear) begin
         req_state[port] <= REQ_IDLE;
         req_timing[port] <= 1'b0;
-        req_ticks[port] <= '0;
       end else begin
         if (req_start) begin
           req_timing[port] <= 1'b1;
-          req_ticks[port] <= '0;
-        end else begin
-          if (req_fire) begin
-            req_timing[port] <= 1'b0;
-          end
-          if (prescale_tick && req_ticks[port] != 8'hFF) begin
-            req_ticks[port] <= req_ticks[port] + 8'd1;
-          end
+        end else if (req_fire) begin
+          req_timing[port] <= 1'b0;
         end
 
         if (req_fire) begin
@@ -1208,7 +1601,6 @@ module ptp_slave
             REQ_PENDING: begin
               if (delay_req_taken[port]) begin
                 req_state[port] <= REQ_WAIT_STAMP;
-                req_seq[port] <= delay_req_seq;
               end
             end
             REQ_WAIT_STAMP: begin
@@ -1234,6 +1626,44 @@ module ptp_slave
       end
     end
 
+    // Delay_Req interval timer, cleared at a Sync
+    clock_gate u_ticks_gate (
+      .clk(clk),
+      .enable(prescale_tick || sync_capture[port] || (port_clear && |ticks)),
+      .test_enable(scan_en),
+      .gated_clk(ticks_clk)
+    );
+
+    always_ff @(posedge ticks_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ticks <= '0;
+      end else if (port_clear || req_start) begin
+        ticks <= '0;
+      end else if (prescale_tick && ticks != 8'hFF) begin
+        ticks <= ticks + 8'd1;
+      end
+    end
+
+    assign req_ticks[port] = ticks;
+
+    // Sequence number of the Delay_Req taken
+    clock_gate u_req_seq_gate (
+      .clk(clk),
+      .enable(delay_req_taken[port]),
+      .test_enable(scan_en),
+      .gated_clk(req_seq_clk)
+    );
+
+    always_ff @(posedge req_seq_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        taken_seq <= '0;
+      end else if (!port_clear && !req_fire && req_state[port] == REQ_PENDING) begin
+        taken_seq <= delay_req_seq;
+      end
+    end
+
+    assign req_seq[port] = taken_seq;
+
     // The Delay_Resp difference waits here for the next completed pair, so a
     // Delay_Req raised at that pair's Sync does not discard it.
     always_ff @(posedge clk or negedge rst_n) begin
@@ -1250,7 +1680,7 @@ module ptp_slave
     assign delay_req[port] = req_state[port] == REQ_PENDING;
 
     // A port has expired once no Sync/Follow_Up pair completed for more than the timeout
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge loss_clk or negedge rst_n) begin
       if (!rst_n) begin
         loss_ticks[port] <= 9'h1FF;
       end else if (!ptp_enable) begin
@@ -1265,10 +1695,20 @@ module ptp_slave
     assign expired[port] = loss_ticks[port] > {1'b0, loss_timeout};
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Delay_Req sequence number
+  logic delay_req_seq_clk;
+
+  clock_gate u_delay_req_seq_gate (
+    .clk(clk),
+    .enable(|(delay_req & delay_req_taken)),
+    .test_enable(scan_en),
+    .gated_clk(delay_req_seq_clk)
+  );
+
+  always_ff @(posedge delay_req_seq_clk or negedge rst_n) begin
     if (!rst_n) begin
       delay_req_seq <= '0;
-    end else if (|(delay_req & delay_req_taken)) begin
+    end else begin
       delay_req_seq <= delay_req_seq + 16'd1;
     end
   end
