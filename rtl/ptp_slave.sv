@@ -168,6 +168,22 @@ module ptp_slave
     end
   end
 
+  // The first cycle with PTP disabled. The servo flags, integral and loss timers
+  // take their cleared values, equal to their reset values, in that cycle and
+  // keep them while PTP stays disabled, so their gates need open only then.
+  logic ptp_was_enabled;
+  logic ptp_disabling;
+
+  assign ptp_disabling = !ptp_enable && ptp_was_enabled;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_was_enabled <= 1'b0;
+    end else begin
+      ptp_was_enabled <= ptp_enable;
+    end
+  end
+
   // Core cycle count, its Gray copy for the MACs, and the 65,536-cycle tick.
   // The tick is registered, high while the count is all ones, so that it can
   // open the timers' clock gates.
@@ -1034,7 +1050,7 @@ module ptp_slave
                     || state == S_INTEGRAL_WRITE
                     || state == S_SHIFT);
 
-  assign flag_step = !ptp_enable
+  assign flag_step = ptp_disabling
                   || event_offer
                   || state == S_CONVERTED
                   || state == S_DELAY_CHECK
@@ -1042,7 +1058,7 @@ module ptp_slave
                   || state == S_STEP_WAIT
                   || state == S_RATE_WRITE;
 
-  assign integral_step = !ptp_enable || state == S_STEP_WAIT || state == S_INTEGRAL_WRITE;
+  assign integral_step = ptp_disabling || state == S_STEP_WAIT || state == S_INTEGRAL_WRITE;
   assign rate_step = !ptp_enable || !set_done || state == S_RATE_WRITE;
   assign offset_step = ptp_enable && state == S_OFFSET;
 
@@ -1562,7 +1578,7 @@ module ptp_slave
 
   clock_gate u_loss_gate (
     .clk(clk),
-    .enable(!ptp_enable || prescale_tick || state == S_PAIR_DONE),
+    .enable(ptp_disabling || prescale_tick || state == S_PAIR_DONE),
     .test_enable(scan_en),
     .gated_clk(loss_clk)
   );
