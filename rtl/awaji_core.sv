@@ -470,6 +470,7 @@ module awaji_core
   rx_parser u_rx_parser (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
     .cfg_rx(cfg_rx),

@@ -9,6 +9,7 @@ module rx_parser
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          hold,
   input  logic [G_WIDTH-1:0]            cfg_global,
   input  logic [CONTEXTS*R_WIDTH-1:0]   cfg_rx,
@@ -222,22 +223,35 @@ module rx_parser
   logic [31:0] a_data;
   logic [8:0] a_index;
   logic [8:0] word_count;
+  logic word_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_valid <= 1'b0;
+    end else begin
+      a_valid <= take & ((state == FRAME) | word_first);
+    end
+  end
+
+  // Words are taken only outside IDLE, and take itself is too deep for an enable
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(state != IDLE),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
       a_descriptor <= 1'b0;
       a_data <= '0;
       a_index <= '0;
       word_count <= '0;
-    end else begin
-      a_valid <= take & ((state == FRAME) | word_first);
-      if (take) begin
-        a_descriptor <= (state == DESCRIPTOR);
-        a_data <= word_data;
-        a_index <= word_count;
-        word_count <= (state == DESCRIPTOR) ? 9'd0 : word_count + 9'd1;
-      end
+    end else if (take) begin
+      a_descriptor <= (state == DESCRIPTOR);
+      a_data <= word_data;
+      a_index <= word_count;
+      word_count <= (state == DESCRIPTOR) ? 9'd0 : word_count + 9'd1;
     end
   end
 
@@ -259,6 +273,7 @@ module rx_parser
   assign high = a_data[31:16];
   assign low = a_data[15:0];
 
+  // Stage A never holds a word in DESCRIPTOR, so a header word never meets frame_begin
   for (genvar w = 0; w < HEAD_WORDS; w++) begin : g_at
     assign at[w] = a_valid & ~a_descriptor & (a_index == w);
   end
@@ -266,12 +281,20 @@ module rx_parser
   // Ingress stamp and the room left for UDP
   logic [STAMP_BITS-1:0] frame_stamp;
   logic [11:0] room;
+  logic descriptor_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_descriptor_gate (
+    .clk(clk),
+    .enable(a_valid & a_descriptor),
+    .test_enable(scan_en),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_stamp <= '0;
       room <= '0;
-    end else if (a_valid && a_descriptor) begin
+    end else begin
       frame_stamp <= a_data[31:20];
       room <= {1'b0, a_data[10:0]} - 12'd34;
     end
@@ -312,34 +335,69 @@ module rx_parser
   assign take_high = |at[8:4];
   assign take_low = |at[7:3];
 
+  logic part_clk;
+  logic sum_clk;
+  logic fold_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      checksum_part <= '0;
       checksum_add <= 1'b0;
+      checksum_step <= '0;
     end else begin
       checksum_add <= take_high | take_low;
-      if (take_high || take_low) begin
-        checksum_part <= (take_high ? {1'b0, high} : 17'd0) + (take_low ? {1'b0, low} : 17'd0);
+      if (frame_begin) begin
+        checksum_step <= '0;
+      end else begin
+        checksum_step <= {checksum_step[3] | checksum_step[2], checksum_step[1:0], at[W_DEST_LOW]};
       end
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_part_gate (
+    .clk(clk),
+    .enable(take_high | take_low),
+    .test_enable(scan_en),
+    .gated_clk(part_clk)
+  );
+
+  always_ff @(posedge part_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checksum_part <= '0;
+    end else begin
+      checksum_part <= (take_high ? {1'b0, high} : 17'd0) + (take_low ? {1'b0, low} : 17'd0);
+    end
+  end
+
+  // Frame starts only in DESCRIPTOR
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(checksum_add | (state == DESCRIPTOR)),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       checksum_sum <= '0;
-      checksum_fold <= '0;
-      checksum_step <= '0;
     end else if (frame_begin) begin
       checksum_sum <= '0;
-      checksum_step <= '0;
-    end else begin
-      if (checksum_add) begin
-        checksum_sum <= checksum_sum + {3'b000, checksum_part};
-      end
-      if (checksum_step[1]) begin
-        checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
-      end
-      checksum_step <= {checksum_step[3] | checksum_step[2], checksum_step[1:0], at[W_DEST_LOW]};
+    end else if (checksum_add) begin
+      checksum_sum <= checksum_sum + {3'b000, checksum_part};
+    end
+  end
+
+  clock_gate u_fold_gate (
+    .clk(clk),
+    .enable(checksum_step[1]),
+    .test_enable(scan_en),
+    .gated_clk(fold_clk)
+  );
+
+  always_ff @(posedge fold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      checksum_fold <= '0;
+    end else if (!frame_begin) begin
+      checksum_fold <= {1'b0, checksum_sum[15:0]} + {13'd0, checksum_sum[19:16]};
     end
   end
 
@@ -405,16 +463,13 @@ module rx_parser
     end
   end
 
+  logic match_clk;
+  logic period_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       match_step <= '0;
       matched <= 1'b0;
-      ctx <= '0;
-      channels <= '0;
-      first_channel <= '0;
-      l24 <= 1'b0;
-      last_index <= '0;
-      period_bytes <= '0;
     end else if (frame_begin) begin
       match_step <= '0;
       matched <= 1'b0;
@@ -422,15 +477,45 @@ module rx_parser
       match_step <= {match_step[2] | match_step[1], match_step[0], at[W_UDP_PORT]};
       if (match_step[0]) begin
         matched <= (candidate != '0);
-        ctx <= lowest;
-        channels <= lowest_channels;
-        first_channel <= lowest_first;
-        l24 <= lowest_l24;
       end
-      if (match_step[1]) begin
-        last_index <= channels - 6'd1;
-        period_bytes <= l24 ? ({2'b00, channels} + {1'b0, channels, 1'b0}) : {1'b0, channels, 1'b0};
-      end
+    end
+  end
+
+  clock_gate u_match_gate (
+    .clk(clk),
+    .enable(match_step[0]),
+    .test_enable(scan_en),
+    .gated_clk(match_clk)
+  );
+
+  always_ff @(posedge match_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx <= '0;
+      channels <= '0;
+      first_channel <= '0;
+      l24 <= 1'b0;
+    end else if (!frame_begin) begin
+      ctx <= lowest;
+      channels <= lowest_channels;
+      first_channel <= lowest_first;
+      l24 <= lowest_l24;
+    end
+  end
+
+  clock_gate u_period_gate (
+    .clk(clk),
+    .enable(match_step[1]),
+    .test_enable(scan_en),
+    .gated_clk(period_clk)
+  );
+
+  always_ff @(posedge period_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_index <= '0;
+      period_bytes <= '0;
+    end else if (!frame_begin) begin
+      last_index <= channels - 6'd1;
+      period_bytes <= l24 ? ({2'b00, channels} + {1'b0, channels, 1'b0}) : {1'b0, channels, 1'b0};
     end
   end
 
@@ -442,16 +527,13 @@ module rx_parser
   logic [10:0] udp_length;
   logic udp_long;
   logic [11:0] payload_limit;
+  logic udp_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ptp_dest_group <= 1'b0;
       ptp_dest_own <= 1'b0;
       is_ptp <= 1'b0;
-      ptp_event <= 1'b0;
-      udp_length <= '0;
-      udp_long <= 1'b0;
-      payload_limit <= '0;
     end else if (frame_begin) begin
       is_ptp <= 1'b0;
     end else begin
@@ -465,13 +547,26 @@ module rx_parser
       end
       if (at[W_UDP_PORT]) begin
         is_ptp <= ((high == PTP_EVENT_PORT) | (high == PTP_GENERAL_PORT)) & (ptp_dest_group | ptp_dest_own);
-        ptp_event <= (high == PTP_EVENT_PORT);
-        udp_length <= low[10:0];
-        udp_long <= (low[15:11] != 5'd0);
       end
-      if (at[W_BODY_FIRST]) begin
-        payload_limit <= {1'b0, udp_length} + 12'd32;
-      end
+    end
+  end
+
+  clock_gate u_udp_gate (
+    .clk(clk),
+    .enable(at[W_UDP_PORT]),
+    .test_enable(scan_en),
+    .gated_clk(udp_clk)
+  );
+
+  always_ff @(posedge udp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_event <= 1'b0;
+      udp_length <= '0;
+      udp_long <= 1'b0;
+    end else begin
+      ptp_event <= (high == PTP_EVENT_PORT);
+      udp_length <= low[10:0];
+      udp_long <= (low[15:11] != 5'd0);
     end
   end
 
@@ -480,31 +575,78 @@ module rx_parser
   logic [3:0] rtp_csrc_count;
   logic stamp_done;
   logic [3:0] ptp_message;
+  logic [15:0] timestamp_high;
+  logic [15:0] timestamp_low;
+  logic body_clk;
+  logic sequence_clk;
+  logic timestamp_clk;
 
   assign ptp_message = low[11:8];
+  assign hdr_timestamp = {timestamp_high, timestamp_low};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rtp_extension <= 1'b0;
-      rtp_csrc_count <= '0;
       stamp_done <= 1'b0;
-      hdr_seq <= '0;
-      hdr_timestamp <= '0;
     end else if (frame_begin) begin
       stamp_done <= 1'b0;
+    end else if (at[W_BODY_THIRD] && !is_ptp) begin
+      stamp_done <= 1'b1;
+    end
+  end
+
+  // First body word, RTP or PTP
+  clock_gate u_body_gate (
+    .clk(clk),
+    .enable(at[W_BODY_FIRST]),
+    .test_enable(scan_en),
+    .gated_clk(body_clk)
+  );
+
+  always_ff @(posedge body_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      payload_limit <= '0;
+      rtp_extension <= 1'b0;
+      rtp_csrc_count <= '0;
+      ptp_type <= '0;
     end else begin
-      if (at[W_BODY_FIRST]) begin
-        rtp_extension <= low[12];
-        rtp_csrc_count <= low[11:8];
+      payload_limit <= {1'b0, udp_length} + 12'd32;
+      rtp_extension <= low[12];
+      rtp_csrc_count <= low[11:8];
+      if (is_ptp) begin
+        ptp_type <= ptp_message;
       end
-      if (at[W_BODY_SECOND] && !is_ptp) begin
-        hdr_seq <= high;
-        hdr_timestamp[31:16] <= low;
-      end
-      if (at[W_BODY_THIRD] && !is_ptp) begin
-        hdr_timestamp[15:0] <= high;
-        stamp_done <= 1'b1;
-      end
+    end
+  end
+
+  clock_gate u_sequence_gate (
+    .clk(clk),
+    .enable(at[W_BODY_SECOND] & ~is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_seq <= '0;
+      timestamp_high <= '0;
+    end else begin
+      hdr_seq <= high;
+      timestamp_high <= low;
+    end
+  end
+
+  clock_gate u_timestamp_gate (
+    .clk(clk),
+    .enable(at[W_BODY_THIRD] & ~is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(timestamp_clk)
+  );
+
+  always_ff @(posedge timestamp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timestamp_low <= '0;
+    end else begin
+      timestamp_low <= high;
     end
   end
 
@@ -530,9 +672,19 @@ module rx_parser
     end
   end
 
+  logic walk_clk;
+
   assign ring_write = payload_start | (a_valid & ~a_descriptor & (walk == WALK_DATA));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Walk steps only on a word, reset only in DESCRIPTOR
+  clock_gate u_walk_gate (
+    .clk(clk),
+    .enable(a_valid | (state == DESCRIPTOR)),
+    .test_enable(scan_en),
+    .gated_clk(walk_clk)
+  );
+
+  always_ff @(posedge walk_clk or negedge rst_n) begin
     if (!rst_n) begin
       walk <= WALK_OFF;
       skip_left <= '0;
@@ -643,40 +795,109 @@ module rx_parser
 
   assign ptp_length_ok = (ptp_type == PTP_DELAY_RESP) ? (udp_length >= 11'd62) : (udp_length >= 11'd52);
 
+  logic [15:0] seconds_high;
+  logic [15:0] seconds_low;
+  logic [13:0] ns_high;
+  logic [15:0] ns_low;
+  logic correction_clk;
+  logic sequence_ptp_clk;
+  logic seconds_clk;
+  logic ns_clk;
+  logic ns_low_clk;
+
+  assign ptp_seconds = {seconds_high, seconds_low};
+  assign ptp_ns = {ns_high, ns_low};
+
+  // One gate per message word
+  clock_gate u_correction_gate (
+    .clk(clk),
+    .enable(at[W_PTP_CORRECTION] & is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(correction_clk)
+  );
+
+  always_ff @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_correction <= '0;
+    end else begin
+      ptp_correction <= a_data;
+    end
+  end
+
+  clock_gate u_sequence_ptp_gate (
+    .clk(clk),
+    .enable(at[W_PTP_SEQ] & is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(sequence_ptp_clk)
+  );
+
+  always_ff @(posedge sequence_ptp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ptp_seq <= '0;
+    end else begin
+      ptp_seq <= high;
+    end
+  end
+
+  clock_gate u_seconds_gate (
+    .clk(clk),
+    .enable(at[W_PTP_SECONDS] & is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(seconds_clk)
+  );
+
+  always_ff @(posedge seconds_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seconds_high <= '0;
+    end else begin
+      seconds_high <= low;
+    end
+  end
+
+  clock_gate u_ns_gate (
+    .clk(clk),
+    .enable(at[W_PTP_NS] & is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(ns_clk)
+  );
+
+  always_ff @(posedge ns_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seconds_low <= '0;
+      ns_high <= '0;
+    end else begin
+      seconds_low <= high;
+      ns_high <= low[13:0];
+    end
+  end
+
+  clock_gate u_ns_low_gate (
+    .clk(clk),
+    .enable(at[W_PTP_NS_LOW] & is_ptp),
+    .test_enable(scan_en),
+    .gated_clk(ns_low_clk)
+  );
+
+  always_ff @(posedge ns_low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ns_low <= '0;
+    end else begin
+      ns_low <= high;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ptp_type <= '0;
       ptp_two_step <= 1'b0;
-      ptp_correction <= '0;
-      ptp_seq <= '0;
-      ptp_seconds <= '0;
-      ptp_ns <= '0;
       requester_match <= 1'b0;
       ptp_fields_done <= 1'b0;
     end else if (frame_begin) begin
       ptp_fields_done <= 1'b0;
     end else if (is_ptp) begin
-      if (at[W_BODY_FIRST]) begin
-        ptp_type <= ptp_message;
-      end
       if (at[W_BODY_THIRD]) begin
         ptp_two_step <= a_data[25];
       end
-      if (at[W_PTP_CORRECTION]) begin
-        ptp_correction <= a_data;
-      end
-      if (at[W_PTP_SEQ]) begin
-        ptp_seq <= high;
-      end
-      if (at[W_PTP_SECONDS]) begin
-        ptp_seconds[31:16] <= low;
-      end
-      if (at[W_PTP_NS]) begin
-        ptp_seconds[15:0] <= high;
-        ptp_ns[29:16] <= low[13:0];
-      end
       if (at[W_PTP_NS_LOW]) begin
-        ptp_ns[15:0] <= high;
         requester_match <= (low == own_mac[47:32]);
       end
       if (at[W_PTP_REQUESTER]) begin
@@ -754,14 +975,31 @@ module rx_parser
     assign ring_byte[k] = ring[k / 4][31 - 8 * (k % 4) -: 8];
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        ring[s] <= '0;
+  // One gate per slot, open for any word after the RTP header
+  logic ring_window;
+  logic [2:0] ring_clk;
+
+  assign ring_window = a_valid & ~a_descriptor & (walk != WALK_OFF);
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_ring
+    logic [31:0] word;
+
+    clock_gate u_ring_gate (
+      .clk(clk),
+      .enable(ring_window & (write_slot == 2'(slot))),
+      .test_enable(scan_en),
+      .gated_clk(ring_clk[slot])
+    );
+
+    always_ff @(posedge ring_clk[slot] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+      end else if (ring_write) begin
+        word <= a_data;
       end
-    end else if (ring_write) begin
-      ring[write_slot] <= a_data;
     end
+
+    assign ring[slot] = word;
   end
 
   // Unpacking, with the payload bytes left beyond the current period kept signed
@@ -787,9 +1025,10 @@ module rx_parser
               | (running & input_ended & ~enough)
               | (accepted & input_ended & ~payload_started);
 
+  logic left_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      left <= '0;
       payload_started <= 1'b0;
       primed <= 1'b0;
       unpack_done <= 1'b0;
@@ -799,16 +1038,34 @@ module rx_parser
       unpack_done <= 1'b0;
     end else begin
       if (payload_start) begin
-        left <= {1'b0, payload_limit} - {2'b00, a_index, 2'b00};
         payload_started <= 1'b1;
       end else if (accepted && payload_started && !primed) begin
-        left <= left - {5'd0, period_bytes};
         primed <= 1'b1;
-      end else if (emit && period_first) begin
-        left <= left - {5'd0, period_bytes};
       end
       if (stop) begin
         unpack_done <= 1'b1;
+      end
+    end
+  end
+
+  // Payload start needs a word and emit needs running
+  clock_gate u_left_gate (
+    .clk(clk),
+    .enable(a_valid | running | (accepted & payload_started & ~primed)),
+    .test_enable(scan_en),
+    .gated_clk(left_clk)
+  );
+
+  always_ff @(posedge left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left <= '0;
+    end else if (!frame_begin) begin
+      if (payload_start) begin
+        left <= {1'b0, payload_limit} - {2'b00, a_index, 2'b00};
+      end else if (accepted && payload_started && !primed) begin
+        left <= left - {5'd0, period_bytes};
+      end else if (emit && period_first) begin
+        left <= left - {5'd0, period_bytes};
       end
     end
   end
@@ -866,10 +1123,26 @@ module rx_parser
   // Sample stream, channel and period counted from the packet's first sample
   logic restart_channel;
   logic next_period;
+  logic sample_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       smp_valid <= 1'b0;
+    end else begin
+      smp_valid <= emit | (smp_valid & ~smp_ready);
+    end
+  end
+
+  // A header is accepted only while hdr_valid, and emit needs running
+  clock_gate u_sample_gate (
+    .clk(clk),
+    .enable(hdr_valid | running),
+    .test_enable(scan_en),
+    .gated_clk(sample_clk)
+  );
+
+  always_ff @(posedge sample_clk or negedge rst_n) begin
+    if (!rst_n) begin
       smp_ctx <= '0;
       smp_period <= '0;
       smp_channel <= '0;
@@ -880,7 +1153,6 @@ module rx_parser
       restart_channel <= 1'b0;
       next_period <= 1'b0;
     end else begin
-      smp_valid <= emit | (smp_valid & ~smp_ready);
       if (hdr_valid && hdr_done && hdr_accept) begin
         smp_ctx <= ctx;
         smp_period <= hdr_period;
