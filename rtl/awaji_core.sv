@@ -274,6 +274,7 @@ module awaji_core
   media_nco u_media_nco (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .wc_set(wc_set),
     .wc_seconds(wc_seconds),
     .wc_ns(wc_ns),

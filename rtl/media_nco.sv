@@ -6,6 +6,7 @@
 module media_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wc_set,
   input  logic [31:0] wc_seconds,
   input  logic [29:0] wc_ns,
@@ -34,14 +35,31 @@ module media_nco (
   logic [33:0] rate_triple;
   logic [5:0]  step_int;
   logic [16:0] step_wrap;
+  logic step_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rate_triple <= '0;
+    end else begin
+      rate_triple <= {2'b00, wc_rate} + {1'b0, wc_rate, 1'b0};
+    end
+  end
+
+  // step_wrap always equals step_int - PERIOD, so an equal integer part changes neither.
+  // The gate also opens while the step is zero, so that a simulation whose reset has no
+  // falling edge still gives step_wrap its nonzero reset value.
+  clock_gate u_step_gate (
+    .clk(clk),
+    .enable((rate_triple[33:28] != step_int) | (step_int == 6'd0)),
+    .test_enable(scan_en),
+    .gated_clk(step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
       step_int <= '0;
       step_wrap <= 17'd0 - PERIOD;
     end else begin
-      rate_triple <= {2'b00, wc_rate} + {1'b0, wc_rate, 1'b0};
       step_int <= rate_triple[33:28];
       step_wrap <= {11'd0, rate_triple[33:28]} - PERIOD;
     end
@@ -145,12 +163,32 @@ module media_nco (
   assign count_base = merge ? {seconds_product[24:0], dividend[6:0]} : media_count;
   assign count_step = count_base + 32'd1;
 
+  // Outside a merge the phase grows by at most 64 a cycle, so it wraps only from 61,440 up
+  logic near_wrap;
+  logic count_clk;
+
+  assign near_wrap = phase[15:12] == 4'hF;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(merge | (near_wrap & ~loading)),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      media_count <= '0;
+    end else begin
+      media_count <= wrap ? count_step : count_base;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frac_phase <= '0;
       frac_carry <= 1'b0;
       phase <= '0;
-      media_count <= '0;
       media_tick <= 1'b0;
       mclk_ref <= 1'b0;
     end else begin
@@ -169,7 +207,6 @@ module media_nco (
       end
 
       if (!loading || merge) begin
-        media_count <= wrap ? count_step : count_base;
         media_tick <= wrap;
         mclk_ref <= phase_next < HALF_PERIOD;
       end else begin
@@ -179,20 +216,47 @@ module media_nco (
   end
 
   // Loader: count = seconds x 48,000 + floor(ns x 3 / 62,500), phase = (ns x 3) mod 62,500
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic set_clk;
+  logic loader_clk;
+  logic product_clk;
+  logic merge_clk;
+  logic product_load;
+
+  assign product_load = ~wc_set
+                      & (((load_state == L_DIVIDE) & (divide_count[3:2] == 2'b11) & (divide_count[1:0] != 2'b00))
+                         | (load_state == L_FINISH));
+
+  clock_gate u_set_gate (
+    .clk(clk),
+    .enable(wc_set),
+    .test_enable(scan_en),
+    .gated_clk(set_clk)
+  );
+
+  always_ff @(posedge set_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_seconds <= '0;
+      frac_carry_in <= '0;
+    end else begin
+      load_seconds <= wc_seconds[24:0];
+      frac_carry_in <= load_sum[29:28];
+    end
+  end
+
+  clock_gate u_loader_gate (
+    .clk(clk),
+    .enable(wc_set | loading),
+    .test_enable(scan_en),
+    .gated_clk(loader_clk)
+  );
+
+  always_ff @(posedge loader_clk or negedge rst_n) begin
     if (!rst_n) begin
       load_state <= L_IDLE;
       divide_count <= '0;
       dividend <= '0;
-      load_seconds <= '0;
-      seconds_product <= '0;
-      frac_carry_in <= '0;
-      merge_int <= '0;
-      merge_wrap <= '0;
     end else if (wc_set) begin
       dividend <= {2'b00, wc_ns};
-      load_seconds <= wc_seconds[24:0];
-      frac_carry_in <= load_sum[29:28];
       load_state <= L_TRIPLE;
     end else begin
       case (load_state)
@@ -211,21 +275,15 @@ module media_nco (
           end else begin
             dividend <= {trial[15:0], dividend[14:0], 1'b1};
           end
-          if (divide_count == 4'd15 || divide_count == 4'd14 || divide_count == 4'd13) begin
-            seconds_product <= load_sum;
-          end
           divide_count <= divide_count - 4'd1;
           if (divide_count == 4'd0) begin
             load_state <= L_FINISH;
           end
         end
         L_FINISH: begin
-          seconds_product <= load_sum;
           load_state <= L_MERGE_PREP;
         end
         L_MERGE_PREP: begin
-          merge_int <= {1'b0, dividend[31:16]} + {11'd0, rate_triple[33:28]};
-          merge_wrap <= {1'b0, dividend[31:16]} + {11'd0, rate_triple[33:28]} - PERIOD;
           load_state <= L_MERGE;
         end
         L_MERGE: begin
@@ -235,6 +293,39 @@ module media_nco (
           load_state <= L_IDLE;
         end
       endcase
+    end
+  end
+
+  // Seconds x 375 in the first three divide steps, then the quotient added
+  clock_gate u_product_gate (
+    .clk(clk),
+    .enable(product_load),
+    .test_enable(scan_en),
+    .gated_clk(product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seconds_product <= '0;
+    end else begin
+      seconds_product <= load_sum;
+    end
+  end
+
+  clock_gate u_merge_gate (
+    .clk(clk),
+    .enable(~wc_set & (load_state == L_MERGE_PREP)),
+    .test_enable(scan_en),
+    .gated_clk(merge_clk)
+  );
+
+  always_ff @(posedge merge_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_int <= '0;
+      merge_wrap <= '0;
+    end else begin
+      merge_int <= {1'b0, dividend[31:16]} + {11'd0, rate_triple[33:28]};
+      merge_wrap <= {1'b0, dividend[31:16]} + {11'd0, rate_triple[33:28]} - PERIOD;
     end
   end
 
