@@ -276,6 +276,7 @@ module awaji_core
   media_nco u_media_nco (
     .clk(clk),
     .rst_n(core_rst_n),
+    .scan_en(scan_en),
     .wc_set(wc_set),
     .wc_seconds(wc_seconds),
     .wc_ns(wc_ns),
@@ -472,6 +473,7 @@ module awaji_core
   rx_parser u_rx_parser (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
     .cfg_rx(cfg_rx),
