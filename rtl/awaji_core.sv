@@ -633,6 +633,7 @@ module awaji_core
   tdm_in u_tdm_in (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .cfg_global(cfg_global),
     .tdm_bclk(tdm_bclk),
     .tdm_fsync(tdm_fsync),

@@ -9,6 +9,7 @@ module tdm_in
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic [G_WIDTH-1:0]        cfg_global,
   input  logic                      tdm_bclk,
   input  logic                      tdm_fsync,
@@ -119,23 +120,38 @@ module tdm_in
 
   assign bit_next = fsync_rise ? 8'd0 : bit_count + 8'd1;
   assign aligned_next = tdm_enable & (fsync_rise | frame_aligned);
-  assign start_next = aligned_next & (bit_next == 8'd0);
+  assign start_next = aligned_next & (fsync_rise | (&bit_count));
 
   // An FSYNC that the counter did not expect also reloads, because the cut frame
   // leaves the playout burst and any transmit packet out of step with the count.
   assign realign = fsync_rise & (~frame_aligned | (bit_count != 8'd255));
   assign reload_next = start_next & (realign | ~count_loaded | ~count_near);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic bit_clk;
+
+  clock_gate u_bit_gate (
+    .clk(clk),
+    .enable(edge_now),
+    .test_enable(scan_en),
+    .gated_clk(bit_clk)
+  );
+
+  always_ff @(posedge bit_clk or negedge rst_n) begin
     if (!rst_n) begin
       fsync_last <= 1'b0;
       bit_count <= '0;
+    end else begin
+      fsync_last <= fsync_sync;
+      bit_count <= bit_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       frame_aligned <= 1'b0;
       frame_start <= 1'b0;
       frame_reload <= 1'b0;
     end else if (edge_now) begin
-      fsync_last <= fsync_sync;
-      bit_count <= bit_next;
       frame_aligned <= aligned_next;
       frame_start <= start_next;
       frame_reload <= reload_next;
@@ -148,24 +164,43 @@ module tdm_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Frame count
+  logic count_clk;
+
+  clock_gate u_count_gate (
+    .clk(clk),
+    .enable(edge_now & start_next),
+    .test_enable(scan_en),
+    .gated_clk(count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= '0;
       count_loaded <= 1'b0;
-    end else if (edge_now && start_next) begin
+    end else begin
       frame_count <= reload_next ? media_count : frame_count + 32'd1;
       count_loaded <= 1'b1;
     end
   end
 
   // Lane deserializers
+  // They shift only on a detected BCLK edge, about one core cycle in ten.
   logic [31:0] lane_shift [BANKS];
+  logic lane_clk;
+
+  clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(bclk_sample),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
 
   for (genvar lane = 0; lane < BANKS; lane++) begin : g_lane
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge lane_clk or negedge rst_n) begin
       if (!rst_n) begin
         lane_shift[lane] <= '0;
-      end else if (bclk_sample) begin
+      end else begin
         lane_shift[lane] <= {lane_shift[lane][30:0], din_sample[lane]};
       end
     end
@@ -186,11 +221,20 @@ module tdm_in
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic address_clk;
+
+  clock_gate u_address_gate (
+    .clk(clk),
+    .enable(slot_done),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_addr <= '0;
       wr_half <= 1'b0;
-    end else if (slot_done) begin
+    end else begin
       wr_addr <= {frame_count[6:0], bit_count[7:6]};
       wr_half <= bit_count[5];
     end
