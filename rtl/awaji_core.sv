@@ -669,6 +669,7 @@ module awaji_core
   packetizer u_packetizer (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
     .cfg_rx(cfg_rx),

@@ -10,6 +10,7 @@ module packetizer
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            scan_en,
   input  logic                            hold,
   input  logic [G_WIDTH-1:0]              cfg_global,
   input  logic [CONTEXTS*R_WIDTH-1:0]     cfg_rx,
@@ -190,6 +191,7 @@ module packetizer
   logic        start_igmp;
   logic        start_audio;
   logic        frame_starting;
+  logic        start_possible;
   logic [CTX_BITS-1:0] frame_context;
   logic [5:0]  periods_left;
   logic        audio_take;
@@ -201,6 +203,7 @@ module packetizer
   logic        header_last;
   logic        payload_emit;
   logic        payload_last;
+  logic        pairs_done;
   logic        tap_pending;
   logic        frame_tick;
   logic        reload_tick;
@@ -227,9 +230,18 @@ module packetizer
   logic [CTX_BITS-1:0] audio_pointer;
   logic [CONTEXTS-1:0] ctx_queued;
   logic [CONTEXTS-1:0] ctx_fresh;
+  logic [CONTEXTS-1:0] ctx_clear;
   logic [1:0]          ctx_pending [CONTEXTS];
   logic [7:0]          ctx_boundary [CONTEXTS];
   logic                sequence_write;
+  logic                context_clk;
+
+  clock_gate u_context_gate (
+    .clk(clk),
+    .enable(frame_tick | reload_tick | start_possible | (state == SETUP) | (|ctx_clear)),
+    .test_enable(scan_en),
+    .gated_clk(context_clk)
+  );
 
   for (genvar c = 0; c < CONTEXTS; c++) begin : g_context
     logic        armed;
@@ -248,7 +260,10 @@ module packetizer
     assign boundary_base = (armed & ~reload_tick) ? boundary : frame_count[7:0];
     assign boundary_next = boundary_base + {2'b00, ctx_periods[c]};
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // A flush or a disable that still has something to clear
+    assign ctx_clear[c] = (flush & (armed | (pending != 2'd0))) | (~ctx_enable[c] & ~fresh);
+
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         armed <= 1'b0;
         boundary <= '0;
@@ -275,7 +290,7 @@ module packetizer
     end
 
     // Until its first packet after an enable or reset the context sends sequence number 0
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge context_clk or negedge rst_n) begin
       if (!rst_n) begin
         fresh <= 1'b1;
       end else if (!ctx_enable[c]) begin
@@ -340,6 +355,7 @@ module packetizer
   logic [15:0]       igmp_prescale;
   logic [15:0]       igmp_units;
   logic              igmp_enable_seen;
+  logic              prescale_wrap;
   logic              igmp_interval_reached;
   logic              igmp_fire;
   logic              igmp_round;
@@ -354,25 +370,43 @@ module packetizer
   assign igmp_interval_reached = ({1'b0, igmp_units} + 17'd1) == {1'b0, igmp_interval};
   assign igmp_fire = igmp_enable & (~igmp_enable_seen | ((igmp_prescale == 16'hFFFF) & igmp_interval_reached));
 
+  // Prescaler wrap a cycle ahead, high exactly while igmp_prescale is 16'hFFFF
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       igmp_prescale <= '0;
-      igmp_units <= '0;
       igmp_enable_seen <= 1'b0;
+      prescale_wrap <= 1'b0;
     end else begin
       igmp_enable_seen <= igmp_enable;
+      prescale_wrap <= igmp_enable & (igmp_prescale == 16'hFFFE);
       if (!igmp_enable) begin
         igmp_prescale <= '0;
-        igmp_units <= '0;
       end else begin
         igmp_prescale <= igmp_prescale + 16'd1;
-        if (igmp_prescale == 16'hFFFF) begin
-          if (igmp_interval_reached) begin
-            igmp_units <= '0;
-          end else begin
-            igmp_units <= igmp_units + 16'd1;
-          end
-        end
+      end
+    end
+  end
+
+  // Interval count and report scan
+  logic igmp_clk;
+
+  clock_gate u_igmp_gate (
+    .clk(clk),
+    .enable(igmp_round | igmp_ready | (igmp_enable ^ igmp_enable_seen) | prescale_wrap),
+    .test_enable(scan_en),
+    .gated_clk(igmp_clk)
+  );
+
+  always_ff @(posedge igmp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      igmp_units <= '0;
+    end else if (!igmp_enable) begin
+      igmp_units <= '0;
+    end else if (igmp_prescale == 16'hFFFF) begin
+      if (igmp_interval_reached) begin
+        igmp_units <= '0;
+      end else begin
+        igmp_units <= igmp_units + 16'd1;
       end
     end
   end
@@ -393,7 +427,7 @@ module packetizer
   assign igmp_take = start_igmp;
   assign igmp_advance = (igmp_round & ~igmp_ready & ~candidate_valid) | igmp_take;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge igmp_clk or negedge rst_n) begin
     if (!rst_n) begin
       igmp_round <= 1'b0;
       igmp_ready <= 1'b0;
@@ -442,7 +476,16 @@ module packetizer
   // The TAP gets the template memory only while the sequencer holds no header word in it
   assign tap_issue = tap_pending & ((state == IDLE) | (state == PAYLOAD));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic tap_clk;
+
+  clock_gate u_tap_gate (
+    .clk(clk),
+    .enable(tpl_req | tap_req_seen | tap_pending | tap_stage1 | tap_stage2 | tap_read1 | tap_read2 | tpl_ack),
+    .test_enable(scan_en),
+    .gated_clk(tap_clk)
+  );
+
+  always_ff @(posedge tap_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_req_seen <= 1'b0;
       tap_pending <= 1'b0;
@@ -470,10 +513,19 @@ module packetizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_data_clk;
+
+  clock_gate u_read_data_gate (
+    .clk(clk),
+    .enable(tap_read2),
+    .test_enable(scan_en),
+    .gated_clk(read_data_clk)
+  );
+
+  always_ff @(posedge read_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       tpl_rdata <= '0;
-    end else if (tap_read2) begin
+    end else begin
       tpl_rdata <= tpl_dout;
     end
   end
@@ -488,6 +540,10 @@ module packetizer
   // A packet with no enabled port leaves the queue without being built
   assign start_audio = audio_take & (audio_send != 2'b00);
   assign frame_starting = start_delay_req | start_igmp | start_audio;
+
+  // Every cycle a frame can start in, a superset of frame_starting without the
+  // context select, for the gate enables
+  assign start_possible = idle_free & ((delay_req != 2'b00) | igmp_ready | (|ctx_queued));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -513,8 +569,16 @@ module packetizer
   logic [5:0]          frame_channels;
   logic [5:0]          frame_periods;
   logic [31:0]         field_word;
+  logic                frame_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_frame_gate (
+    .clk(clk),
+    .enable(start_possible | (state == SETUP)),
+    .test_enable(scan_en),
+    .gated_clk(frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_kind <= KIND_AUDIO;
       frame_port <= 1'b0;
@@ -565,7 +629,7 @@ module packetizer
   // The oldest queued packet starts (pending + 1) x periods before the boundary, less than
   // 256 frames back, so its timestamp is the frame count with the low byte replaced and a
   // borrow from the upper bits when that byte is above the count's own.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_span <= '0;
       frame_boundary <= '0;
@@ -582,7 +646,7 @@ module packetizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       field_word <= '0;
     end else if (start_delay_req) begin
@@ -609,7 +673,7 @@ module packetizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_sequence <= '0;
     end else if (sequence_capture) begin
@@ -624,7 +688,7 @@ module packetizer
   assign period_bytes = frame_l24 ? ({1'b0, frame_channels, 1'b0} + {2'b00, frame_channels})
                                   : {1'b0, frame_channels, 1'b0};
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       udp_length <= '0;
     end else if (start_audio) begin
@@ -638,7 +702,17 @@ module packetizer
   // Header words are built in the output register itself: a word starts only when the
   // register is empty, side A fills tx_data_a and side B fills tx_data_b, then the word is
   // pushed. The checksum pass uses the same registers without pushing.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sequencer_clk;
+
+  clock_gate u_sequencer_gate (
+    .clk(clk),
+    .enable(start_possible | ((state == IDLE) & (setup_count != 3'd0))
+            | ((state != IDLE) & (state != PAYLOAD)) | ((state == PAYLOAD) & pairs_done)),
+    .test_enable(scan_en),
+    .gated_clk(sequencer_clk)
+  );
+
+  always_ff @(posedge sequencer_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       word_index <= '0;
@@ -806,7 +880,16 @@ module packetizer
   assign add_a = ~mask_a ? 16'h0000 : (sum_low ? tx_data_a[15:0] : tx_data_a[31:16]);
   assign add_b = ~mask_b ? 16'h0000 : (sum_low ? tx_data_b[15:0] : tx_data_b[31:16]);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(start_possible | summing),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_a <= '0;
       sum_b <= '0;
@@ -848,17 +931,26 @@ module packetizer
   logic [1:0]  samples_left;
   logic        sample_odd;
   logic        more_pairs;
+  logic        read_ready;
   logic        read_issue;
-  logic        pairs_done;
+  logic        read_clk;
   logic [47:0] bank_samples;
   logic [23:0] sample_bytes;
 
   assign more_pairs = (periods_left != 6'd0) & (frame_channels != 6'd0);
-  assign read_issue = (state == PAYLOAD) & more_pairs & ~read_stage1 & ~read_stage2
-                    & (samples_left == 2'd0) & ~tdm_wr_valid[read_channel[4:3]];
+  assign read_ready = (state == PAYLOAD) & more_pairs & ~read_stage1 & ~read_stage2
+                    & (samples_left == 2'd0);
+  assign read_issue = read_ready & ~tdm_wr_valid[read_channel[4:3]];
   assign pairs_done = ~more_pairs & ~read_stage1 & ~read_stage2 & (samples_left == 2'd0);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_read_gate (
+    .clk(clk),
+    .enable(start_possible | (state == SETUP) | (state == STEP) | read_ready),
+    .test_enable(scan_en),
+    .gated_clk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_period <= '0;
       periods_left <= '0;
@@ -974,7 +1066,16 @@ module packetizer
   assign payload_emit = (state == PAYLOAD) & emit_ready & tx_free;
   assign payload_last = pairs_done & (pack_count <= 3'd4);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pack_clk;
+
+  clock_gate u_pack_gate (
+    .clk(clk),
+    .enable((state == STEP) | read_stage2 | pack_insert | ((state == PAYLOAD) & tx_free)),
+    .test_enable(scan_en),
+    .gated_clk(pack_clk)
+  );
+
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       samples_left <= '0;
       sample_odd <= 1'b0;
@@ -987,7 +1088,7 @@ module packetizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge pack_clk or negedge rst_n) begin
     if (!rst_n) begin
       pack <= '0;
       pack_count <= '0;
@@ -1010,7 +1111,17 @@ module packetizer
   assign tx_move = tx_valid & ((tx_ready | ~tx_send) == 2'b11);
   assign tx_free = ~tx_valid | tx_move;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic output_clk;
+
+  clock_gate u_output_gate (
+    .clk(clk),
+    .enable((state == CAPTURE_A) | (state == CAPTURE_B) | (state == STEP)
+            | ((state == PAYLOAD) & ~tx_valid) | tx_move),
+    .test_enable(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_data_a <= '0;
       tx_data_b <= '0;
@@ -1026,7 +1137,7 @@ module packetizer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
       tx_valid <= 1'b0;
       tx_first <= 1'b0;
