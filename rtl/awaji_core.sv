@@ -637,6 +637,7 @@ module awaji_core
   tdm_in u_tdm_in (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .cfg_global(cfg_global),
     .tdm_bclk(tdm_bclk),
     .tdm_fsync(tdm_fsync),
@@ -672,6 +673,7 @@ module awaji_core
   packetizer u_packetizer (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
     .cfg_rx(cfg_rx),
