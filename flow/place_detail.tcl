@@ -32,6 +32,10 @@ foreach macro [$block getInsts] {
 puts "read registers moved beside their pins: $moved"
 detailed_placement
 
+# The TDO flop's pad net, as in global placement
+set tdo_net [[[$block findInst u_pad_jtag_tdo] findITerm c2p] getNet]
+$tdo_net setDoNotTouch 1
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

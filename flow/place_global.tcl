@@ -21,6 +21,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
+# The TDO flop moves beside its pad with the clock tree, so placement may not buffer its pad net; a buffer
+# put there now would stand between the flop and the pad after the move. The net is free again for the scan
+# chains.
+set tdo_net [[[ord::get_db_block] findInst u_pad_jtag_tdo] findITerm c2p]
+set tdo_net [$tdo_net getNet]
+$tdo_net setDoNotTouch 1
+
 global_placement -timing_driven -density $place_density
+
+$tdo_net setDoNotTouch 0
 
 save_stage 5_gplace
