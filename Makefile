@@ -138,6 +138,38 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 FINAL_DB := $(FLOW_DIR)/final.odb
 CHECK_NETLIST ?= $(CHECK_DIR)/final.v
 
+# Power at the workload for layout stages, before routing: a window of the bench's workload run on the RTL,
+# dumped, rewritten into the placed netlist's pins and timed on each stage's database
+POWER_DIR := build/power
+POWER_STAGES ?= 7_place 8_cts
+POWER_WINDOW ?= +window_start_us=1600 +window_length_us=200
+POWER_BENCH_SOURCES := tb/workload_activity.vlt tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) \
+  tb/awaji_tb_pkg.sv tb/jtag_host.sv tb/rmii_phy.sv tb/tdm_codec.sv tb/awaji_tb.sv tb/workload_activity_tb.sv
+
+.PHONY: power-estimate
+$(POWER_DIR)/workload_tb: $(POWER_BENCH_SOURCES) $(wildcard tb/*.svh)
+	@mkdir -p $(POWER_DIR)
+	verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+	  --top-module workload_activity_tb --Mdir $(POWER_DIR)/obj -o ../workload_tb $(POWER_BENCH_SOURCES) \
+	  > $(POWER_DIR)/build.log 2>&1 || (tail -20 $(POWER_DIR)/build.log; exit 1)
+
+power-estimate: $(POWER_DIR)/workload_tb
+	@test -s $(FLOW_DIR)/7_place.v || { echo "power-estimate: FAIL (no $(FLOW_DIR)/7_place.v)"; exit 1; }
+	@rm -f $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload_pins.vcd
+	$(POWER_DIR)/workload_tb +test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(POWER_DIR)/workload.vcd $(POWER_WINDOW) \
+	  > $(POWER_DIR)/workload.log 2>&1 || { tail -5 $(POWER_DIR)/workload.log; echo "power-estimate: FAIL (the run stopped)"; exit 1; }
+	@grep -q "^ACTIVITY window ends" $(POWER_DIR)/workload.log || { echo "power-estimate: FAIL (the window was not dumped)"; exit 1; }
+	python3 scripts/vcd_flatten.py $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload_pins.vcd \
+	  --scope workload_activity_tb.bench.dut --netlist $(FLOW_DIR)/7_place.v
+	@rm -f $(POWER_DIR)/workload.vcd
+	@for stage in $(POWER_STAGES); do \
+	  POWER_STAGE=$$stage POWER_VCD=$(POWER_DIR)/workload_pins.vcd POWER_REPORT=$(FLOW_DIR)/power_$$stage.rpt \
+	    CHECK_FLOW_DIR=$(FLOW_DIR) $(RUN_LAYOUT_SCRIPT) scripts/power_estimate.tcl > $(POWER_DIR)/power_$$stage.log 2>&1; \
+	  status=$$?; \
+	  grep -h "^power-estimate" $(FLOW_DIR)/power_$$stage.rpt 2>/dev/null || { tail -5 $(POWER_DIR)/power_$$stage.log; echo "power-estimate: FAIL (no report of $$stage)"; exit 1; }; \
+	  test $$status = 0 || exit 1; \
+	done
+
 # The checks take the layout as it stands and never start the flow
 .PHONY: checks scan-sim reset-sim clock-check sfd-latency ir-mbist check-netlist
 checks: scan-sim reset-sim clock-check sfd-latency ir-mbist mbist-sim
