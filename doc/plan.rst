@@ -127,6 +127,74 @@ transmit side ready and drops the frame (never stalling the other port), the fra
 holds its read side empty, and a handshake's request is taken only once its receiving
 side has left reset and seen the request rise.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 2.1 every register group that loads in few cycles sits behind one clock gate
+of its own, in place of the feedback mux that held it. A group is the registers with one
+load condition: a pipeline stage, a header field, a step of a sequencer, an entry of a
+FIFO, a context's valid map. The gate's enable is that condition or a registered superset
+of it, with the exact condition kept as a mux inside where it is deep. Enables come from
+registers through a few gates, since a gate's clock pin takes the clock up to about 0.9 ns
+ahead of its registers, the insertion of the buffered subtree that it drives. Every
+gate's test enable is ``scan_en``, so shift clocks every flop. The gates of the MBIST
+controller, the collars and the SRAM wrappers open in a memory test by their own steps,
+and stay closed in the functional mode.
+
+These stay on the ungated clock: the wallclock's nanosecond and fraction accumulators,
+the NCO's phase accumulators, registers that load in every cycle of their clock (state
+registers, per-cycle strobes, counters such as the IGMP prescaler and the TDM idle count,
+the RMII dibit stages), synchronizers and reset synchronizers, the TDM input sampling
+flops, the flops that drive pads and the TDO flop. The TDM lane shift registers load on
+each sampled bit-clock edge, one core cycle in about ten, and are gated by that edge.
+
+=====================  =====  ======  ==================================================
+unit                   gates  gated   groups and enables
+                                flops
+=====================  =====  ======  ==================================================
+RMII MACs (each)       27     722     transmit FIFO entries at the write pointer; receive
+                                      outputs on a pop; egress stamp and sent count on
+                                      their toggles; byte counts, transmit sequencer and
+                                      frame start at their RMII strobes
+frame FIFOs (each)     11     119     write and commit pointers, counters and flush
+                                      target on a word, a descriptor or the port
+                                      stopping; read pointer and descriptor stages while
+                                      a frame is read
+receive parser         22     553     word stage while a frame arrives; checksum parts,
+                                      header and PTP fields at their word strobes; ring
+                                      slots at their write; samples while a packet plays
+jitter buffer          22     1,198   sample stages A to C at their advance; bank ports
+                                      and addresses at a burst or a write; header
+                                      arithmetic by sequencer state; one valid map a
+                                      context at its clear, burst or sample end
+playout                18     72      pair owners at the refresh scan of their pair;
+                                      silence masks; burst step
+TDM input              4      180     lane shift at a sampled edge; bit count; frame
+                                      count; slot address
+packetizer             10     447     context, frame, sequencer, checksum, read, pack and
+                                      output stages; IGMP timer; TAP template access
+PTP slave              31     1,027   event fields on a message; egress stamps; operands
+                                      and results by sequencer state; per-port Sync,
+                                      Delay_Req and Delay_Resp times; rate and offset at
+                                      their writes
+media clock NCO        6      186     loader, product, merge and step at a wallclock
+                                      set; media count near its wrap
+MBIST and collars      13     105     run and port switch registers in a test; collar
+                                      range delay and fail flag in test steps
+=====================  =====  ======  ==================================================
+
+Each row counts the gates and flops that the unit adds in release 2.1, from the
+synthesized netlist; the gates of release 2.0 (the configuration ring, the SRAM
+wrappers' read data, playout's wide registers, the receive CDC FIFOs) stay.
+
+A reset needs no enable. ``rst_n``, ``jtag_trst_n`` and each domain's synchronized reset
+clear their registers asynchronously whether the gate is open or not, and after the
+release every enable comes from cleared registers, so each gate stays closed until its
+group's load condition arises. The synchronous clears are part of the enables: a port's
+soft reset opens the gates of that port's frame FIFO counters and pointers (the port
+stops running), disabling PTP opens the servo's gates for one cycle, and the MBIST
+datapath reset clears the datapath through its reset synchronizer like ``rst_n``.
+
 Frame timing
 ------------
 

@@ -510,9 +510,12 @@ seen to flag a bad layout. It takes about half an hour on one core and is no par
 signoff``; it gave no marker on the layouts of runs 28 and 32.
 
 ``make path-classes`` reports a stage's worst ``core_clk`` paths by class, setup at the
-slow corner and hold at the fast one: SRAM reads, SRAM inputs, MBIST, core logic, TDM
-inputs, TDM outputs and registered outputs, over every ``core_clk`` endpoint, with the
-worst core logic path in full. ``PATHS_STAGE`` names the stage. A placed stage is timed
+slow corner and hold at the fast one: SRAM reads, SRAM inputs, MBIST, clock gate
+enables, core logic, TDM inputs, TDM outputs and registered outputs, over every
+``core_clk`` endpoint, with the worst core logic path in full. With the tree built it
+also tables every ``core_clk`` gate: the clock's late arrival at the gate and the mean
+of its registers' arrivals at the slow corner, the lead between them, which the enable
+loses against its data, and the enable's setup slack. ``PATHS_STAGE`` names the stage. A placed stage is timed
 with ideal clocks and wires estimated from placement, and a later one with the tree's
 clocks and its own extraction, or with sign-off's parasitics where ``PATHS_SPEF_DIR``
 names them. It judges nothing and is no part of ``make signoff``, but it fails when it
@@ -574,3 +577,37 @@ A valid bit that reads wrongly only in some cycles is seen only when a burst loo
 in such a cycle, once in 128 periods. Context 3 therefore carries checked streams in the
 ``workload``, ``phase``, ``ptp``, ``mono``, ``window`` and ``mbist`` runs, and in the
 ``window`` run every one of its periods is checked for more than 128 periods in a row.
+
+Power checks
+------------
+
+Three scripts serve the power at the workload, from release 2.1. None is a sign-off
+check: sign-off's ``power_mw`` is the figure that counts.
+
+``make power-table`` (``scripts/power_table.py``) reads sign-off's per-instance power
+report of a layout and that layout's netlist, traces each flop's clock pin through the
+tree's buffers, the clock gates and the clock muxes (at their functional input) to its
+clock pad, and tables the power by class (flops clocked every cycle, flops behind a
+gate, gates, tree cells by level, pads, SRAMs, logic, leakage) and by unit, with each
+unit's flops by clock domain, gated and ungated. It fails on a report without its
+header, a line that does not parse or whose figures are not numbers or do not add up, an
+instance of the netlist without a power line, and a missing file; it was seen to fail
+on a report cut to its first 1,000 lines, on a figure replaced by text and on a missing
+report.
+
+``make power-estimate`` times a stage before routing at the workload's activity. The
+bench's workload run is simulated on the RTL with a 200 us window of its steady traffic
+dumped (``tb/workload_activity_tb.sv``), ``scripts/vcd_flatten.py`` rewrites each bit of
+each register into the output pin of the placed netlist's cell that drives the net of
+the register's name, and ``scripts/power_estimate.tcl`` reads that dump on each stage's
+database at the typical corner and reports the power by group. The timer carries the
+registers' activity through the logic, the clock gates and the tree, so the estimate is
+coarse in the logic, the pads and the SRAMs, whose inputs it takes as independent; it
+is meant to compare layouts, and its difference from sign-off's figure on the same
+layout is stated with each release. The rewrite fails on a dump cut short, a scope that
+the dump lacks, and a dump of which no bit names a net; the estimate fails when under 95%
+of the register outputs carry the dump's activity and when the dump's scope is missing.
+It was seen to fail on a dump cut to 300 kB, on a scope named wrongly, on a dump whose
+top scope was renamed and on one with every tenth register's cell renamed (88.6% of
+register outputs annotated).
+
