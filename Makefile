@@ -379,6 +379,9 @@ RELEASE_1_0_SYNTH := $(RELEASE_1_0_SRC)/build/synth
 RELEASE_1_1_COMMIT_FILE := eco/release-1.1.commit
 RELEASE_1_1_DIR := build/release-1.1
 RELEASE_1_1_SRC := $(RELEASE_1_1_DIR)/src
+RELEASE_2_0_COMMIT_FILE := eco/release-2.0.commit
+RELEASE_2_0_DIR := build/release-2.0
+RELEASE_2_0_SRC := $(RELEASE_2_0_DIR)/src
 
 # A release's make must see none of the variables of this make, whether set here, on the command line or
 # in MAKEFLAGS, since any of them could change its settings. It keeps the rest of the environment, and the
@@ -410,11 +413,17 @@ commit=$$(cat $(2)); \
   fi
 endef
 
-.PHONY: release-1.0 release-1.1
+.PHONY: release-1.0 release-1.1 release-2.0
 release-1.0:
 	@$(call extract_release,1.0,$(RELEASE_1_0_COMMIT_FILE),$(RELEASE_1_0_DIR))
 	@echo "release-1.0: make gds in $(RELEASE_1_0_SRC)"
 	@$(RELEASE_MAKE) $(RELEASE_1_0_SRC) gds
+
+# Release 2.0, the 125 MHz grade before clock gating, is its commit's make gds
+release-2.0:
+	@$(call extract_release,2.0,$(RELEASE_2_0_COMMIT_FILE),$(RELEASE_2_0_DIR))
+	@echo "release-2.0: make gds in $(RELEASE_2_0_SRC)"
+	@$(RELEASE_MAKE) $(RELEASE_2_0_SRC) gds
 
 # Release 1.1 is the fix of review row P17 in metal on release 1.0's layout: its tree holds release 1.0's
 # sources, the fix as patches in eco/ and the script that draws it. Its make release-1.1 rebuilds release 1.0

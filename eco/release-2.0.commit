@@ -1,0 +1,1 @@
+fafa0af00c7ffa549c74dc75c92a173e04a3839e
