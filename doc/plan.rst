@@ -187,13 +187,23 @@ Each row counts the gates and flops that the unit adds in release 2.1, from the
 synthesized netlist; the gates of release 2.0 (the configuration ring, the SRAM
 wrappers' read data, playout's wide registers, the receive CDC FIFOs) stay.
 
-A reset needs no enable. ``rst_n``, ``jtag_trst_n`` and each domain's synchronized reset
-clear their registers asynchronously whether the gate is open or not, and after the
-release every enable comes from cleared registers, so each gate stays closed until its
-group's load condition arises. The synchronous clears are part of the enables: a port's
-soft reset opens the gates of that port's frame FIFO counters and pointers (the port
-stops running), disabling PTP opens the servo's gates for one cycle, and the MBIST
-datapath reset clears the datapath through its reset synchronizer like ``rst_n``.
+Each gate added in release 2.1 is also open while the reset of its registers' domain is
+asserted. Beside the second stage of each reset synchronizer a copy of it, ``gate_stage``,
+drives that domain's ``gates_open``, which is ORed into the enable of every such gate: it
+is high while the domain is in reset and falls on the edge that releases it, so the gate
+passes every clock edge of the reset and none after it. The registers are cleared
+asynchronously in any case. The open gates matter to a simulation that starts with the
+reset already low, where an asynchronous clear happens only on a clock edge, and they cost
+nothing in operation. ``gates_open`` is a register output apart from the reset's own
+buffer tree, so it reaches the gates within their enable budget. Release 2.0's gates load
+their registers before any reader uses them and stay as they were.
+
+After the release every enable comes from cleared registers, so each gate stays closed
+until its group's load condition arises. The synchronous clears are part of the enables:
+a port's soft reset opens the gates of that port's frame FIFO counters and pointers (the
+port stops running), disabling PTP opens the servo's gates for one cycle, and the MBIST
+datapath reset clears the datapath through its own reset synchronizer, whose
+``gates_open`` opens the datapath's gates like ``rst_n``'s.
 
 Frame timing
 ------------

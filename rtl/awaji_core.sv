@@ -48,6 +48,10 @@ module awaji_core
   logic [1:0] port_soft_reset;
   logic datapath_reset;
   logic datapath_rst_n;
+  logic core_gates_open;
+  logic datapath_gates_open;
+  logic [1:0] port_rmii_gates_open;
+  logic [1:0] port_core_gates_open;
 
   clock_reset u_clock_reset (
     .core_clk(core_clk),
@@ -65,7 +69,11 @@ module awaji_core
     .datapath_rst_n(datapath_rst_n),
     .tck_rst_n(tck_rst_n),
     .port_rmii_rst_n(port_rmii_rst_n),
-    .port_core_rst_n(port_core_rst_n)
+    .port_core_rst_n(port_core_rst_n),
+    .core_gates_open(core_gates_open),
+    .datapath_gates_open(datapath_gates_open),
+    .port_rmii_gates_open(port_rmii_gates_open),
+    .port_core_gates_open(port_core_gates_open)
   );
 
   // Configuration and status
@@ -130,6 +138,7 @@ module awaji_core
     .tck_rst_n(tck_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
+    .gates_open(core_gates_open),
     .scan_en(scan_en),
     .tdi(jtag_tdi),
     .ir_config(ir_config),
@@ -179,6 +188,7 @@ module awaji_core
   mbist u_mbist (
     .clk(clk),
     .rst_n(core_rst_n),
+    .gates_open(core_gates_open),
     .scan_en(scan_en),
     .start(mbist_start),
     .group(mbist_group),
@@ -237,6 +247,7 @@ module awaji_core
   ptp_slave u_ptp (
     .clk(clk),
     .rst_n(core_rst_n),
+    .gates_open(core_gates_open),
     .scan_en(scan_en),
     .cfg_global(cfg_global),
     .datapath_reset(datapath_reset),
@@ -276,6 +287,7 @@ module awaji_core
   media_nco u_media_nco (
     .clk(clk),
     .rst_n(core_rst_n),
+    .gates_open(core_gates_open),
     .scan_en(scan_en),
     .wc_set(wc_set),
     .wc_seconds(wc_seconds),
@@ -357,6 +369,7 @@ module awaji_core
     rmii_mac u_mac (
       .rmii_clk(rmii_clk),
       .rmii_rst_n(port_rmii_rst_n[port]),
+      .rmii_gates_open(port_rmii_gates_open[port]),
       .rxd(rmii_rxd[port]),
       .crs_dv(rmii_crs_dv[port]),
       .rx_er(rmii_rx_er[port]),
@@ -365,6 +378,7 @@ module awaji_core
       .stamp_gray(stamp_gray),
       .clk(clk),
       .rst_n(port_core_rst_n[port]),
+      .gates_open(port_core_gates_open[port]),
       .enable(port_enable),
       .scan_en(scan_en),
       .rx_valid(rx_valid[port]),
@@ -391,6 +405,7 @@ module awaji_core
     frame_fifo u_fifo (
       .clk(clk),
       .rst_n(datapath_rst_n),
+      .gates_open(datapath_gates_open),
       .port_rst_n(port_core_rst_n[port]),
       .scan_en(scan_en),
       .in_valid(rx_valid[port]),
@@ -423,6 +438,7 @@ module awaji_core
     ) u_fifo_ram (
       .clk(clk),
       .rst_n(core_rst_n),
+      .gates_open(core_gates_open),
       .scan_en(scan_en),
       .men(fifo_mem_men[port]),
       .wen(fifo_mem_wen[port]),
@@ -473,6 +489,7 @@ module awaji_core
   rx_parser u_rx_parser (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open),
     .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
@@ -540,6 +557,7 @@ module awaji_core
   jitter_buffer u_jitter_buffer (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open),
     .scan_en(scan_en),
     .cfg_rx(cfg_rx),
     .frame_reload(frame_reload),
@@ -580,6 +598,7 @@ module awaji_core
   playout u_playout (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open),
     .scan_en(scan_en),
     .cfg_global(cfg_global),
     .cfg_rx(cfg_rx),
@@ -605,6 +624,7 @@ module awaji_core
     ) u_ram (
       .clk(clk),
       .rst_n(core_rst_n),
+      .gates_open(core_gates_open),
       .scan_en(scan_en),
       .men(jb_men[bank]),
       .wen(jb_wen[bank]),
@@ -637,6 +657,7 @@ module awaji_core
   tdm_in u_tdm_in (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open),
     .scan_en(scan_en),
     .cfg_global(cfg_global),
     .tdm_bclk(tdm_bclk),
@@ -673,6 +694,7 @@ module awaji_core
   packetizer u_packetizer (
     .clk(clk),
     .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open),
     .scan_en(scan_en),
     .hold(core_hold),
     .cfg_global(cfg_global),
@@ -725,6 +747,7 @@ module awaji_core
     ) u_ram (
       .clk(clk),
       .rst_n(core_rst_n),
+      .gates_open(core_gates_open),
       .scan_en(scan_en),
       .men(tb_men[bank]),
       .wen(tb_wen[bank]),
@@ -754,6 +777,7 @@ module awaji_core
   ) u_template_ram (
     .clk(clk),
     .rst_n(core_rst_n),
+    .gates_open(core_gates_open),
     .scan_en(scan_en),
     .men(tpl_men),
     .wen(tpl_wen),

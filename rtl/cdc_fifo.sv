@@ -14,12 +14,14 @@ module cdc_fifo #(
 ) (
   input  logic                 write_clk,
   input  logic                 write_rst_n,
+  input  logic                 write_gates_open,
   input  logic                 write_push,
   input  logic [WIDTH-1:0]     write_data,
   output logic [ADDR_BITS:0]   write_used,
 
   input  logic                 read_clk,
   input  logic                 read_rst_n,
+  input  logic                 read_gates_open,
   input  logic                 read_pop,
   output logic [WIDTH-1:0]     read_data,
   output logic [ADDR_BITS:0]   read_count,
@@ -53,7 +55,7 @@ module cdc_fifo #(
 
     clock_gate u_write_gate (
       .clk(write_clk),
-      .enable(write_push),
+      .enable(write_gates_open | write_push),
       .test_enable(scan_en),
       .gated_clk(write_ptr_clk)
     );
@@ -152,7 +154,7 @@ module cdc_fifo #(
 
   clock_gate u_read_gate (
     .clk(read_clk),
-    .enable(read_pop),
+    .enable(read_gates_open | read_pop),
     .test_enable(scan_en),
     .gated_clk(read_ptr_clk)
   );

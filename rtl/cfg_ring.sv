@@ -10,6 +10,7 @@ module cfg_ring
   input  logic                          tck_rst_n,
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          gates_open,
   input  logic                          scan_en,
   input  logic                          tdi,
   input  logic                          ir_config,
@@ -521,7 +522,7 @@ module cfg_ring
 
   clock_gate u_mbist_start_gate (
     .clk(clk),
-    .enable(mbist_take | mbist_start),
+    .enable(gates_open | (mbist_take | mbist_start)),
     .test_enable(scan_en),
     .gated_clk(mbist_start_clk)
   );

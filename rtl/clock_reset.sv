@@ -15,7 +15,11 @@ module clock_reset (
   output logic       datapath_rst_n,
   output logic       tck_rst_n,
   output logic [1:0] port_rmii_rst_n,
-  output logic [1:0] port_core_rst_n
+  output logic [1:0] port_core_rst_n,
+  output logic       core_gates_open,
+  output logic       datapath_gates_open,
+  output logic [1:0] port_rmii_gates_open,
+  output logic [1:0] port_core_gates_open
 );
 
   assign clk = core_clk;
@@ -40,15 +44,19 @@ module clock_reset (
     .arst_n(rst_n),
     .test_mode(test_mode),
     .test_rst_n(rst_n),
-    .rst_n(core_rst_n)
+    .rst_n(core_rst_n),
+    .gates_open(core_gates_open)
   );
 
-  reset_sync u_tck_reset (
+  reset_sync #(
+    .GATED(1'b0)
+  ) u_tck_reset (
     .clk(tck),
     .arst_n(jtag_trst_n),
     .test_mode(test_mode),
     .test_rst_n(rst_n),
-    .rst_n(tck_rst_n)
+    .rst_n(tck_rst_n),
+    .gates_open()
   );
 
   // The datapath is reset again after a memory test
@@ -61,7 +69,8 @@ module clock_reset (
     .arst_n(datapath_arst_n),
     .test_mode(test_mode),
     .test_rst_n(rst_n),
-    .rst_n(datapath_rst_n)
+    .rst_n(datapath_rst_n),
+    .gates_open(datapath_gates_open)
   );
 
   // A port's soft reset holds its MAC and its side of the frame FIFO
@@ -86,7 +95,8 @@ module clock_reset (
       .arst_n(port_arst_n),
       .test_mode(test_mode),
       .test_rst_n(rst_n),
-      .rst_n(port_rmii_rst_n[port])
+      .rst_n(port_rmii_rst_n[port]),
+      .gates_open(port_rmii_gates_open[port])
     );
 
     reset_sync u_core_side_reset (
@@ -94,7 +104,8 @@ module clock_reset (
       .arst_n(port_arst_n),
       .test_mode(test_mode),
       .test_rst_n(rst_n),
-      .rst_n(port_core_rst_n[port])
+      .rst_n(port_core_rst_n[port]),
+      .gates_open(port_core_gates_open[port])
     );
   end
 

@@ -9,6 +9,7 @@ module frame_fifo
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      gates_open,
   input  logic                      port_rst_n,
   input  logic                      scan_en,
 
@@ -124,7 +125,7 @@ module frame_fifo
 
   clock_gate u_write_gate (
     .clk(clk),
-    .enable(~port_running | word_write | word_overflow),
+    .enable(gates_open | (~port_running | word_write | word_overflow)),
     .test_enable(scan_en),
     .gated_clk(write_clk)
   );
@@ -147,7 +148,7 @@ module frame_fifo
 
   clock_gate u_words_gate (
     .clk(clk),
-    .enable(word_write),
+    .enable(gates_open | word_write),
     .test_enable(scan_en),
     .gated_clk(words_clk)
   );
@@ -165,7 +166,7 @@ module frame_fifo
 
   clock_gate u_commit_gate (
     .clk(clk),
-    .enable(desc_write),
+    .enable(gates_open | desc_write),
     .test_enable(scan_en),
     .gated_clk(commit_clk)
   );
@@ -185,7 +186,7 @@ module frame_fifo
 
   clock_gate u_frames_gate (
     .clk(clk),
-    .enable(~port_running | desc_write),
+    .enable(gates_open | (~port_running | desc_write)),
     .test_enable(scan_en),
     .gated_clk(frames_clk)
   );
@@ -202,7 +203,7 @@ module frame_fifo
 
   clock_gate u_errors_gate (
     .clk(clk),
-    .enable(~port_running | frame_abandoned | frame_bad),
+    .enable(gates_open | (~port_running | frame_abandoned | frame_bad)),
     .test_enable(scan_en),
     .gated_clk(errors_clk)
   );
@@ -219,7 +220,7 @@ module frame_fifo
 
   clock_gate u_overflows_gate (
     .clk(clk),
-    .enable(~port_running | word_overflow),
+    .enable(gates_open | (~port_running | word_overflow)),
     .test_enable(scan_en),
     .gated_clk(overflows_clk)
   );
@@ -350,7 +351,7 @@ module frame_fifo
 
   clock_gate u_flush_gate (
     .clk(clk),
-    .enable(~port_running),
+    .enable(gates_open | (~port_running)),
     .test_enable(scan_en),
     .gated_clk(flush_clk)
   );
@@ -404,7 +405,7 @@ module frame_fifo
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(skip | (read_state != READ_IDLE) | (port_running & (flush_request | (read_ptr != commit_ptr)))),
+    .enable(gates_open | (skip | (read_state != READ_IDLE) | (port_running & (flush_request | (read_ptr != commit_ptr))))),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -454,7 +455,7 @@ module frame_fifo
 
   clock_gate u_length_gate (
     .clk(clk),
-    .enable(read_state == READ_DESC & stage_two_valid),
+    .enable(gates_open | (read_state == READ_DESC & stage_two_valid)),
     .test_enable(scan_en),
     .gated_clk(length_clk)
   );
@@ -469,7 +470,7 @@ module frame_fifo
 
   clock_gate u_end_gate (
     .clk(clk),
-    .enable(read_state == READ_LENGTH),
+    .enable(gates_open | (read_state == READ_LENGTH)),
     .test_enable(scan_en),
     .gated_clk(end_clk)
   );
@@ -487,7 +488,7 @@ module frame_fifo
 
   clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(skip | stage_two_valid | consume),
+    .enable(gates_open | (skip | stage_two_valid | consume)),
     .test_enable(scan_en),
     .gated_clk(pointer_clk)
   );

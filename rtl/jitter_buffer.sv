@@ -10,6 +10,7 @@ module jitter_buffer
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              gates_open,
   input  logic                              scan_en,
   input  logic [CONTEXTS*R_WIDTH-1:0]       cfg_rx,
   input  logic                              frame_reload,
@@ -152,7 +153,7 @@ module jitter_buffer
 
   clock_gate u_stage_a_gate (
     .clk(clk),
-    .enable(smp_valid & smp_ready),
+    .enable(gates_open | (smp_valid & smp_ready)),
     .test_enable(scan_en),
     .gated_clk(stage_a_clk)
   );
@@ -202,7 +203,7 @@ module jitter_buffer
 
   clock_gate u_stage_b_gate (
     .clk(clk),
-    .enable(~sample_stall & a_valid),
+    .enable(gates_open | (~sample_stall & a_valid)),
     .test_enable(scan_en),
     .gated_clk(stage_b_clk)
   );
@@ -252,7 +253,7 @@ module jitter_buffer
 
   clock_gate u_stage_c_gate (
     .clk(clk),
-    .enable(~sample_stall & b_valid),
+    .enable(gates_open | (~sample_stall & b_valid)),
     .test_enable(scan_en),
     .gated_clk(stage_c_clk)
   );
@@ -305,7 +306,7 @@ module jitter_buffer
 
   clock_gate u_upper_gate (
     .clk(clk),
-    .enable(sample_stall),
+    .enable(gates_open | sample_stall),
     .test_enable(scan_en),
     .gated_clk(upper_clk)
   );
@@ -358,7 +359,7 @@ module jitter_buffer
 
   clock_gate u_strobe_gate (
     .clk(clk),
-    .enable(burst_read | write_now | (|mem_men)),
+    .enable(gates_open | (burst_read | write_now | (|mem_men))),
     .test_enable(scan_en),
     .gated_clk(strobe_clk)
   );
@@ -383,7 +384,7 @@ module jitter_buffer
 
     clock_gate u_address_gate (
       .clk(clk),
-      .enable(burst_read | bank_write),
+      .enable(gates_open | (burst_read | bank_write)),
       .test_enable(scan_en),
       .gated_clk(address_clk)
     );
@@ -407,7 +408,7 @@ module jitter_buffer
 
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(write_now),
+    .enable(gates_open | write_now),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
@@ -595,7 +596,7 @@ module jitter_buffer
 
   clock_gate u_header_gate (
     .clk(clk),
-    .enable(header_take | header_busy),
+    .enable(gates_open | (header_take | header_busy)),
     .test_enable(scan_en),
     .gated_clk(header_clk)
   );
@@ -629,7 +630,7 @@ module jitter_buffer
 
   clock_gate u_take_gate (
     .clk(clk),
-    .enable(header_take),
+    .enable(gates_open | header_take),
     .test_enable(scan_en),
     .gated_clk(take_clk)
   );
@@ -650,7 +651,7 @@ module jitter_buffer
 
   clock_gate u_accumulator_gate (
     .clk(clk),
-    .enable(header_take | header_add_adjust | header_add_offset | header_subtract_play | header_resync_negate),
+    .enable(gates_open | (header_take | header_add_adjust | header_add_offset | header_subtract_play | header_resync_negate)),
     .test_enable(scan_en),
     .gated_clk(accumulator_clk)
   );
@@ -667,7 +668,7 @@ module jitter_buffer
 
   clock_gate u_operand_gate (
     .clk(clk),
-    .enable(header_select | header_add_adjust | header_add_offset | header_decide | header_resync_negate),
+    .enable(gates_open | (header_select | header_add_adjust | header_add_offset | header_decide | header_resync_negate)),
     .test_enable(scan_en),
     .gated_clk(operand_clk)
   );
@@ -692,7 +693,7 @@ module jitter_buffer
 
   clock_gate u_delta_gate (
     .clk(clk),
-    .enable(header_add_adjust),
+    .enable(gates_open | header_add_adjust),
     .test_enable(scan_en),
     .gated_clk(delta_clk)
   );
@@ -710,7 +711,7 @@ module jitter_buffer
 
   clock_gate u_merge_gate (
     .clk(clk),
-    .enable(header_add_offset),
+    .enable(gates_open | header_add_offset),
     .test_enable(scan_en),
     .gated_clk(merge_clk)
   );
@@ -735,7 +736,7 @@ module jitter_buffer
 
   clock_gate u_work_gate (
     .clk(clk),
-    .enable(header_select | header_decide),
+    .enable(gates_open | (header_select | header_decide)),
     .test_enable(scan_en),
     .gated_clk(work_clk)
   );
@@ -802,7 +803,7 @@ module jitter_buffer
   // A = A + 64 - d puts the packet's first period 64 periods ahead of P
   clock_gate u_adjust_gate (
     .clk(clk),
-    .enable(header_select | header_resync_add),
+    .enable(gates_open | (header_select | header_resync_add)),
     .test_enable(scan_en),
     .gated_clk(adjust_clk)
   );
@@ -916,7 +917,7 @@ module jitter_buffer
 
     clock_gate u_map_gate (
       .clk(clk),
-      .enable(map_clear | burst_start | (c_valid & c_end & (c_ctx == CTX_BITS'(ctx)))),
+      .enable(gates_open | (map_clear | burst_start | (c_valid & c_end & (c_ctx == CTX_BITS'(ctx))))),
       .test_enable(scan_en),
       .gated_clk(map_clk)
     );

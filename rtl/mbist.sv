@@ -6,6 +6,7 @@
 module mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,
   input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  group,
@@ -98,7 +99,7 @@ module mbist (
 
   clock_gate u_run_gate (
     .clk(clk),
-    .enable(run_enable),
+    .enable(gates_open | run_enable),
     .test_enable(scan_en),
     .gated_clk(run_clk)
   );
@@ -226,7 +227,7 @@ module mbist (
 
   clock_gate u_port_gate (
     .clk(clk),
-    .enable(port_enable),
+    .enable(gates_open | port_enable),
     .test_enable(scan_en),
     .gated_clk(port_clk)
   );

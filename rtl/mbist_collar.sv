@@ -6,6 +6,7 @@ module mbist_collar #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 gates_open,
   input  logic                 scan_en,
   input  logic                 bist_select,
   input  logic                 bist_clear,
@@ -53,7 +54,7 @@ module mbist_collar #(
 
   clock_gate u_collar_gate (
     .clk(clk),
-    .enable(collar_enable),
+    .enable(gates_open | collar_enable),
     .test_enable(scan_en),
     .gated_clk(collar_clk)
   );

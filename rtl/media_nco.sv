@@ -6,6 +6,7 @@
 module media_nco (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gates_open,
   input  logic        scan_en,
   input  logic        wc_set,
   input  logic [31:0] wc_seconds,
@@ -50,7 +51,7 @@ module media_nco (
   // falling edge still gives step_wrap its nonzero reset value.
   clock_gate u_step_gate (
     .clk(clk),
-    .enable((rate_triple[33:28] != step_int) | (step_int == 6'd0)),
+    .enable(gates_open | ((rate_triple[33:28] != step_int) | (step_int == 6'd0))),
     .test_enable(scan_en),
     .gated_clk(step_clk)
   );
@@ -171,7 +172,7 @@ module media_nco (
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(merge | (near_wrap & ~loading)),
+    .enable(gates_open | (merge | (near_wrap & ~loading))),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
@@ -228,7 +229,7 @@ module media_nco (
 
   clock_gate u_set_gate (
     .clk(clk),
-    .enable(wc_set),
+    .enable(gates_open | wc_set),
     .test_enable(scan_en),
     .gated_clk(set_clk)
   );
@@ -245,7 +246,7 @@ module media_nco (
 
   clock_gate u_loader_gate (
     .clk(clk),
-    .enable(wc_set | loading),
+    .enable(gates_open | (wc_set | loading)),
     .test_enable(scan_en),
     .gated_clk(loader_clk)
   );
@@ -299,7 +300,7 @@ module media_nco (
   // Seconds x 375 in the first three divide steps, then the quotient added
   clock_gate u_product_gate (
     .clk(clk),
-    .enable(product_load),
+    .enable(gates_open | product_load),
     .test_enable(scan_en),
     .gated_clk(product_clk)
   );
@@ -314,7 +315,7 @@ module media_nco (
 
   clock_gate u_merge_gate (
     .clk(clk),
-    .enable(~wc_set & (load_state == L_MERGE_PREP)),
+    .enable(gates_open | (~wc_set & (load_state == L_MERGE_PREP))),
     .test_enable(scan_en),
     .gated_clk(merge_clk)
   );

@@ -10,6 +10,7 @@ module packetizer
 (
   input  logic                            clk,
   input  logic                            rst_n,
+  input  logic                            gates_open,
   input  logic                            scan_en,
   input  logic                            hold,
   input  logic [G_WIDTH-1:0]              cfg_global,
@@ -238,7 +239,7 @@ module packetizer
 
   clock_gate u_context_gate (
     .clk(clk),
-    .enable(frame_tick | reload_tick | start_possible | (state == SETUP) | (|ctx_clear)),
+    .enable(gates_open | (frame_tick | reload_tick | start_possible | (state == SETUP) | (|ctx_clear))),
     .test_enable(scan_en),
     .gated_clk(context_clk)
   );
@@ -392,7 +393,7 @@ module packetizer
 
   clock_gate u_igmp_gate (
     .clk(clk),
-    .enable(igmp_round | igmp_ready | (igmp_enable ^ igmp_enable_seen) | prescale_wrap),
+    .enable(gates_open | (igmp_round | igmp_ready | (igmp_enable ^ igmp_enable_seen) | prescale_wrap)),
     .test_enable(scan_en),
     .gated_clk(igmp_clk)
   );
@@ -480,7 +481,7 @@ module packetizer
 
   clock_gate u_tap_gate (
     .clk(clk),
-    .enable(tpl_req | tap_req_seen | tap_pending | tap_stage1 | tap_stage2 | tap_read1 | tap_read2 | tpl_ack),
+    .enable(gates_open | (tpl_req | tap_req_seen | tap_pending | tap_stage1 | tap_stage2 | tap_read1 | tap_read2 | tpl_ack)),
     .test_enable(scan_en),
     .gated_clk(tap_clk)
   );
@@ -517,7 +518,7 @@ module packetizer
 
   clock_gate u_read_data_gate (
     .clk(clk),
-    .enable(tap_read2),
+    .enable(gates_open | tap_read2),
     .test_enable(scan_en),
     .gated_clk(read_data_clk)
   );
@@ -573,7 +574,7 @@ module packetizer
 
   clock_gate u_frame_gate (
     .clk(clk),
-    .enable(start_possible | (state == SETUP)),
+    .enable(gates_open | (start_possible | (state == SETUP))),
     .test_enable(scan_en),
     .gated_clk(frame_clk)
   );
@@ -706,8 +707,8 @@ module packetizer
 
   clock_gate u_sequencer_gate (
     .clk(clk),
-    .enable(start_possible | ((state == IDLE) & (setup_count != 3'd0))
-            | ((state != IDLE) & (state != PAYLOAD)) | ((state == PAYLOAD) & pairs_done)),
+    .enable(gates_open | (start_possible | ((state == IDLE) & (setup_count != 3'd0))
+            | ((state != IDLE) & (state != PAYLOAD)) | ((state == PAYLOAD) & pairs_done))),
     .test_enable(scan_en),
     .gated_clk(sequencer_clk)
   );
@@ -884,7 +885,7 @@ module packetizer
 
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(start_possible | summing),
+    .enable(gates_open | (start_possible | summing)),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -945,7 +946,7 @@ module packetizer
 
   clock_gate u_read_gate (
     .clk(clk),
-    .enable(start_possible | (state == SETUP) | (state == STEP) | read_ready),
+    .enable(gates_open | (start_possible | (state == SETUP) | (state == STEP) | read_ready)),
     .test_enable(scan_en),
     .gated_clk(read_clk)
   );
@@ -1070,7 +1071,7 @@ module packetizer
 
   clock_gate u_pack_gate (
     .clk(clk),
-    .enable((state == STEP) | read_stage2 | pack_insert | ((state == PAYLOAD) & tx_free)),
+    .enable(gates_open | ((state == STEP) | read_stage2 | pack_insert | ((state == PAYLOAD) & tx_free))),
     .test_enable(scan_en),
     .gated_clk(pack_clk)
   );
@@ -1115,8 +1116,8 @@ module packetizer
 
   clock_gate u_output_gate (
     .clk(clk),
-    .enable((state == CAPTURE_A) | (state == CAPTURE_B) | (state == STEP)
-            | ((state == PAYLOAD) & ~tx_valid) | tx_move),
+    .enable(gates_open | ((state == CAPTURE_A) | (state == CAPTURE_B) | (state == STEP)
+            | ((state == PAYLOAD) & ~tx_valid) | tx_move)),
     .test_enable(scan_en),
     .gated_clk(output_clk)
   );

@@ -9,6 +9,7 @@ module playout
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              gates_open,
   input  logic                              scan_en,
   input  logic [G_WIDTH-1:0]                cfg_global,
   input  logic [CONTEXTS*R_WIDTH-1:0]       cfg_rx,
@@ -98,7 +99,7 @@ module playout
 
     clock_gate u_owner_gate (
       .clk(clk),
-      .enable(scan_pair_held == 4'(pair)),
+      .enable(gates_open | (scan_pair_held == 4'(pair))),
       .test_enable(scan_en),
       .gated_clk(owner_clk)
     );
@@ -137,7 +138,7 @@ module playout
 
   clock_gate u_burst_gate (
     .clk(clk),
-    .enable(frame_reload | burst_trigger | burst_active),
+    .enable(gates_open | (frame_reload | burst_trigger | burst_active)),
     .test_enable(scan_en),
     .gated_clk(burst_clk)
   );
@@ -287,7 +288,7 @@ module playout
 
   clock_gate u_mask_gate (
     .clk(clk),
-    .enable(mask_now),
+    .enable(gates_open | mask_now),
     .test_enable(scan_en),
     .gated_clk(mask_clk)
   );

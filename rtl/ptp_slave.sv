@@ -8,6 +8,7 @@ module ptp_slave
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    gates_open,
   input  logic                    scan_en,
   input  logic [G_WIDTH-1:0]      cfg_global,
   input  logic                    datapath_reset,
@@ -322,7 +323,7 @@ module ptp_slave
 
   clock_gate u_event_gate (
     .clk(clk),
-    .enable(msg_valid),
+    .enable(gates_open | msg_valid),
     .test_enable(scan_en),
     .gated_clk(event_clk)
   );
@@ -376,7 +377,7 @@ module ptp_slave
 
     clock_gate u_stamp_gate (
       .clk(clk),
-      .enable(stamp_load),
+      .enable(gates_open | stamp_load),
       .test_enable(scan_en),
       .gated_clk(stamp_clk)
     );
@@ -1071,7 +1072,7 @@ module ptp_slave
 
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(gates_open | busy),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -1090,7 +1091,7 @@ module ptp_slave
 
   clock_gate u_p_seconds_gate (
     .clk(clk),
-    .enable(p_seconds_step),
+    .enable(gates_open | p_seconds_step),
     .test_enable(scan_en),
     .gated_clk(p_seconds_clk)
   );
@@ -1112,7 +1113,7 @@ module ptp_slave
 
   clock_gate u_p_ns_gate (
     .clk(clk),
-    .enable(p_ns_step),
+    .enable(gates_open | p_ns_step),
     .test_enable(scan_en),
     .gated_clk(p_ns_clk)
   );
@@ -1137,7 +1138,7 @@ module ptp_slave
 
   clock_gate u_q_gate (
     .clk(clk),
-    .enable(q_step),
+    .enable(gates_open | q_step),
     .test_enable(scan_en),
     .gated_clk(q_clk)
   );
@@ -1171,7 +1172,7 @@ module ptp_slave
 
   clock_gate u_x_gate (
     .clk(clk),
-    .enable(x_step),
+    .enable(gates_open | x_step),
     .test_enable(scan_en),
     .gated_clk(x_clk)
   );
@@ -1213,7 +1214,7 @@ module ptp_slave
 
   clock_gate u_sequence_gate (
     .clk(clk),
-    .enable(ptp_enable && busy),
+    .enable(gates_open | (ptp_enable && busy)),
     .test_enable(scan_en),
     .gated_clk(sequence_clk)
   );
@@ -1241,7 +1242,7 @@ module ptp_slave
 
   clock_gate u_job_gate (
     .clk(clk),
-    .enable(job_offer),
+    .enable(gates_open | job_offer),
     .test_enable(scan_en),
     .gated_clk(job_clk)
   );
@@ -1274,7 +1275,7 @@ module ptp_slave
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(count_step),
+    .enable(gates_open | count_step),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
@@ -1325,7 +1326,7 @@ module ptp_slave
     // Sync sequence number
     clock_gate u_sequence_number_gate (
       .clk(clk),
-      .enable(sync_capture[port]),
+      .enable(gates_open | sync_capture[port]),
       .test_enable(scan_en),
       .gated_clk(sequence_number_clk)
     );
@@ -1341,7 +1342,7 @@ module ptp_slave
     // Sync time
     clock_gate u_sync_time_gate (
       .clk(clk),
-      .enable(job_here && (state == S_CONVERTED || state == S_PAIR_DONE || state == S_OFFSET)),
+      .enable(gates_open | (job_here && (state == S_CONVERTED || state == S_PAIR_DONE || state == S_OFFSET))),
       .test_enable(scan_en),
       .gated_clk(sync_time_clk)
     );
@@ -1359,7 +1360,7 @@ module ptp_slave
     // Delay_Req time
     clock_gate u_req_time_gate (
       .clk(clk),
-      .enable(job_here && req_write),
+      .enable(gates_open | (job_here && req_write)),
       .test_enable(scan_en),
       .gated_clk(req_time_clk)
     );
@@ -1377,7 +1378,7 @@ module ptp_slave
     // Delay_Resp difference
     clock_gate u_resp_time_gate (
       .clk(clk),
-      .enable(job_here && resp_write),
+      .enable(gates_open | (job_here && resp_write)),
       .test_enable(scan_en),
       .gated_clk(resp_time_clk)
     );
@@ -1395,7 +1396,7 @@ module ptp_slave
     // Mean path delay, averaged with weight 1/4 after the first sample
     clock_gate u_delay_gate (
       .clk(clk),
-      .enable(job_here && (state == S_DELAY_CHECK || state == S_DELAY_DECAY || state == S_DELAY_WRITE)),
+      .enable(gates_open | (job_here && (state == S_DELAY_CHECK || state == S_DELAY_DECAY || state == S_DELAY_WRITE))),
       .test_enable(scan_en),
       .gated_clk(delay_clk)
     );
@@ -1427,7 +1428,7 @@ module ptp_slave
 
   clock_gate u_flag_gate (
     .clk(clk),
-    .enable(flag_step),
+    .enable(gates_open | flag_step),
     .test_enable(scan_en),
     .gated_clk(flag_clk)
   );
@@ -1507,7 +1508,7 @@ module ptp_slave
 
   clock_gate u_integral_gate (
     .clk(clk),
-    .enable(integral_step),
+    .enable(gates_open | integral_step),
     .test_enable(scan_en),
     .gated_clk(integral_clk)
   );
@@ -1535,7 +1536,7 @@ module ptp_slave
 
   clock_gate u_rate_gate (
     .clk(clk),
-    .enable(rate_step),
+    .enable(gates_open | rate_step),
     .test_enable(scan_en),
     .gated_clk(rate_clk)
   );
@@ -1555,7 +1556,7 @@ module ptp_slave
 
   clock_gate u_offset_gate (
     .clk(clk),
-    .enable(offset_step),
+    .enable(gates_open | offset_step),
     .test_enable(scan_en),
     .gated_clk(offset_clk)
   );
@@ -1578,7 +1579,7 @@ module ptp_slave
 
   clock_gate u_loss_gate (
     .clk(clk),
-    .enable(ptp_disabling || prescale_tick || state == S_PAIR_DONE),
+    .enable(gates_open | (ptp_disabling || prescale_tick || state == S_PAIR_DONE)),
     .test_enable(scan_en),
     .gated_clk(loss_clk)
   );
@@ -1645,7 +1646,7 @@ module ptp_slave
     // Delay_Req interval timer, cleared at a Sync
     clock_gate u_ticks_gate (
       .clk(clk),
-      .enable(prescale_tick || sync_capture[port] || (port_clear && |ticks)),
+      .enable(gates_open | (prescale_tick || sync_capture[port] || (port_clear && |ticks))),
       .test_enable(scan_en),
       .gated_clk(ticks_clk)
     );
@@ -1665,7 +1666,7 @@ module ptp_slave
     // Sequence number of the Delay_Req taken
     clock_gate u_req_seq_gate (
       .clk(clk),
-      .enable(delay_req_taken[port]),
+      .enable(gates_open | delay_req_taken[port]),
       .test_enable(scan_en),
       .gated_clk(req_seq_clk)
     );
@@ -1716,7 +1717,7 @@ module ptp_slave
 
   clock_gate u_delay_req_seq_gate (
     .clk(clk),
-    .enable(|(delay_req & delay_req_taken)),
+    .enable(gates_open | (|(delay_req & delay_req_taken))),
     .test_enable(scan_en),
     .gated_clk(delay_req_seq_clk)
   );

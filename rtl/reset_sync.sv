@@ -1,10 +1,13 @@
 // Reset synchronizer: asynchronous assertion, release after two clock edges
-module reset_sync (
+module reset_sync #(
+  parameter bit GATED = 1'b1
+) (
   input  logic clk,
   input  logic arst_n,
   input  logic test_mode,
   input  logic test_rst_n,
-  output logic rst_n
+  output logic rst_n,
+  output logic gates_open
 );
 
   logic first_stage;
@@ -30,6 +33,25 @@ module reset_sync (
       first_stage <= 1'b1;
       second_stage <= first_stage;
     end
+  end
+
+  // Clock gates of the domain stay open while it is in reset and close on the edge that releases
+  // it, so that a gated register takes each clock edge of the reset. A copy of the second stage
+  // drives them, apart from the reset's own tree.
+  if (GATED) begin : g_gates
+    logic gate_stage;
+
+    always_ff @(posedge clk or negedge flop_rst_n) begin
+      if (!flop_rst_n) begin
+        gate_stage <= 1'b0;
+      end else begin
+        gate_stage <= first_stage;
+      end
+    end
+
+    assign gates_open = ~gate_stage;
+  end else begin : g_no_gates
+    assign gates_open = 1'b0;
   end
 
   // Scan needs the reset straight from the pad

@@ -11,6 +11,7 @@ module rmii_mac
   // RMII side
   input  logic                  rmii_clk,
   input  logic                  rmii_rst_n,
+  input  logic                  rmii_gates_open,
   input  logic [1:0]            rxd,
   input  logic                  crs_dv,
   input  logic                  rx_er,
@@ -21,6 +22,7 @@ module rmii_mac
   // Core side
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  gates_open,
   input  logic                  enable,
   input  logic                  scan_en,
 
@@ -317,7 +319,7 @@ module rmii_mac
 
   clock_gate u_rx_byte_gate (
     .clk(rmii_clk),
-    .enable(rx_sfd | rx_byte_done),
+    .enable(rmii_gates_open | (rx_sfd | rx_byte_done)),
     .test_enable(scan_en),
     .gated_clk(rx_byte_clk)
   );
@@ -495,28 +497,28 @@ module rmii_mac
 
   clock_gate u_tx_sequence_gate (
     .clk(rmii_clk),
-    .enable(~tx_gap_idle | tx_waiting),
+    .enable(rmii_gates_open | (~tx_gap_idle | tx_waiting)),
     .test_enable(scan_en),
     .gated_clk(tx_sequence_clk)
   );
 
   clock_gate u_tx_frame_gate (
     .clk(rmii_clk),
-    .enable(tx_frame_enable),
+    .enable(rmii_gates_open | tx_frame_enable),
     .test_enable(scan_en),
     .gated_clk(tx_frame_clk)
   );
 
   clock_gate u_tx_byte_gate (
     .clk(rmii_clk),
-    .enable(tx_frame_enable | (tx_word_enable & tx_byte_end)),
+    .enable(rmii_gates_open | (tx_frame_enable | (tx_word_enable & tx_byte_end))),
     .test_enable(scan_en),
     .gated_clk(tx_byte_clk)
   );
 
   clock_gate u_tx_word_gate (
     .clk(rmii_clk),
-    .enable(tx_word_enable),
+    .enable(rmii_gates_open | tx_word_enable),
     .test_enable(scan_en),
     .gated_clk(tx_word_clk)
   );
@@ -720,11 +722,13 @@ module rmii_mac
   ) u_rx_fifo (
     .write_clk(rmii_clk),
     .write_rst_n(rmii_rst_n),
+    .write_gates_open(rmii_gates_open),
     .write_push(rx_push),
     .write_data(rx_entry),
     .write_used(rx_used),
     .read_clk(clk),
     .read_rst_n(rst_n),
+    .read_gates_open(gates_open),
     .read_pop(rx_pop),
     .read_data(rx_head),
     .read_count(rx_count),
@@ -742,11 +746,13 @@ module rmii_mac
   ) u_tx_fifo (
     .write_clk(clk),
     .write_rst_n(rst_n),
+    .write_gates_open(gates_open),
     .write_push(tx_push),
     .write_data(tx_entry),
     .write_used(tx_used),
     .read_clk(rmii_clk),
     .read_rst_n(rmii_rst_n),
+    .read_gates_open(rmii_gates_open),
     .read_pop(tx_pop),
     .read_data(tx_head),
     .read_count(tx_count),
@@ -777,7 +783,7 @@ module rmii_mac
 
   clock_gate u_rx_output_gate (
     .clk(clk),
-    .enable(rx_pop),
+    .enable(gates_open | rx_pop),
     .test_enable(scan_en),
     .gated_clk(rx_output_clk)
   );
@@ -926,7 +932,7 @@ module rmii_mac
 
   clock_gate u_tx_stamp_copy_gate (
     .clk(clk),
-    .enable(tx_stamp_arrived),
+    .enable(gates_open | tx_stamp_arrived),
     .test_enable(scan_en),
     .gated_clk(tx_stamp_copy_clk)
   );
@@ -941,7 +947,7 @@ module rmii_mac
 
   clock_gate u_tx_frames_gate (
     .clk(clk),
-    .enable(tx_sent_arrived),
+    .enable(gates_open | tx_sent_arrived),
     .test_enable(scan_en),
     .gated_clk(tx_frames_clk)
   );

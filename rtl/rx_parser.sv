@@ -9,6 +9,7 @@ module rx_parser
 (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          gates_open,
   input  logic                          scan_en,
   input  logic                          hold,
   input  logic [G_WIDTH-1:0]            cfg_global,
@@ -236,7 +237,7 @@ module rx_parser
   // Words are taken only outside IDLE, and take itself is too deep for an enable
   clock_gate u_word_gate (
     .clk(clk),
-    .enable(state != IDLE),
+    .enable(gates_open | (state != IDLE)),
     .test_enable(scan_en),
     .gated_clk(word_clk)
   );
@@ -285,7 +286,7 @@ module rx_parser
 
   clock_gate u_descriptor_gate (
     .clk(clk),
-    .enable(a_valid & a_descriptor),
+    .enable(gates_open | (a_valid & a_descriptor)),
     .test_enable(scan_en),
     .gated_clk(descriptor_clk)
   );
@@ -355,7 +356,7 @@ module rx_parser
 
   clock_gate u_part_gate (
     .clk(clk),
-    .enable(take_high | take_low),
+    .enable(gates_open | (take_high | take_low)),
     .test_enable(scan_en),
     .gated_clk(part_clk)
   );
@@ -371,7 +372,7 @@ module rx_parser
   // Frame starts only in DESCRIPTOR
   clock_gate u_sum_gate (
     .clk(clk),
-    .enable(checksum_add | (state == DESCRIPTOR)),
+    .enable(gates_open | (checksum_add | (state == DESCRIPTOR))),
     .test_enable(scan_en),
     .gated_clk(sum_clk)
   );
@@ -388,7 +389,7 @@ module rx_parser
 
   clock_gate u_fold_gate (
     .clk(clk),
-    .enable(checksum_step[1]),
+    .enable(gates_open | checksum_step[1]),
     .test_enable(scan_en),
     .gated_clk(fold_clk)
   );
@@ -483,7 +484,7 @@ module rx_parser
 
   clock_gate u_match_gate (
     .clk(clk),
-    .enable(match_step[0]),
+    .enable(gates_open | match_step[0]),
     .test_enable(scan_en),
     .gated_clk(match_clk)
   );
@@ -504,7 +505,7 @@ module rx_parser
 
   clock_gate u_period_gate (
     .clk(clk),
-    .enable(match_step[1]),
+    .enable(gates_open | match_step[1]),
     .test_enable(scan_en),
     .gated_clk(period_clk)
   );
@@ -553,7 +554,7 @@ module rx_parser
 
   clock_gate u_udp_gate (
     .clk(clk),
-    .enable(at[W_UDP_PORT]),
+    .enable(gates_open | at[W_UDP_PORT]),
     .test_enable(scan_en),
     .gated_clk(udp_clk)
   );
@@ -597,7 +598,7 @@ module rx_parser
   // First body word, RTP or PTP
   clock_gate u_body_gate (
     .clk(clk),
-    .enable(at[W_BODY_FIRST]),
+    .enable(gates_open | at[W_BODY_FIRST]),
     .test_enable(scan_en),
     .gated_clk(body_clk)
   );
@@ -620,7 +621,7 @@ module rx_parser
 
   clock_gate u_sequence_gate (
     .clk(clk),
-    .enable(at[W_BODY_SECOND] & ~is_ptp),
+    .enable(gates_open | (at[W_BODY_SECOND] & ~is_ptp)),
     .test_enable(scan_en),
     .gated_clk(sequence_clk)
   );
@@ -637,7 +638,7 @@ module rx_parser
 
   clock_gate u_timestamp_gate (
     .clk(clk),
-    .enable(at[W_BODY_THIRD] & ~is_ptp),
+    .enable(gates_open | (at[W_BODY_THIRD] & ~is_ptp)),
     .test_enable(scan_en),
     .gated_clk(timestamp_clk)
   );
@@ -679,7 +680,7 @@ module rx_parser
   // Walk steps only on a word, reset only in DESCRIPTOR
   clock_gate u_walk_gate (
     .clk(clk),
-    .enable(a_valid | (state == DESCRIPTOR)),
+    .enable(gates_open | (a_valid | (state == DESCRIPTOR))),
     .test_enable(scan_en),
     .gated_clk(walk_clk)
   );
@@ -811,7 +812,7 @@ module rx_parser
   // One gate per message word
   clock_gate u_correction_gate (
     .clk(clk),
-    .enable(at[W_PTP_CORRECTION] & is_ptp),
+    .enable(gates_open | (at[W_PTP_CORRECTION] & is_ptp)),
     .test_enable(scan_en),
     .gated_clk(correction_clk)
   );
@@ -826,7 +827,7 @@ module rx_parser
 
   clock_gate u_sequence_ptp_gate (
     .clk(clk),
-    .enable(at[W_PTP_SEQ] & is_ptp),
+    .enable(gates_open | (at[W_PTP_SEQ] & is_ptp)),
     .test_enable(scan_en),
     .gated_clk(sequence_ptp_clk)
   );
@@ -841,7 +842,7 @@ module rx_parser
 
   clock_gate u_seconds_gate (
     .clk(clk),
-    .enable(at[W_PTP_SECONDS] & is_ptp),
+    .enable(gates_open | (at[W_PTP_SECONDS] & is_ptp)),
     .test_enable(scan_en),
     .gated_clk(seconds_clk)
   );
@@ -856,7 +857,7 @@ module rx_parser
 
   clock_gate u_ns_gate (
     .clk(clk),
-    .enable(at[W_PTP_NS] & is_ptp),
+    .enable(gates_open | (at[W_PTP_NS] & is_ptp)),
     .test_enable(scan_en),
     .gated_clk(ns_clk)
   );
@@ -873,7 +874,7 @@ module rx_parser
 
   clock_gate u_ns_low_gate (
     .clk(clk),
-    .enable(at[W_PTP_NS_LOW] & is_ptp),
+    .enable(gates_open | (at[W_PTP_NS_LOW] & is_ptp)),
     .test_enable(scan_en),
     .gated_clk(ns_low_clk)
   );
@@ -986,7 +987,7 @@ module rx_parser
 
     clock_gate u_ring_gate (
       .clk(clk),
-      .enable(ring_window & (write_slot == 2'(slot))),
+      .enable(gates_open | (ring_window & (write_slot == 2'(slot)))),
       .test_enable(scan_en),
       .gated_clk(ring_clk[slot])
     );
@@ -1051,7 +1052,7 @@ module rx_parser
   // Payload start needs a word and emit needs running
   clock_gate u_left_gate (
     .clk(clk),
-    .enable(a_valid | running | (accepted & payload_started & ~primed)),
+    .enable(gates_open | (a_valid | running | (accepted & payload_started & ~primed))),
     .test_enable(scan_en),
     .gated_clk(left_clk)
   );
@@ -1136,7 +1137,7 @@ module rx_parser
   // A header is accepted only while hdr_valid, and emit needs running
   clock_gate u_sample_gate (
     .clk(clk),
-    .enable(hdr_valid | running),
+    .enable(gates_open | (hdr_valid | running)),
     .test_enable(scan_en),
     .gated_clk(sample_clk)
   );

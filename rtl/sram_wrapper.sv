@@ -5,6 +5,7 @@ module sram_wrapper #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gates_open,
   input  logic                     scan_en,
 
   // Functional port
@@ -52,6 +53,7 @@ module sram_wrapper #(
   ) u_collar (
     .clk(clk),
     .rst_n(rst_n),
+    .gates_open(gates_open),
     .scan_en(scan_en),
     .bist_select(bist_select),
     .bist_clear(bist_clear),

@@ -9,6 +9,7 @@ module tdm_in
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      gates_open,
   input  logic                      scan_en,
   input  logic [G_WIDTH-1:0]        cfg_global,
   input  logic                      tdm_bclk,
@@ -131,7 +132,7 @@ module tdm_in
 
   clock_gate u_bit_gate (
     .clk(clk),
-    .enable(edge_now),
+    .enable(gates_open | edge_now),
     .test_enable(scan_en),
     .gated_clk(bit_clk)
   );
@@ -169,7 +170,7 @@ module tdm_in
 
   clock_gate u_count_gate (
     .clk(clk),
-    .enable(edge_now & start_next),
+    .enable(gates_open | (edge_now & start_next)),
     .test_enable(scan_en),
     .gated_clk(count_clk)
   );
@@ -191,7 +192,7 @@ module tdm_in
 
   clock_gate u_lane_gate (
     .clk(clk),
-    .enable(bclk_sample),
+    .enable(gates_open | bclk_sample),
     .test_enable(scan_en),
     .gated_clk(lane_clk)
   );
@@ -225,7 +226,7 @@ module tdm_in
 
   clock_gate u_address_gate (
     .clk(clk),
-    .enable(slot_done),
+    .enable(gates_open | slot_done),
     .test_enable(scan_en),
     .gated_clk(address_clk)
   );
