@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Release 2.0, built from this tree and signed off at 125 MHz, then timed at 118 MHz
+# Release 2.1, built from this tree and signed off at 125 MHz, then timed at 118 MHz
 # Every step runs even after a failure; the count of failed steps decides the exit status.
 set -u
 
