@@ -188,13 +188,14 @@ synthesized netlist; the gates of release 2.0 (the configuration ring, the SRAM
 wrappers' read data, playout's wide registers, the receive CDC FIFOs) stay.
 
 Each gate added in release 2.1 is also open while the reset of its registers' domain is
-asserted. Beside the second stage of each reset synchronizer a copy of it, ``gate_stage``,
-drives that domain's ``gates_open``, which is ORed into the enable of every such gate: it
-is high while the domain is in reset and falls on the edge that releases it, so the gate
-passes every clock edge of the reset and none after it. The registers are cleared
+asserted. The second stage of each reset synchronizer, ahead of its test mux, drives that
+domain's ``gates_open`` through an inverter, and ``gates_open`` is ORed into the enable of
+every such gate: it is high while the domain is in reset and falls on the edge that
+releases it, so the gate passes every clock edge of the reset and none after it. The first
+stage still feeds the second alone. The registers are cleared
 asynchronously in any case. The open gates matter to a simulation that starts with the
 reset already low, where an asynchronous clear happens only on a clock edge, and they cost
-nothing in operation. ``gates_open`` is a register output apart from the reset's own
+nothing in operation. ``gates_open`` leaves the second stage apart from the reset's own
 buffer tree, so it reaches the gates within their enable budget. Release 2.0's gates load
 their registers before any reader uses them and stay as they were.
 

@@ -36,20 +36,10 @@ module reset_sync #(
   end
 
   // Clock gates of the domain stay open while it is in reset and close on the edge that releases
-  // it, so that a gated register takes each clock edge of the reset. A copy of the second stage
-  // drives them, apart from the reset's own tree.
+  // it, so that a gated register takes each clock edge of the reset. The second stage drives them
+  // ahead of the test mux, apart from the reset's own tree.
   if (GATED) begin : g_gates
-    logic gate_stage;
-
-    always_ff @(posedge clk or negedge flop_rst_n) begin
-      if (!flop_rst_n) begin
-        gate_stage <= 1'b0;
-      end else begin
-        gate_stage <= first_stage;
-      end
-    end
-
-    assign gates_open = ~gate_stage;
+    assign gates_open = ~second_stage;
   end else begin : g_no_gates
     assign gates_open = 1'b0;
   end
