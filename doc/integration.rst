@@ -451,8 +451,11 @@ handed off with the checks below, and copies none if any fails. Their lines are 
 ===============  ==========================================================================
 check            fails when
 ===============  ==========================================================================
-sign-off record  ``report.json`` is missing, its verdict is not PASS, or its inputs hold no
-                 ``final.def`` with the SHA-256 of ``FLOW_DIR/final.def``
+sign-off record  ``report.json`` is missing, its inputs hold no ``final.def`` with the
+                 SHA-256 of ``FLOW_DIR/final.def``, or its verdict is not PASS. An OPEN
+                 verdict passes only where every open check judges the bench (``bench``,
+                 ``coverage``, ``mutants``) and every other check passed or did not apply;
+                 the line names the open checks
 design           ``*DESIGN`` is not the DEF's design, or the divider is not ``/``
 nets             a routed net of ``final.def`` has no ``D_NET``, a net has two, or a
                  ``D_NET`` names no routed net

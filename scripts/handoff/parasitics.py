@@ -139,6 +139,9 @@ def some(items, count=3):
     return ", ".join(str(item) for item in items[:count]) + (f" and {len(items) - count} more" if len(items) > count else "")
 
 
+BENCH_CHECKS = {"bench", "coverage", "mutants"}
+
+
 def check_record(checks, signoff, layout):
     record = os.path.join(signoff, "report.json")
     if not os.path.isfile(record):
@@ -148,9 +151,20 @@ def check_record(checks, signoff, layout):
         report = json.load(handle)
     ours = digest(layout)
     of_layout = ours in report.get("inputs", {}).values()
-    checks.report("sign-off record", of_layout and report.get("verdict") == "PASS",
-                  f"verdict {report.get('verdict')}, "
-                  + ("signed off this final.def" if of_layout else f"its inputs hold no final.def of digest {ours[:12]}"))
+    verdict = report.get("verdict")
+    # An open verdict serves only where what stands open judges the bench, which the layout does not touch
+    statuses = {name: check.get("status") for name, check in report.get("checks", {}).items()}
+    open_checks = sorted(name for name, status in statuses.items() if status == "open")
+    other = sorted(name for name, status in statuses.items() if status not in ("pass", "open", "n/a"))
+    bench_only = verdict == "OPEN" and open_checks and set(open_checks) <= BENCH_CHECKS and not other
+    detail = f"verdict {verdict}"
+    if verdict == "OPEN":
+        detail += f" (open: {', '.join(open_checks) or 'nothing named'}" + (f"; not passed: {', '.join(other)}" if other else "") + ")"
+    if of_layout:
+        detail += ", signed off this final.def" if verdict == "PASS" else ", extracted from this final.def"
+    else:
+        detail += f", its inputs hold no final.def of digest {ours[:12]}"
+    checks.report("sign-off record", of_layout and (verdict == "PASS" or bench_only), detail)
 
 
 def check_spef(checks, rc, path, design, masters, routed):
