@@ -276,3 +276,48 @@ before the layout work started.
      - Release 1.1's bench at 8.0 ns fails the ``window`` run ("the period 128 ahead was silent 8 times and played 0 times"), since its burst sweep aims at a lead of 414 ns that holds only at 118 MHz. The workload prints -1 cycles from FSYNC to the first output bit, where it prints 0 at 8.4745 ns.
      - Every figure of the bench that depends on the core period is derived from ``+period_ns`` or measured in the run (the verification plan, section Core clock period): the sweep's lead, the PTP loss timeout, the codec's period, the FSYNC figure and the frame count reload after MBIST.
      - ``make bench-periods`` (sign-off's bench check at 7.5, 8.0 and 8.4745 ns, in CI), run 25; the Verilator bench at eleven more periods from 7.6 to 8.5 ns
+
+Findings for release 2.1
+------------------------
+
+The plan of release 2.1, which gates the clocks of the registers that load in few cycles
+to bring the workload's power down, was read for budget faults and for faults at mode
+changes and limits. Rows W1 to W4 and their fixes are in the specification's sections
+Clock gates and Power. They are covered by the whole sign-off runs of release 2.1 (runs 37
+and 38) and by the project's checks named in each row. Row W5 was found by the bench
+started from random register states, before the first sign-off of the gated RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - ID
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - W1
+     - serious
+     - A ``sg13g2_slgcp_1`` driving 8 flops directly: 8 clock pins are 23.5 fF, the gate's rise transition reaches the 150 ps clock slew limit at about 35 fF, so 11 fF (about 77 um) is left for wire. Eight read registers along a 784 um macro edge span about 98 um, 37.7 fF and about 162 ps, before fill.
+     - No gate drives flops directly. Each gate drives a buffered subtree that the tree builder balances through it.
+     - sign-off's electrical and clocks checks on the 2.1 layout (runs 37 and 38); ``make clock-check``, the slew at every clock-tree pin at both corners in every mode
+   * - W2
+     - moderate
+     - A gate over 64 read registers or a 32-bit register drives a subtree, so its clock pin sits up to about 0.9 ns early. An enable taken from logic within about 0.5 ns of the worst path fails setup, and removing the feedback mux gives back only about 0.2 ns.
+     - Enables come from registers or shallow logic, a registered superset with the exact condition kept as a mux where the condition is deep. The enables are a class of their own in ``make path-classes``, and with the tree built it tables each gate's clock arrival against its registers'.
+     - ``make path-classes`` placed and after the tree (run 37: enables +2.118 ns placed and +1.750 ns after the tree, leads 0.208 to 1.072 ns over 237 gates; +1.338 ns setup and +0.181 ns hold on sign-off's parasitics); sign-off's slack in every mode (runs 37 and 38)
+   * - W3
+     - moderate
+     - The per-unit counts of flops clocked every cycle sum to 6,365, not 5,973; the core_clk units hold only about 4,465, fewer than the 4,500 to be gated; the gates' own clock pins were left out. The stated 22 mW saving was about 2.5 mW high.
+     - The saving is derived per clock domain with the gates' own power: about 19.6 mW, about 27 mW in all. The target stays at most 32.5 mW.
+     - sign-off's ``power_mw`` on the 2.1 layout, 16.63 mW in run 37; ``make power-table`` on releases 2.0 and 2.1 (runs 32 and 37)
+   * - W4
+     - moderate
+     - Release 2.0's MBIST IR check ran group 2 at 70.0 mW against the workload's 46.49 mW, so the workload's IR run does not bound the worst static drop.
+     - The claim is dropped. The MBIST IR check is named as the worst static drop and holds each group to 1.6%.
+     - ``make checks`` (``ir-mbist``) on the 2.1 layout, 0.70% at worst in run 37 (runs 37 and 38)
+   * - W5
+     - serious
+     - With the reset low from the start of a simulation, an asynchronous clear happens only on a clock edge. The bench started from random register states (seeds 1 and 2) failed 8 of its 12 runs on the gated RTL, since gated registers kept their start values until their first load; release 2.0's RTL passed.
+     - Every gate added in 2.1 is open while its domain is in reset: the inverted second stage of the domain's reset synchronizer is ORed into its enable, and falls on the releasing edge. A copy of the second stage fed from the first was refused by sign-off's crossing check (run 36).
+     - the bench from random starts, seeds 1 to 3 on the final RTL (seeds 1 to 3 and 5 to 7 on the copy); sign-off's gatesim from three random starts and all ones (runs 37 and 38)

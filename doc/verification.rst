@@ -430,6 +430,33 @@ read back before the ``rst_n`` test differs at ring bit 0. With the RTL of the P
 fixes, sign-off drew the same mutants, and the whole run of that RTL (run 19) caught
 92 as well: 27 of 30 and 19 of 20, with survivors 8, 13, 19 and 94 as above.
 
+The gated RTL of release 2.1 moved the draw, since it holds many new expressions. Run 37
+caught 24 of 30 and 17 of 20, against 26 and 14, so the mutant check stands open in
+``tb/pending``. Two of the survivors are release 2.0's: the MBIST handshake's
+``request_last`` (survivor 6, was 8) and the wallclock's ``low_carry[2]`` (19), and the
+control set again leaves ``burst_step[2]`` in ``fill_now`` (95, was 94). The others are
+new to the draw, and each passed all twelve runs:
+
+=========  ============================================================  ====================================================
+survivor   mutant                                                        what is known
+=========  ============================================================  ====================================================
+4          the jitter buffer's ``merge_last`` never reset                from the bench's zero start it holds its reset value;
+                                                                         no run resets the datapath with a merge pending
+9          the MBIST controller's ``bist_clear`` inverted                the collars' fail flags are cleared when the test
+                                                                         does not ask it, and no run plants a fault
+10         ``!set_done`` stuck at 1 in the PTP servo's ``step_now``      every measurement steps the wallclock instead of
+                                                                         slewing it, which keeps it within the bench's bounds
+15         ``rate_triple[7]`` of the NCO stuck at 0                      a low bit of the rate, whose error stays within
+                                                                         the bench's tolerance on the media clock
+102        ``payload_started`` inverted in its own set (control)         not traced
+103        ``job_from_event`` stuck at 0 as the Sync condition           not traced
+           (control)
+=========  ============================================================  ====================================================
+
+The reasons in the last column come from reading the RTL, not from a run with each
+mutant; survivors 102 and 103 were not traced. A better test would answer each, but the
+bench is locked and an extra bench does not count at a release.
+
 Layout checks
 -------------
 

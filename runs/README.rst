@@ -72,6 +72,10 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 31   cedcedc  ``make signoff-1.1``        0.197     0.000     0.072      -         0    1.332       ``release_2_0_first.rst``
 32   4498b0a  ``make signoff``, record    0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
 33   1600957  ``make signoff``, release   0.181     0.000     0.075      -         0    1.347       ``release_2_0.rst``
+34   d21c935  GDS, gated RTL              0.182     0.000     0.093      -         0    1.240       ``release_2_1.rst``
+35   28f7e1e  2.0 from its commit         0.181     0.000     0.075      -         0    1.347       ``release_2_1.rst``
+36   ef82325  ``make signoff``, record    0.200     0.000     0.077      -         0    1.356       ``release_2_1.rst``
+37   5e175be  ``make signoff``, record    0.182     0.000     0.074      -         0    1.359       ``release_2_1.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records
@@ -83,6 +87,8 @@ These records belong to no single row of the table.
 file                         contents
 ===========================  ====================================================
 ``releases.rst``             Releases, from the RTL freeze to release 2.0
+``power_2_0.rst``            Power at the workload, release 2.0 (run 32), generated
+``power_2_1.rst``            Power at the workload, release 2.1 (run 37), generated
 ``releases_1_0_1_1.rst``     Releases 1.0 and 1.1, their targets and release runs
 ``release_1_0_rebuild.rst``  Rebuild of release 1.0
 ``bench_bringup.rst``        Testbench bring-up on the whole chip

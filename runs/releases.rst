@@ -126,3 +126,155 @@ same figures. An earlier layout of the grade was signed off in runs 29 and 30 (R
 first signed-off layout). The trial and the first layout at 8.0 ns are in Trial at 8.0 ns
 (``trial_125.rst``), the first signed-off layout in Release 2.0, first signed-off layout
 (``release_2_0_first.rst``) and release 2.0 in Release 2.0 (``release_2_0.rst``).
+
+Targets of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+The README held this table while release 2.0 was the current release. Its figures come from
+run 32 (``SIGNOFF_FLAGS=--record make signoff`` at 4498b0a), and run 33 gave the same from a
+clean clone of 1600957.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 34 14
+
+   * - target
+     - specification
+     - result
+     - run, commit
+   * - core clock
+     - 8.0 ns in ``func`` and ``mbist``, 3% setup uncertainty (the grade's limits)
+     - 8.0 ns, 0.24 ns; the bench runs at 8.0 ns
+     - run 32, 4498b0a
+   * - standard cells (logic cells)
+     - about 32,000 first estimated; 42,600 planned from the trial synthesis at ``CONTEXTS`` = 4 (the specification's section Size), at most 64,000
+     - 42,833 in synthesis (45,862 with buffers and ties)
+     - run 32, 4498b0a
+   * - stream contexts
+     - 4 to 12, nearest 32,000 cells
+     - 4
+     - run 4 (trial synthesis), 6634ce5
+   * - core outline, utilization
+     - 1.3:1, 53%, fixed at RTL freeze
+     - 2575.20 x 1980.72 um, 53.10% placed
+     - run 32, 4498b0a
+   * - die area
+     - at most 9,153,601 um2
+     - 9,153,601 um2
+     - run 32, 4498b0a
+   * - sign-off verdict
+     - SIGNOFF PASS
+     - PASS, 29 checks passed, none pending; with ``--release``, 30 passed, record 19 of 19
+     - runs 32 and 33, 4498b0a and 1600957
+   * - core logic before the clock tree
+     - at least +0.3 ns placed (the plan, for the fill's cost)
+     - +0.636 ns, so no RTL change
+     - run 26, 76a9c69
+   * - setup and hold, every mode and corner, extracted
+     - no negative slack
+     - setup +0.181 ns (TDO, func, slow), core_clk +0.488 ns (core logic), hold +0.075 ns (func, mbist and shift, fast)
+     - run 32, 4498b0a
+   * - the same on the filled database (the flow's extraction, fill as grounded metal)
+     - core_clk positive at the slow corner
+     - core_clk +0.319 ns (+0.461 before fill), TDO +0.178 ns, hold +0.085 ns (fast)
+     - run 32, 4498b0a
+   * - SRAM reads (review row G1)
+     - setup and hold met with no logic before the read register and no multicycle path
+     - setup +1.107 ns (slow), hold +1.548 ns (fast); 640 of 640 ``A_DOUT`` pins drive their read register alone
+     - run 32, 4498b0a
+   * - SRAM clock lead (G1)
+     - at least 0.3 ns at the slow corner, at most 1.2 ns at either (stated in the flow's settings)
+     - 0.540 to 0.823 ns slow, 0.213 to 0.332 ns fast, all eleven macros
+     - run 32, 4498b0a
+   * - TDM inputs (G2)
+     - setup and hold of ``tdm_din*``, ``tdm_bclk``, ``tdm_fsync`` at both corners
+     - setup +0.777 ns (slow), hold +0.156 ns (fast), with one delay cell trimmed from each input; +0.777 ns setup on the filled database
+     - run 32, 4498b0a
+   * - registered outputs (G3)
+     - output setup in ``func`` and ``mbist`` at the slow corner
+     - +1.170 ns (``status[0]``) in both modes; +1.131 ns on the filled database
+     - run 32, 4498b0a
+   * - the 2.0 layout at 118 MHz
+     - sign-off's timing checks pass with ``signoff/awaji_chip.toml``
+     - 8 of 8 timing checks pass, setup +0.181 ns, hold +0.075 ns
+     - run 32, 4498b0a
+   * - output ports, the flow's timing against sign-off's
+     - within 2% of the clock period
+     - 204 of 204 figures, at most 0.111 ns apart
+     - run 32, 4498b0a
+   * - hand-off models against sign-off's port slacks
+     - within 2% of the clock period, at every corner
+     - 66 of 66 at each corner, at most 0.005 ns apart; ``jtag_tms`` hold compared at sign-off's own endpoint
+     - run 32, 4498b0a
+   * - clock trees, slow corner, func
+     - (own check)
+     - core_clk insertion 2.61 ns mean, 2.78 ns latest, with the six output flops of the early branch from 1.16 ns; skew 0.24 ns on rmii_clk, 0.47 ns on tck
+     - run 32, 4498b0a
+   * - router violations, DRC, LVS
+     - none, clean, clean
+     - 0, 0, clean
+     - run 32, 4498b0a
+   * - antennas
+     - none
+     - the flow's and sign-off's antenna checks clean; the kit's deck made strict (``make antenna-strict``) 0 markers
+     - run 32, 4498b0a
+   * - metal and active density
+     - the kit's density rules
+     - met (sign-off's DRC with density rules, on the fill of the database); Metal1 to Metal5 at least 29.4% in every 800 um window
+     - run 32, 4498b0a
+   * - power at the workload
+     - about 47 mW planned
+     - 46.5 mW (typical corner)
+     - run 32, 4498b0a
+   * - static IR drop at the workload's power
+     - 1.6%
+     - 0.18% (2.15 mV, VSS)
+     - run 32, 4498b0a
+   * - static IR drop at MBIST group activity
+     - 1.6%
+     - 0.87% at worst (group 2, VSS, 70.0 mW), supply pads as the only sources
+     - run 32, 4498b0a
+   * - SFD to timestamp capture
+     - at most 4 REF_CLK cycles, constant
+     - 2, on both ports over 64 frames each
+     - run 32, 4498b0a
+   * - scan shift on the final netlist
+     - every chain
+     - six chains of 2,141 flops (2,140 in chain 5), 10 lockup latches, at 25 MHz
+     - run 32, 4498b0a
+   * - MBIST on the final netlist
+     - every macro, at 125 MHz
+     - the whole March test of all 11 macros passes; a planted stuck bit fails that macro alone
+     - run 32, 4498b0a
+   * - four-state reset
+     - no unknown control output
+     - none after reset, RTL and final netlist
+     - run 32, 4498b0a
+   * - decap share of free sites
+     - at least 50%
+     - 80.3%
+     - run 32, 4498b0a
+   * - spares
+     - about 1% of instances, every site within 200 um of a whole group
+     - 0.97% (120 groups), 187.2 um
+     - run 32, 4498b0a
+   * - RTL coverage by the bench
+     - 90% of lines and branches
+     - lines 96.9%, branches 95.2%
+     - run 32, 4498b0a
+   * - mutants caught
+     - 26 of 30, and 14 of 20 in control logic
+     - 27 of 30, 19 of 20
+     - run 32, 4498b0a
+   * - receive and transmit channels (workload)
+     - at least 32 each
+     - 32 and 32
+     - run 32, 4498b0a
+   * - FSYNC to first TDM output bit
+     - at most 6 core cycles
+     - 0 (the first bit is out when FSYNC rises)
+     - run 32, 4498b0a
+   * - the bench at core_clk 7.5, 8.0 and 8.4745 ns
+     - every run passes, with its figures right
+     - 12 of 12 runs at each
+     - run 25, 608b320
