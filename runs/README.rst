@@ -96,5 +96,6 @@ file                         contents
 ``pad_capacitance.rst``      Pad net capacitance
 ``handoff_views.rst``        Hand-off views from sign-off's parasitics
 ``final_reports.rst``        Final sign-off reports of run 23, generated
+``final_reports_2_1.rst``    Final sign-off reports of run 37, generated
 ``signoff.csv``              the figures that sign-off's record check compares
 ===========================  ====================================================

@@ -414,10 +414,11 @@ def read_clock_tree(path):
             in_table = False
             continue
         if in_table:
+            # clock, group (tree, or the early branch), corner, sinks, min, mean, max, skew, latest register
             fields = line.split()
-            if mode is None or len(fields) != 8 or not all(NUMBER.match(field) for field in fields[2:7]):
+            if mode is None or len(fields) != 9 or not all(NUMBER.match(field) for field in fields[3:8]):
                 fail(f"{path}: cannot read the clock tree line '{line.strip()}'")
-            trees[mode].append(fields[:7])
+            trees[mode].append(fields[:8])
     if not trees or not verdicts:
         fail(f"{path}: no clock tree table or no verdict line")
     return trees, verdicts
@@ -455,7 +456,7 @@ def clocks_section(report, reports):
         lines += missing_line("clock_tree")
     else:
         rows = [[modes] + row for modes, mode_rows in merged_modes(reports["clock_tree"][0]) for row in mode_rows]
-        lines += table(["mode", "clock", "corner", "sinks", "min", "mean", "max", "skew"], rows)
+        lines += table(["mode", "clock", "group", "corner", "sinks", "min", "mean", "max", "skew"], rows)
         lines += code_block(reports["clock_tree"][1])
     return lines
 
