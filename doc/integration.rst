@@ -352,16 +352,26 @@ core clock for the 2.0 grade, or 118 MHz, which the same die also serves. The ho
 118 MHz (section Clocks). Where a figure of these notes depends on the core period, it is
 given at both grades. Everything else that a board must provide is as for release 1.1.
 
+Release 2.1 is the next base-layer revision of the 125 MHz grade. It gates the clocks of
+the registers that load in few cycles (the specification, section Clock gates), and
+nothing that the pins show changes: the pads, outline, macros, modes, port budgets,
+host registers and their reset values are release 2.0's, and the host writes the same values.
+The workload draws 16.6 mW at the typical corner against 46.5 mW for release 2.0, and a
+memory test group up to 52.6 mW (run 37), so the memory test sets the core supply, about
+44 mA at 1.2 V. In the shift mode ``scan_en`` opens every gate, so every flop shifts; the
+six chains hold 2,142 flops each (2,138 in chain 5), three more than before. Release 2.1 is not signed off: its
+sign-off stands open on the mutant check of the locked bench (the README's open list).
+
 Each release is rebuilt from its own commit, release 1.1 byte for byte as in its release
-run (``runs/release_1_1_rebuild.rst``). The RTL of the repository carries the P17 fix as
-RTL and is release 2.0's. ``make signoff`` builds it, signs it off at 125 MHz and then
+run (``runs/release_1_1_rebuild.rst``) and release 2.0 as in runs 32 and 33 (run 35). The
+RTL of the repository is release 2.1's. ``make signoff`` builds it, signs it off at 125 MHz and then
 runs sign-off's timing checks on the same layout at 118 MHz. ``make signoff-1.1`` rebuilds and signs off release 1.1.
 
 Figures of the last runs
 ------------------------
 
-The figures below are release 1.1's. Release 2.0's are in the README's table of targets
-and in the run record of release 2.0. Each figure names its run and commit, as the
+The figures below are release 1.1's. Release 2.1's are in the README's table of targets,
+release 2.0's in the run record of the releases (``runs/releases.rst``). Each figure names its run and commit, as the
 README's table of targets does. The workload is the testbench's ``workload`` run (32
 channels each way on both ports, PTP running), and power and IR are taken at the typical
 corner.
@@ -402,9 +412,10 @@ Hand-off views
 
 ``make handoff`` builds every view into ``build/handoff/`` from the finished database in
 ``build/flow/`` and from sign-off's folder of that layout, ``build/signoff/awaji_chip_125/``
-for release 2.0, and fails if any view is missing, empty or not of that layout. It follows a
+for releases 2.0 and 2.1, and fails if any view is missing, empty or not of that layout. It follows a
 ``make signoff`` that ends ``SIGNOFF PASS``, which rebuilds the layout and signs it off
-first. Release 2.0's constraints and models are written at the 125 MHz grade. The three
+first, or that ends ``SIGNOFF OPEN`` with only bench checks open, as release 2.1's does.
+The constraints and models of releases 2.0 and 2.1 are written at the 125 MHz grade. The three
 folders are the make variables ``HANDOFF_DIR``, ``FLOW_DIR`` and ``SIGNOFF_DIR``, so a
 layout signed off with another configuration is handed off from that configuration's
 folder. ``make signoff-1.1`` hands off release 1.1 that way, from
