@@ -359,7 +359,8 @@ host registers and their reset values are release 2.0's, and the host writes the
 The workload draws 16.6 mW at the typical corner against 46.5 mW for release 2.0, and a
 memory test group up to 52.6 mW (run 37), so the memory test sets the core supply, about
 44 mA at 1.2 V. In the shift mode ``scan_en`` opens every gate, so every flop shifts; the
-six chains hold 2,142 flops each (2,138 in chain 5), three more than before. Release 2.1 is not signed off: its
+six chains hold 2,142 flops each (2,138 in chain 5), 12,848 in all, three more than in
+release 2.0. Release 2.1 is not signed off: its
 sign-off stands open on the mutant check of the locked bench (the README's open list).
 
 Each release is rebuilt from its own commit, release 1.1 byte for byte as in its release
