@@ -83,6 +83,12 @@ alone (33e5316), ``make handoff`` on run 37's layout passed, the models within 0
 sign-off's port slacks at each corner. The utilization stays in the floorplan check's
 band (52.64%).
 
+Run 39 is ``.ci/run`` with an empty environment in a clean clone of 8a84a38: 8 steps
+passed and none failed in 22 minutes. Sign-off's function checks there ended ``SIGNOFF
+PARTIAL`` with the mutants open as listed, and ``make bench-periods`` passed the bench's
+12 runs at 7.5, 8.0 and 8.4745 ns on the gated RTL. The kit's antenna deck made strict
+(``make antenna-strict``) gave 0 markers in 31 rules on run 37's GDS.
+
 Power
 -----
 

@@ -51,7 +51,7 @@ Release 2.0's table is in [Releases](runs/releases.rst), section Targets of rele
 | hand-off models against sign-off's port slacks | within 2% of the clock period, at every corner | 66 of 66 at each corner, at most 0.006 ns apart; `jtag_tms` hold compared at sign-off's own endpoint | run 37, 5e175be |
 | clock trees, slow corner, func | (own check) | core_clk tree 2.93 ns mean, 3.18 ns latest, skew 1.08 ns over 10,171 registers; the six early-branch flops from 0.97 ns; skew 0.26 ns on rmii_clk, 0.55 ns on tck | run 37, 5e175be |
 | router violations, DRC, LVS | none, clean, clean | 0, 0, clean | run 37, 5e175be |
-| antennas | none | the flow's and sign-off's antenna checks clean | run 37, 5e175be |
+| antennas | none | the flow's and sign-off's antenna checks clean; the kit's deck made strict (`make antenna-strict`) 0 markers in 31 rules | run 37, 5e175be |
 | metal and active density | the kit's density rules | met (sign-off's DRC with density rules); Metal1 to Metal5 at least 29.4% in every 800 um window | run 37, 5e175be |
 | static IR drop at the workload's power | 1.6% | 0.09% (1.06 mV) | run 37, 5e175be |
 | static IR drop at MBIST group activity (W4, the worst static drop) | 1.6% | 0.70% at worst (group 2, VSS, 50.9 mW), supply pads as the only sources | run 37, 5e175be |
@@ -65,6 +65,7 @@ Release 2.0's table is in [Releases](runs/releases.rst), section Targets of rele
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 24 of 30 (open), 17 of 20 | run 37, 5e175be |
 | receive and transmit channels (workload) | at least 32 each | 32 and 32 | run 37, 5e175be |
 | FSYNC to first TDM output bit | at most 6 core cycles | 0 (the first bit is out when FSYNC rises) | run 37, 5e175be |
+| the bench at core_clk 7.5, 8.0 and 8.4745 ns | every run passes, with its figures right | 12 of 12 runs at each (`make bench-periods` in CI) | run 39 (CI), 8a84a38 |
 
 ## Release 2.1
 
@@ -139,7 +140,7 @@ are dynamic mW at the typical corner in the workload run.
   keeps 0.1 ns of hold and a guard of 0.02 ns in the flow, and sign-off's hold check is the
   backstop in every run (+0.166 ns at the fast corner in run 37).
 - The strict antenna deck (`make antenna-strict`) is the kit's deck with the edits that
-  sign-off's notes give. It found nothing on runs 28 and 32 and has not been seen to flag a
+  sign-off's notes give. It found nothing on runs 28, 32 and 37 and has not been seen to flag a
   bad layout. Only the script that reads its report was seen to fail.
 - From random register states (Verilator's random reset, seed 4) the `mono` and `window`
   runs fail on the NCO's start ("mclk_ref rose 443 ns from the media tick"), on release
