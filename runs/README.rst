@@ -76,7 +76,9 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 35   28f7e1e  2.0 from its commit         0.181     0.000     0.075      -         0    1.347       ``release_2_1.rst``
 36   ef82325  ``make signoff``, record    0.200     0.000     0.077      -         0    1.356       ``release_2_1.rst``
 37   5e175be  ``make signoff``, record    0.182     0.000     0.074      -         0    1.359       ``release_2_1.rst``
+38   e53fa39  ``make signoff``, release   0.182     0.000     0.074      -         0    1.359       ``release_2_1.rst``
 39   8a84a38  CI from a clean clone        -         -         -          -         -    -           ``release_2_1.rst``
+40   df5c927  1.0 and 1.1 from commits    0.197     0.000     0.072      -         0    1.332       ``release_2_1.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records

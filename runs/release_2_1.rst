@@ -83,6 +83,22 @@ alone (33e5316), ``make handoff`` on run 37's layout passed, the models within 0
 sign-off's port slacks at each corner. The utilization stays in the floorplan check's
 band (52.64%).
 
+Run 38 is ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of e53fa39 (the
+record's commit; the later commits change documents, the excerpt script and the tools'
+README). It rebuilt run 37's netlist, placed DEF, finished DEF and GDS byte for byte (GDS
+dates aside), passed every own check, the self-test, the port comparison and ``make
+timing-118``, and sign-off ended ``SIGNOFF FAIL awaji_chip_125 (not signed off): 29
+passed; failed: mutants``, with the record check passing 19 of 19 figures within 2%. At a
+release an open item fails, and ``make handoff`` stopped on that verdict as it must; 12
+steps passed and 2 failed. The release bars are therefore not met, and only the mutant
+check stands between them and the layout.
+
+Run 40 is ``make release-1.1`` in a clean clone of df5c927, which rebuilt release 1.0 and
+then release 1.1 from their commits. ``scripts/compare_builds.py`` held them against the
+builds of runs 23 and 24: the synthesized netlists, the patched and finished DEF and both
+GDS equal (7 of 7, GDS dates masked). With run 35, releases 1.0, 1.1 and 2.0 all rebuild
+from their commits.
+
 Run 39 is ``.ci/run`` with an empty environment in a clean clone of 8a84a38: 8 steps
 passed and none failed in 22 minutes. Sign-off's function checks there ended ``SIGNOFF
 PARTIAL`` with the mutants open as listed, and ``make bench-periods`` passed the bench's

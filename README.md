@@ -37,7 +37,7 @@ Release 2.0's table is in [Releases](runs/releases.rst), section Targets of rele
 | standard cells (logic cells) | 42,600 planned at `CONTEXTS` = 4 (the specification's section Size), at most 64,000 | 40,046 in synthesis (42,626 with buffers and ties; sign-off's size check counts 42,666), 282 clock gates | run 37, 5e175be |
 | core outline, utilization | 1.3:1, 53% within 1.5 points, fixed at RTL freeze | 2575.20 x 1980.72 um, 52.64% placed | run 37, 5e175be |
 | die area | at most 9,153,601 um2 | 9,153,601 um2 | run 37, 5e175be |
-| sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the mutant check open in `tb/pending` (24 of 30 caught, 26 needed) | run 37, 5e175be |
+| sign-off verdict | SIGNOFF PASS | OPEN: 28 checks passed, the mutant check open in `tb/pending` (24 of 30 caught, 26 needed); with `--release` FAIL on that check alone, 29 passed, record 19 of 19 | runs 37 and 38, 5e175be and e53fa39 |
 | core logic and gate enables before the clock tree | at least +0.3 ns placed | core logic +0.721 ns, enables +2.118 ns; after the tree +0.404 and +1.750 ns | run 37, 5e175be |
 | setup and hold, every mode and corner, extracted | no negative slack | setup +0.182 ns (TDO, func, slow), core_clk +0.252 ns (`mclk_ref`), recovery +0.314 ns, hold +0.074 ns (func and shift, fast) | run 37, 5e175be |
 | the same on the filled database (the flow's extraction, fill as grounded metal) | core_clk positive at the slow corner | core_clk +0.156 ns (+0.178 before fill), tck +0.168 ns, hold +0.090 ns (fast) | run 37, 5e175be |
@@ -75,7 +75,7 @@ mux (the specification, section Clock gates). Each gate drives a buffered subtre
 enable comes from registers or shallow logic, its test enable is `scan_en`, and the gates
 added in 2.1 stay open while their domain is in reset. The die, pinout, floorplan, macros,
 modes, port budgets, locked limits and the bench are those of release 2.0, and
-`make release-2.0` still rebuilds it. The tables below come from `make power-table` on the
+`make release-2.0` still rebuilds it (run 35), as `make release-1.1` rebuilds releases 1.0 and 1.1 (run 40). The tables below come from `make power-table` on the
 sign-off folders of runs 32 (`runs/power_2_0.rst`) and 37 (`runs/power_2_1.rst`); figures
 are dynamic mW at the typical corner in the workload run.
 
@@ -119,7 +119,9 @@ are dynamic mW at the typical corner in the workload run.
   carry inverted (a survivor of release 2.0 too); each passed all twelve runs. A better
   test is the answer, but the bench is locked and an extra bench does not count at a
   release, so the verdict stays `SIGNOFF OPEN` and the release bars (`--release`) cannot
-  pass. Run 38, `SIGNOFF_FLAGS=--release make signoff` from a clean clone, shows the rest.
+  pass. Run 38, `SIGNOFF_FLAGS=--release make signoff` from a clean clone of e53fa39, rebuilt
+  run 37's layout byte for byte and ended `SIGNOFF FAIL` on the mutant check alone (29
+  passed, record 19 of 19); its `make handoff` stopped on that verdict.
 - tool: sign-off's extraction ignores the metal fill in the DEF, so its timing and IR see
   the database without fill. Extracting with and without the fill gave equal SPEF files
   (`runs/fill_timing.rst`), as did sign-off 1.6d for release 1.1 (`runs/handoff_views.rst`)
