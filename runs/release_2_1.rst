@@ -81,7 +81,12 @@ the memory test on the final netlist and the self-test. The port comparison pass
 the open verdict; with the sign-off record check taking a verdict open on bench checks
 alone (33e5316), ``make handoff`` on run 37's layout passed, the models within 0.006 ns of
 sign-off's port slacks at each corner. The utilization stays in the floorplan check's
-band (52.64%).
+band (52.64%). A reading of run 37's final netlist after the run found 280 of the 282 gates
+driving only buffers or inverters; the collar gates of frame FIFO B's and transmit bank
+3's wrappers drive their three flops directly, which review row W1 forbids. The tree
+builder may leave a clock of ten registers or fewer without a tree. Their slew passed
+sign-off and the clock check, and the row stays open in part until the tree stage buffers
+such a net.
 
 Run 38 is ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of e53fa39 (the
 record's commit; the later commits change documents, the excerpt script and the tools'

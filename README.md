@@ -41,7 +41,7 @@ Release 2.0's table is in [Releases](runs/releases.rst), section Targets of rele
 | core logic and gate enables before the clock tree | at least +0.3 ns placed | core logic +0.721 ns, enables +2.118 ns; after the tree +0.404 and +1.750 ns | run 37, 5e175be |
 | setup and hold, every mode and corner, extracted | no negative slack | setup +0.182 ns (TDO, func, slow), core_clk +0.252 ns (`mclk_ref`), recovery +0.314 ns, hold +0.074 ns (func and shift, fast) | run 37, 5e175be |
 | the same on the filled database (the flow's extraction, fill as grounded metal) | core_clk positive at the slow corner | core_clk +0.156 ns (+0.178 before fill), tck +0.168 ns, hold +0.090 ns (fast) | run 37, 5e175be |
-| clock gates (review rows W1 and W2) | no gate drives flops directly; enables from registers or shallow logic | every gate drives a buffered subtree; registers lead their gate by 0.208 to 1.072 ns (237 core_clk gates); enables +1.338 ns setup, +0.181 ns hold on sign-off's parasitics; clock slew at most 78.6 ps at the registers (typical, limit 150 ps) | run 37, 5e175be |
+| clock gates (review rows W1 and W2) | no gate drives flops directly; enables from registers or shallow logic | 280 of 282 gates drive a buffered subtree, and the collar gates of two SRAM wrappers drive their 3 flops directly (open list); registers lead their gate by 0.208 to 1.072 ns (237 core_clk gates); enables +1.338 ns setup, +0.181 ns hold on sign-off's parasitics; clock slew at most 78.6 ps at the registers (typical, limit 150 ps) | run 37, 5e175be |
 | SRAM reads (G1) | setup and hold met with no logic before the read register and no multicycle path | setup +0.972 ns (slow), hold +1.457 ns (fast); 640 of 640 `A_DOUT` pins drive their read register alone | run 37, 5e175be |
 | SRAM clock lead (G1) | at least 0.3 ns at the slow corner, at most 1.2 ns at either | 0.538 to 0.867 ns slow, 0.219 to 0.349 ns fast, all eleven macros | run 37, 5e175be |
 | TDM inputs (G2) | setup and hold of `tdm_din*`, `tdm_bclk`, `tdm_fsync` at both corners | setup +0.870 ns (slow), hold +0.166 ns (fast) | run 37, 5e175be |
@@ -71,7 +71,7 @@ Release 2.0's table is in [Releases](runs/releases.rst), section Targets of rele
 
 Release 2.1 puts 203 more clock gates into the RTL, one for each register group that
 loads in few cycles, behind the `clock_gate` wrapper and in place of the group's feedback
-mux (the specification, section Clock gates). Each gate drives a buffered subtree, its
+mux (the specification, section Clock gates). Each gate but two drives a buffered subtree, its
 enable comes from registers or shallow logic, its test enable is `scan_en`, and the gates
 added in 2.1 stay open while their domain is in reset. The die, pinout, floorplan, macros,
 modes, port budgets, locked limits and the bench are those of release 2.0, and
@@ -132,6 +132,11 @@ are dynamic mW at the typical corner in the workload run.
   filled-database row, and the hand-off views carry the fill's setup cost as a note. On
   release 2.1 the fill costs core_clk 0.022 ns, which keeps +0.156 ns (release 2.0: 0.142
   ns, keeping +0.319 ns).
+- Review row W1 is met by 280 of the 282 gates. The tree builder left the collar gates of
+  two SRAM wrappers (frame FIFO B and transmit bank 3) driving their three flops with no
+  buffer between, as it may for a clock of ten registers or fewer. Sign-off's clock slew
+  and the clock check passed on them, but the row asks for a buffer; the flow's tree stage
+  is to insert one on any gate's net that reaches a flop directly, in the next layout.
 - The flow's power estimate (`make power-estimate`), which carries the registers' activity
   from an RTL run through the logic, read 26.59 mW on run 37's layout before fill against
   sign-off's 16.63 mW: it overstates the logic (3.80 against 0.71 mW), the flops (8.33
