@@ -49,8 +49,8 @@ pad                   dir   clock           function                            
 ``tdm_fsync``         in    oversampled     TDM frame sync (scan input)                   ignored
 ``tdm_din[3:0]``      in    oversampled     TDM input lanes 0 to 3 (scan inputs)          ignored
 ``tdm_dout[3:0]``     out   ``core_clk``    TDM output lanes 0 to 3 (scan outputs)        0
-``mclk_ref``          out   ``core_clk``    48 kHz media clock reference                  0, then high from the cycle
-                                                                                          after release
+``mclk_ref``          out   ``core_clk``    48 kHz media clock reference                  0, then high from the second
+                                                                                          cycle after release
 ``ptp_pps``           out   ``core_clk``    high for the first 10 ms of each wallclock    0, then high from the cycle
                                             second                                        after release
 ``status[0]``         out   ``core_clk``    PTP locked (scan output)                      0
@@ -779,7 +779,8 @@ three cycles (25 ns) together, and the rest allows for a rate error of up to 200
 over the time from the Sync to the load. The bound holds when the path delay is
 constant across the Sync and the exchange used, and the Follow_Up arrives within
 300 us of its Sync. ``mclk_ref`` then rises within 100 ns of the master's 48 kHz grid,
-after the fixed delay of the media count (two core cycles) and of its own flop.
+after the fixed delay of the media count (two core cycles) and one more core cycle to
+the output flop.
 
 ``status[0]`` and ``S_PTP_LOCKED`` are 1 while PTP is enabled, a set has been made,
 the servo port has not expired, and the last measurement on it, made at least two rate
@@ -793,14 +794,14 @@ Media count, mclk_ref and ptp_pps
 
 The media count is floor(wallclock x 48,000 / 10^9) modulo 2^32, two cycles behind the
 wallclock and exact with no long-term drift. At a wallclock set it stops for 21 cycles
-and is then loaded from the new time. ``mclk_ref`` rises when the media count steps and
-falls half a media period (10.4 us) later, so with PTP locked its rising edges sit on
-the master's 48 kHz grid. ``ptp_pps`` is high while the wallclock's nanoseconds are
-below 10,000,000, whether or not PTP is locked.
+and is then loaded from the new time. ``mclk_ref`` rises one core cycle after the media
+count steps and falls half a media period (10.4 us) later, so with PTP locked its rising
+edges sit on the master's 48 kHz grid. ``ptp_pps`` is high while the wallclock's
+nanoseconds are below 10,000,000, whether or not PTP is locked.
 
 After ``rst_n`` the wallclock and the media count are 0 and stand still until
-``G_NOMINAL_RATE`` is written, so ``mclk_ref`` and ``ptp_pps`` are high from the cycle
-after release until the clock has run 10.4 us and 10 ms.
+``G_NOMINAL_RATE`` is written. ``ptp_pps`` is then high from the cycle after release and
+``mclk_ref`` from the second, until the clock has run 10 ms and 10.4 us.
 
 Memory test
 -----------

@@ -418,7 +418,11 @@ from the wallclock by up to 0.57 ppm (one sample in 36 s) and never be corrected
 the NCO accumulates three times the wallclock's increment, with its full fraction,
 modulo 62,500 ns, and steps the count at each wrap. At every wallclock set the count and
 this phase are loaded together from the wallclock. ``mclk_ref`` is high for the first
-half of each media period.
+half of each media period. The compare of the phase with half the period is registered
+in the core, and the output flop beside the pad only copies it, so ``mclk_ref`` rises one
+core cycle after the count steps. That flop is clocked about 2 ns ahead of the core
+registers (section Registered outputs), and in run 37 the compare ahead of it left only
++0.251 ns at the slow corner.
 
 Test and configuration
 ----------------------

@@ -153,6 +153,7 @@ module media_nco (
   logic [15:0] phase_next;
   logic [31:0] count_base;
   logic [31:0] count_step;
+  logic        mclk_level;
 
   assign frac_sum = {1'b0, frac_phase} + {1'b0, rate_triple[27:0]};
   assign increment = merge ? merge_int : {11'd0, step_int};
@@ -191,6 +192,7 @@ module media_nco (
       frac_carry <= 1'b0;
       phase <= '0;
       media_tick <= 1'b0;
+      mclk_level <= 1'b0;
       mclk_ref <= 1'b0;
     end else begin
       if (wc_set) begin
@@ -209,10 +211,14 @@ module media_nco (
 
       if (!loading || merge) begin
         media_tick <= wrap;
-        mclk_ref <= phase_next < HALF_PERIOD;
+        mclk_level <= phase_next < HALF_PERIOD;
       end else begin
         media_tick <= 1'b0;
       end
+
+      // The output flop beside the pad takes an early branch of the clock and only copies the level,
+      // whose compare then has a whole cycle on the ordinary tree
+      mclk_ref <= mclk_level;
     end
   end
 

@@ -84,7 +84,7 @@ load_ff = 10000
 # Status, PPS and the media reference leave from flops beside their pads on an early branch of core_clk,
 # about 1 ns ahead of the tree, since their pads take 4.5 ns of the cycle into the board's load
 [[timing.offset]]
-name = ["u_core.u_status_pins.status[*]$_DFF_PN0_", "u_core.u_ptp.pps$_DFF_PN0_", "u_core.u_media_nco.mclk_ref$_DFFE_PN0P_"]
+name = ["u_core.u_status_pins.status[*]$_DFF_PN0_", "u_core.u_ptp.pps$_DFF_PN0_", "u_core.u_media_nco.mclk_ref$_DFF_PN0_"]
 reason = "registered outputs with no budget of their own, clocked from an early branch beside their pads for pin timing"
 
 # The output pads state limits of about 2 pF and 1.2 ns, below any board
