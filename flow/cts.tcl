@@ -216,6 +216,46 @@ foreach group $groups {
   set count [early_branch $clock_root $group $name]
   append branch_report "$name: $count buffers to [lmap flop $group { string map {\\ {}} [$flop getName] }]\n"
 }
+
+# Clock pins of flops, latches and macros that a clock gate's own output net reaches, as pairs of gate
+# and pins. A macro counts with every pin there, since its A_BIST_CLK is no register clock but must stay
+# on A_CLK's net.
+proc gate_clock_pins {} {
+  set found {}
+  foreach gate [get_cells -filter "is_clock_gate == true" *] {
+    foreach output [get_pins -of_objects $gate -filter "direction == output"] {
+      set net [get_nets -of_objects $output]
+      if {$net eq "NULL" || $net eq ""} continue
+      set pins {}
+      foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+        if {[get_property $pin is_register_clock] || [get_property [get_cells -of_objects $pin] is_macro]} {
+          lappend pins $pin
+        }
+      }
+      if {[llength $pins]} {
+        lappend found $gate $pins
+      }
+    }
+  }
+  return $found
+}
+
+# Gate buffers. The tree builder may wire a gate with ten registers or fewer straight to their clock
+# pins. Such pins move behind a buffer of their own, at most a cluster's worth each, so that every
+# gate drives a buffered subtree.
+set gate_count [llength [get_cells -filter "is_clock_gate == true" *]]
+set direct_gates 0
+set gate_report ""
+foreach {gate pins} [gate_clock_pins] {
+  incr direct_gates
+  for {set first 0} {$first < [llength $pins]} {incr first $cts_cluster_size} {
+    set group [lrange $pins $first [expr {$first + $cts_cluster_size - 1}]]
+    set buffer [insert_buffer -buffer_cell $gate_buffer -load_pins $group -buffer_name gate_buffer -net_name gate_clock]
+    [[[[ord::get_db_block] findInst [get_full_name $buffer]] findITerm X] getNet] setSigType CLOCK
+    append gate_report "[get_full_name $gate]: [get_full_name $buffer] to [llength $group] clock pins\n"
+  }
+}
+set gate_report "$gate_count clock gates, $direct_gates drove clock pins directly\n$gate_report"
 detailed_placement
 global_connect
 
@@ -274,6 +314,12 @@ foreach macro [$block getInsts] {
       }
       set inverted [expr {$inverted ^ [string match sg13g2_inv_* $cell]}]
       set net [[$driver findITerm A] getNet]
+
+      # A gate's own net keeps its buffers alone, so the macro stops below it
+      if {[get_property [get_cells [[[net_driver $net] getInst] getName]] is_clock_gate]} {
+        set net ""
+        break
+      }
       if {!$inverted && [llength [$net getITerms]] + [llength $clock_pins] <= 9} break
     }
     if {$net eq ""} break
@@ -300,6 +346,7 @@ foreach macro [$block getInsts] {
     [expr {$read_clock - $macro_clock}]]
 }
 puts $branch_report
+puts $gate_report
 puts $lead_report
 
 time_with_tree
@@ -342,10 +389,20 @@ with_output_to_variable tdo_path {
 }
 with_output_to_variable area { report_design_area }
 set summary "Tree before repair\n$tree_clocks\n$tree_timing\nAfter repair\n[clock_summary]\n[timing_summary]"
-append summary "\n$read_report\nSRAM clock lead, slow corner, before repair\n$lead_report\nEarly branches\n$branch_report\n$area"
+append summary "\n$read_report\nSRAM clock lead, slow corner, before repair\n$lead_report\nEarly branches\n$branch_report"
+append summary "\nGate buffers\n$gate_report\n$area"
 write_report cts_summary.rpt $summary
 write_report cts_tdo.rpt $tdo_path
 puts $summary
 puts $tdo_path
+
+# Every gate still drives buffers alone after the repairs
+set direct {}
+foreach {gate pins} [gate_clock_pins] {
+  lappend direct "[get_full_name $gate] ([llength $pins] pins)"
+}
+if {[llength $direct]} {
+  error "clock gates drive clock pins with no buffer between: [join $direct {, }]"
+}
 
 save_stage 8_cts

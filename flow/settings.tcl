@@ -108,6 +108,9 @@ set scan_flop_cell sg13g2_sdfrbp_1
 # no limit on the distance between its buffers: at 150, 200 and 300 um the trees came out 2 to 4.5 times
 # as deep, with their latest registers 0.6 to 2.1 ns later.
 set cts_cluster_size 8
+# Buffer between a clock gate and the clock pins that the tree builder leaves on the gate's own net, the
+# cell that the tree itself takes most often for a leaf buffer of three or four registers
+set gate_buffer sg13g2_buf_2
 # Outputs whose flops stand beside their pads, clocked from an early branch of core_clk that runs from the
 # clock pad to them through a buffer about every 700 um. At 300 um each buffer added 0.155 ns, most of it
 # the cell's own delay, so fewer and further apart come out earlier.
