@@ -203,13 +203,18 @@ reset-sim: check-netlist
 	python3 scripts/reset_check.py --log rtl=$(CHECK_DIR)/reset_rtl.log --log netlist=$(CHECK_DIR)/reset_netlist.log \
 	  --report $(CHECK_DIR)/reset.rpt
 
-# Every mode at the slow and fast corners; each mode's constraints decide whether clock slew is limited
+# Every mode at the slow and fast corners; each mode's constraints decide whether clock slew is limited.
+# CLOCK_CHECK_STAGE=8_cts checks the clock tree stage's database on placement estimates instead, best with
+# CHECK_DIR pointing elsewhere.
+CLOCK_CHECK_STAGE ?= final
 clock-check:
 	@mkdir -p $(CHECK_DIR)
-	@test -s $(FINAL_DB) && test -s $(FLOW_DIR)/11_finish.spef || { echo "clock-check: FAIL (no finished database)"; exit 1; }
+	@test -s $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb || { echo "clock-check: FAIL (no $(FLOW_DIR)/$(CLOCK_CHECK_STAGE).odb)"; exit 1; }
+	@test $(CLOCK_CHECK_STAGE) != final || test -s $(FLOW_DIR)/11_finish.spef || { echo "clock-check: FAIL (no finished parasitics)"; exit 1; }
 	@status=0; for mode in func shift mbist; do \
 	  rm -f $(CHECK_DIR)/clock_$$mode.rpt; \
 	  CHECK_MODE=$$mode CHECK_SDC=constraints/$$mode.sdc CHECK_REPORT=$(CHECK_DIR)/clock_$$mode.rpt CHECK_FLOW_DIR=$(FLOW_DIR) \
+	    CHECK_STAGE=$(CLOCK_CHECK_STAGE) \
 	    $(RUN_LAYOUT_SCRIPT) scripts/clock_check.tcl > $(CHECK_DIR)/clock_$$mode.log 2>&1 || status=1; \
 	  test -s $(CHECK_DIR)/clock_$$mode.rpt || { tail -5 $(CHECK_DIR)/clock_$$mode.log; status=1; }; \
 	  grep -h "^clock-check" $(CHECK_DIR)/clock_$$mode.rpt 2>/dev/null || echo "clock-check $$mode: FAIL (no report)"; \

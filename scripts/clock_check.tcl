@@ -1,5 +1,5 @@
 # Clock trees of the finished design in one mode: insertion delay and skew at the registers, the slew at
-# every pin of each tree and the SRAM clock lead, at the slow and fast corners
+# every pin of each tree, the loads of the clock gates and the SRAM clock lead, at the slow and fast corners
 
 source flow/load.tcl
 source flow/clocked.tcl
@@ -14,13 +14,33 @@ set sdc_files $::env(CHECK_SDC)
 set report_file $::env(CHECK_REPORT)
 set corners {slow fast}
 
+# The finished database on its extraction, or with CHECK_STAGE a stage before routing on placement
+# estimates
+set stage final
+if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) ne ""} {
+  set stage $::env(CHECK_STAGE)
+}
+
 read_corners
-read_db $build/final.odb
+read_db $build/$stage.odb
+
+# A self-test case may edit the database in memory before it is timed
+if {[info exists ::env(CHECK_EDIT)]} {
+  source $::env(CHECK_EDIT)
+}
+
 foreach file $sdc_files {
   read_sdc $file
 }
 set_propagated_clock [all_clocks]
-read_corner_parasitics 11_finish
+if {$stage eq "final"} {
+  read_corner_parasitics 11_finish
+  set parasitics "$build/11_finish.spef scaled for each corner"
+} else {
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement estimates"
+}
 
 # Slew limits on clock paths, read from the constraints themselves and from the files they source
 proc sdc_lines {file} {
@@ -135,7 +155,7 @@ proc register_arrival {pin clock scene half_period} {
   return ""
 }
 
-set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/final.odb with $build/11_finish.spef scaled for each corner\n\n"
+set text "Clock trees in mode $mode ([join $sdc_files {, }]) on $build/$stage.odb with $parasitics\n\n"
 append text "Insertion delay is the late arrival of the active edge at each register's clock pin, with the\n"
 append text "constraints' derates; skew is the spread of those arrivals (latest less earliest).\n\n"
 append text "The output flops that the flow clocks from an early branch ahead of the tree form a group of their\n"
@@ -258,13 +278,51 @@ if {[llength $faults]} {
   append text "\n[llength $faults] clock pins over their slew limit:\n[join [lrange $faults 0 49] \n]\n"
 }
 
-# SRAM clock lead
-# Each macro's A_CLK takes core_clk ahead of its read registers, the flops whose D pins its A_DOUT pins
-# drive with nothing else on the net. Registers behind a buffer are timed as well, though the buffer fails.
+# Clock gates and their loads
 proc plain_name {name} {
   string map {\\ {}} $name
 }
 
+set register_clocks [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set register_clocks [get_full_name $pin] 1
+}
+set gate_count 0
+set gate_faults {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    lappend gate_faults "clock gate [plain_name [$inst getName]] has no output net"
+    continue
+  }
+  set direct {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} continue
+    set name "[plain_name [[$load getInst] getName]]/[[$load getMTerm] getName]"
+    if {[dict exists $register_clocks $name] || [[[$load getInst] getMaster] isBlock]} {
+      lappend direct $name
+    }
+  }
+  if {[llength $direct]} {
+    lappend gate_faults "clock gate [plain_name [$inst getName]] drives [llength $direct] clock pins with no buffer between: [join $direct {, }]"
+  }
+}
+if {!$gate_count} {
+  lappend gate_faults "no clock gate (sg13g2_slgcp_*) in the design"
+}
+append text "\nClock gates\n"
+append text "Every clock gate must drive buffers or inverters alone, never the clock pin of a flop, a latch or a\n"
+append text "macro on its own output net.\n\n"
+append text "$gate_count clock gates, [llength $gate_faults] of them driving clock pins with no buffer between\n"
+if {[llength $gate_faults]} {
+  append text "[join $gate_faults \n]\n"
+}
+
+# SRAM clock lead
+# Each macro's A_CLK takes core_clk ahead of its read registers, the flops whose D pins its A_DOUT pins
+# drive with nothing else on the net. Registers behind a buffer are timed as well, though the buffer fails.
 set sram_faults {}
 foreach setting {sram_clock_lead_min sram_clock_lead_max} {
   if {![info exists $setting] || ![string is double -strict [set $setting]]} {
@@ -452,7 +510,7 @@ if {"core_clk" ni [lmap clock [all_clocks] { get_full_name $clock }]} {
   }
 }
 
-if {[llength $faults] || [llength $sram_faults]} {
+if {[llength $faults] || [llength $gate_faults] || [llength $sram_faults]} {
   append text "\nclock-check $mode: FAIL\n"
 } else {
   append text "\nclock-check $mode: PASS\n"
@@ -464,6 +522,9 @@ puts $text
 set counts {}
 if {[llength $faults]} {
   lappend counts "[llength $faults] clock pins over their slew limit"
+}
+if {[llength $gate_faults]} {
+  lappend counts "[llength $gate_faults] clock gates driving clock pins with no buffer between"
 }
 if {[llength $sram_faults]} {
   lappend counts "[llength $sram_faults] SRAM clock lead faults"

@@ -115,8 +115,9 @@ def prepared_scan(settings):
 
 # The layout script reads build/flow and writes its scaled parasitics there, relative to where it runs. It
 # therefore runs in a folder of its own whose build/flow links to the real database and SPEF, and the
-# scaled copies are written beside those links, never into the real folder.
-def clock_command(settings, run_dir, extra_constraints):
+# scaled copies are written beside those links, never into the real folder. A database edit is sourced by
+# the check right after it reads the database, and nothing is written back.
+def clock_command(settings, run_dir, extra_constraints, edit=None):
     if not settings.layout_script:
         raise CaseError("no command for the layout script")
     flow_dir = run_dir / "run" / "build" / "flow"
@@ -130,6 +131,8 @@ def clock_command(settings, run_dir, extra_constraints):
     # whatever layout they edit
     environment = {"CHECK_MODE": "func", "CHECK_SDC": constraints, "CHECK_REPORT": str(run_dir / "clock_func.rpt"),
                    "CORE_GRADE": "125"}
+    if edit:
+        environment["CHECK_EDIT"] = str(edit)
     return shlex.split(settings.layout_script) + ["scripts/clock_check.tcl"], environment, run_dir / "run"
 
 
@@ -157,7 +160,7 @@ def run_check(check, settings, run_dir, checked, extra_constraints=()):
     elif check == "sfd-latency":
         command = ["python3", "scripts/sfd_latency.py", str(checked), "--report", str(run_dir / "sfd_latency.rpt")]
     elif check == "clock-check":
-        command, environment, work_dir = clock_command(settings, run_dir, extra_constraints)
+        command, environment, work_dir = clock_command(settings, run_dir, extra_constraints, checked)
     else:
         raise CaseError(f"no rule for the check {check}")
     return run(command, run_dir / "check.log", work_dir, environment)
@@ -191,6 +194,9 @@ def run_case(check, recipe, settings):
     elif check == "clock-check" and recipe.suffix == ".sdc":
         extra_constraints.append(run_dir / recipe.name)
         shutil.copyfile(recipe, extra_constraints[0])
+    elif check == "clock-check" and recipe.suffix == ".tcl":
+        bad = run_dir / recipe.name
+        shutil.copyfile(recipe, bad)
     else:
         raise CaseError(f"no rule for a {recipe.suffix} case of {check}")
 
