@@ -299,8 +299,8 @@ started from random register states, before the first sign-off of the gated RTL.
    * - W1
      - serious
      - A ``sg13g2_slgcp_1`` driving 8 flops directly: 8 clock pins are 23.5 fF, the gate's rise transition reaches the 150 ps clock slew limit at about 35 fF, so 11 fF (about 77 um) is left for wire. Eight read registers along a 784 um macro edge span about 98 um, 37.7 fF and about 162 ps, before fill.
-     - No gate drives flops directly. Each gate drives a buffered subtree that the tree builder balances through it.
-     - open in part: 280 of 282 gates drive a buffered subtree in run 37, and the collar gates of two SRAM wrappers drive their three flops directly (the README's open list); sign-off's electrical and clocks checks pass on the 2.1 layout (runs 37 and 38), as does ``make clock-check``, the slew at every clock-tree pin at both corners in every mode
+     - No gate drives flops directly. Each gate drives a buffered subtree that the tree builder balances through it. Where the tree builder leaves a gate on its registers' clock pins, the clock tree stage puts a clock buffer between them, and it stops if any gate still drives a flop, latch or macro clock pin after its repairs. ``make clock-check`` fails on such a direct drive, and was seen failing on run 37's netlist, on the collar gates of frame FIFO B and transmit bank 3.
+     - open in part: 280 of 282 gates drive a buffered subtree in run 37, and the collar gates of two SRAM wrappers drive their three flops directly (the README's open list); sign-off's electrical and clocks checks pass on the 2.1 layout (runs 37 and 38), as does the slew part of ``make clock-check`` at every clock-tree pin at both corners in every mode
    * - W2
      - moderate
      - A gate over 64 read registers or a 32-bit register drives a subtree, so its clock pin sits up to about 0.9 ns early. An enable taken from logic within about 0.5 ns of the worst path fails setup, and removing the feedback mux gives back only about 0.2 ns.

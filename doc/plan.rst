@@ -141,6 +141,15 @@ gate's test enable is ``scan_en``, so shift clocks every flop. The gates of the 
 controller, the collars and the SRAM wrappers open in a memory test by their own steps,
 and stay closed in the functional mode.
 
+Every gate drives a buffered subtree and never a clock pin itself, because the gate's
+weak output would carry the leaf wire on its own. The clock tree stage builds these
+subtrees with the rest of the tree. The tree builder can leave a gate with a few registers
+wired straight to their clock pins, so after the tree is built the stage finds every gate
+whose own net reaches a flop, latch or macro clock pin and puts a clock buffer
+(``sg13g2_buf_2``) between the gate and those pins. The stage stops if any gate still
+drives such a pin after its repairs, and ``make clock-check`` fails on one in the finished
+layout.
+
 These stay on the ungated clock: the wallclock's nanosecond and fraction accumulators,
 the NCO's phase accumulators, registers that load in every cycle of their clock (state
 registers, per-cycle strobes, counters such as the IGMP prescaler and the TDM idle count,

@@ -471,6 +471,9 @@ check                   what it measures and when it fails                  seen
 TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the ring spacing cut from 6 to 4 um: the stage
                         than 5 um that run side by side for over 50 um      stopped with both ring corners listed
                         closer than 5 um, supply rings and straps included
+Gate buffers            in the clock tree stage, after its repairs: any     run 37's tree stage database, on which the stage's
+                        clock gate whose own net reaches a flop, latch or   query and check, run alone, named the collar gates
+                        macro clock pin                                     of frame FIFO B and transmit bank 3 (3 pins each)
 ``floorplan-check``     the frozen core and die, core aspect, utilization   a placement with a 39.8 um gap between two macros,
                         against 53% within 1.5 points, macro places, gaps   and a placed DEF whose die was 0.48 um wider
                         and halos, pad order and sides, on the placed
@@ -481,9 +484,11 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
 ``clock-check``         insertion delay and skew of each clock at the       a constraint limiting core_clk's clock-path slew to
                         registers, and the slew at every clock-tree pin     0.2 ns: two pins over it (0.288 and 0.376 ns on run 17);
                         at both corners in every mode, against any slew     a 2.5 ns delay on the clock gate of port 1's FIFO
-                        limit that the mode's constraints set. In func and  read registers, over the lead's maximum
-                        mbist also the SRAM clock lead of every macro
-                        (below)
+                        limit that the mode's constraints set. A clock      read registers, over the lead's maximum; run 37's
+                        gate that drives a flop, latch or macro clock pin   finished layout, whose collar gates of frame FIFO B
+                        with no buffer between fails. In func and mbist     and transmit bank 3 drive their three flops directly;
+                        also the SRAM clock lead of every macro (below)     frame FIFO A's collar gate wired to its flops as
+                                                                            the database is read
 ``scan-sim``            a pattern shifted through every chain of the final  the first routed layout, whose reset synchronizers
                         netlist in test mode, read at the scan outputs      reset from scan flops in test mode (chain 0)
 ``reset-sim``           four-state simulation of the RTL and the final      a log with ``status[1]`` unknown after the reset
@@ -508,12 +513,17 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
                         sources, against 1.6%
 ======================  ==================================================  ===================================================
 
-Every bad input in the last column except those of ``mbist-sim`` and ``ir-mbist`` is kept as
-a recipe in ``tests/cases/``, which turns the check's freshly built input into the bad one.
+Every bad input in the last column except those of the two stage checks, ``mbist-sim`` and
+``ir-mbist``, and run 37's layout, is kept as a recipe in ``tests/cases/``, which turns the
+check's freshly built input into the bad one.
 ``make selftest`` runs each check on each of them after ``make checks`` and requires the
 check to fail with its own message, and ``make selftest-early`` does the same for the
 floorplan cases in CI. ``mbist-sim`` plants its fault on every run, and the IR cases were
 run once, since the analysis takes too long to repeat.
+
+``make clock-check CLOCK_CHECK_STAGE=8_cts`` runs the same check on the clock tree stage's
+database, timed on placement estimates, so that a change to the tree stage can be checked
+before routing.
 
 The clock check's SRAM part holds the 125 MHz grade's clock lead (the specification,
 section The 125 MHz grade). In the func and mbist modes it finds each macro's read

@@ -135,8 +135,9 @@ are dynamic mW at the typical corner in the workload run.
 - Review row W1 is met by 280 of the 282 gates. The tree builder left the collar gates of
   two SRAM wrappers (frame FIFO B and transmit bank 3) driving their three flops with no
   buffer between, as it may for a clock of ten registers or fewer. Sign-off's clock slew
-  and the clock check passed on them, but the row asks for a buffer; the flow's tree stage
-  is to insert one on any gate's net that reaches a flop directly, in the next layout.
+  passed on them, but the row asks for a buffer. The tree stage now puts one on any gate's
+  net that reaches a flop, latch or macro clock pin directly, and the clock check fails on
+  such a net, as it does on run 37's layout. The row closes with the next layout.
 - The flow's power estimate (`make power-estimate`), which carries the registers' activity
   from an RTL run through the logic, read 26.59 mW on run 37's layout before fill against
   sign-off's 16.63 mW: it overstates the logic (3.80 against 0.71 mW), the flops (8.33
