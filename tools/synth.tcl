@@ -6,7 +6,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 file mkdir $out
 
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Slow corner, as the layout and sign-off read it: standard cells first, since they set the units
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
