@@ -2,7 +2,7 @@
 
 set design awaji_chip
 set build build/flow
-set thread_count 8
+set thread_count [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Kit views, the same ones that sign-off reads
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
