@@ -215,6 +215,7 @@ module ptp_slave
   logic        job_match;
   logic [12:0] age;
   logic [4:0]  count;
+  logic        multiplier_bit;
   logic        shift_left;
   logic        negative;
   logic        saturated;
@@ -431,7 +432,8 @@ module ptp_slave
     A_DELAY,
     A_THRESHOLD,
     A_X,
-    A_INTEGRAL
+    A_INTEGRAL,
+    A_NORMALIZE
   } a_source_t;
 
   typedef enum logic [3:0] {
@@ -447,7 +449,8 @@ module ptp_slave
     B_STEP_FRAC,
     B_STEP_INT,
     B_DELAY,
-    B_START
+    B_START,
+    B_NORMALIZE
   } b_source_t;
 
   typedef enum logic [2:0] {
@@ -477,17 +480,140 @@ module ptp_slave
     X_HALF
   } x_source_t;
 
+  // ALU operation of each step, one select bit per operand source. We decode it from the
+  // next state and register it, so that the operand selects and the subtract come straight
+  // from flops and not through the state decode. The terms that depend on data (x[31],
+  // negative, sum[28], and sum[31] with p_ns[31] in S_NORM_CHECK) still apply in the step.
+  typedef struct packed {
+    logic [A_NORMALIZE:A_P_NS] a_select;
+    logic [B_NORMALIZE:B_X]    b_select;
+    logic                      subtract;
+    logic                      subtract_x_sign;
+    logic                      subtract_negative;
+    logic                      carry_fraction;
+  } operation_t;
+
+  function automatic operation_t operation_of(state_t step);
+    operation_t result;
+    result = '0;
+    case (step)
+      S_SYNC_CORRECT: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_MUL_START: begin
+        result.b_select[B_START] = 1'b1;
+      end
+      S_MUL: begin
+        result.a_select[A_SUM_DOUBLE] = 1'b1;
+        result.b_select[B_MULTIPLY] = 1'b1;
+      end
+      S_PRODUCT: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_PRODUCT] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_FU_CORRECT: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_RESP_CORRECT: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+      end
+      S_PAIR_SUB: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_Q_NS] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_PAIR_SUB_SECONDS: begin
+        result.a_select[A_P_SECONDS] = 1'b1;
+        result.b_select[B_Q_SECONDS] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_NORM: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_BILLION] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_NORM_CHECK: begin
+        result.a_select[A_NORMALIZE] = 1'b1;
+        result.b_select[B_NORMALIZE] = 1'b1;
+      end
+      S_NORM_UP: begin
+        result.a_select[A_P_SECONDS] = 1'b1;
+        result.b_select[B_ONE] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_TO_NS: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_SECONDS_NS] = 1'b1;
+      end
+      S_DELAY_CHECK: begin
+        result.a_select[A_DELAY] = 1'b1;
+        result.b_select[B_DELAY] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_DELAY_ADD: begin
+        result.a_select[A_DELAY] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+      end
+      S_MEASURE: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_DELAY] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_OFFSET: begin
+        result.b_select[B_X] = 1'b1;
+        result.subtract_x_sign = 1'b1;
+      end
+      S_COMPARE: begin
+        result.a_select[A_THRESHOLD] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      S_STEP_FRAC: begin
+        result.a_select[A_X] = 1'b1;
+        result.b_select[B_STEP_FRAC] = 1'b1;
+      end
+      S_STEP_NS: begin
+        result.a_select[A_P_NS] = 1'b1;
+        result.b_select[B_STEP_INT] = 1'b1;
+        result.carry_fraction = 1'b1;
+      end
+      S_INTEGRAL: begin
+        result.a_select[A_INTEGRAL] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract_negative = 1'b1;
+      end
+      S_PROPORTIONAL: begin
+        result.a_select[A_INTEGRAL] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract_negative = 1'b1;
+      end
+      S_RATE: begin
+        result.a_select[A_NOMINAL] = 1'b1;
+        result.b_select[B_X] = 1'b1;
+        result.subtract = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    return result;
+  endfunction
+
   // Sequencer control
   state_t       next_state;
   state_t       next_return;
-  a_source_t    a_source;
-  b_source_t    b_source;
   time_source_t p_seconds_source;
   time_source_t p_ns_source;
   q_source_t    q_source;
   x_source_t    x_source;
   logic         alu_sub;
   logic         alu_carry;
+  operation_t   operation;
   logic         sync_write;
   logic         req_write;
   logic         resp_write;
@@ -503,13 +629,12 @@ module ptp_slave
   assign delay_reject = saturated || !(x[31:29] == 3'b000 || x[31:29] == 3'b111);
   assign delay_first = !delay_valid[job_port] || delay_restart[job_port];
 
+  assign alu_sub = operation.subtract | (operation.subtract_x_sign & x[31]) | (operation.subtract_negative & negative);
+  assign alu_carry = operation.carry_fraction & sum[28];
+
   always_comb begin
     next_state = state;
     next_return = return_state;
-    a_source = A_ZERO;
-    b_source = B_ZERO;
-    alu_sub = 1'b0;
-    alu_carry = 1'b0;
     p_seconds_source = T_HOLD;
     p_ns_source = T_HOLD;
     q_source = Q_HOLD;
@@ -577,21 +702,15 @@ module ptp_slave
 
       // Stamp to wallclock time
       S_SYNC_CORRECT: begin
-        a_source = A_P_NS;
-        b_source = B_X;
-        alu_sub = 1'b1;
         next_state = S_MUL_START;
       end
       S_MUL_START: begin
         if (job_kind == KIND_SYNC) begin
           p_ns_source = T_SUM;
         end
-        b_source = B_START;
         next_state = S_MUL;
       end
       S_MUL: begin
-        a_source = A_SUM_DOUBLE;
-        b_source = B_MULTIPLY;
         if (count == 5'd0) begin
           next_state = S_MUL_DONE;
         end
@@ -601,9 +720,6 @@ module ptp_slave
         next_state = S_PRODUCT;
       end
       S_PRODUCT: begin
-        a_source = A_P_NS;
-        b_source = B_PRODUCT;
-        alu_sub = 1'b1;
         next_state = S_PRODUCT_WRITE;
       end
       S_PRODUCT_WRITE: begin
@@ -627,9 +743,6 @@ module ptp_slave
 
       // Follow_Up: Sync ingress minus both corrections minus origin
       S_FU_CORRECT: begin
-        a_source = A_P_NS;
-        b_source = B_X;
-        alu_sub = 1'b1;
         next_state = S_FU_CORRECT_WRITE;
       end
       S_FU_CORRECT_WRITE: begin
@@ -644,8 +757,6 @@ module ptp_slave
 
       // Delay_Resp: egress plus correction minus receive time
       S_RESP_CORRECT: begin
-        a_source = A_P_NS;
-        b_source = B_X;
         next_state = S_RESP_CORRECT_WRITE;
       end
       S_RESP_CORRECT_WRITE: begin
@@ -665,16 +776,10 @@ module ptp_slave
 
       // Time difference P - Q
       S_PAIR_SUB: begin
-        a_source = A_P_NS;
-        b_source = B_Q_NS;
-        alu_sub = 1'b1;
         next_state = S_PAIR_SUB_SECONDS;
       end
       S_PAIR_SUB_SECONDS: begin
         p_ns_source = T_SUM;
-        a_source = A_P_SECONDS;
-        b_source = B_Q_SECONDS;
-        alu_sub = 1'b1;
         next_state = S_PAIR_SUB_WRITE;
       end
       S_PAIR_SUB_WRITE: begin
@@ -684,20 +789,13 @@ module ptp_slave
 
       // Bring nanoseconds back into 0 .. 10^9 - 1
       S_NORM: begin
-        a_source = A_P_NS;
-        b_source = B_BILLION;
-        alu_sub = 1'b1;
         next_state = S_NORM_CHECK;
       end
       S_NORM_CHECK: begin
         if (!sum[31]) begin
           p_ns_source = T_SUM;
-          a_source = A_P_SECONDS;
-          b_source = B_ONE;
           next_state = S_NORM_SECONDS;
         end else if (p_ns[31]) begin
-          a_source = A_P_NS;
-          b_source = B_BILLION;
           next_state = S_NORM_UP;
         end else begin
           next_state = return_state;
@@ -705,9 +803,6 @@ module ptp_slave
       end
       S_NORM_UP: begin
         p_ns_source = T_SUM;
-        a_source = A_P_SECONDS;
-        b_source = B_ONE;
-        alu_sub = 1'b1;
         next_state = S_NORM_SECONDS;
       end
       S_NORM_SECONDS: begin
@@ -717,8 +812,6 @@ module ptp_slave
 
       // Time difference to signed ns, saturating beyond -2 .. +2 s
       S_TO_NS: begin
-        a_source = A_P_NS;
-        b_source = B_SECONDS_NS;
         next_state = S_TO_NS_WRITE;
       end
       S_TO_NS_WRITE: begin
@@ -744,9 +837,6 @@ module ptp_slave
       end
       S_DELAY_CHECK: begin
         diff_used[job_port] = 1'b1;
-        a_source = A_DELAY;
-        b_source = B_DELAY;
-        alu_sub = 1'b1;
         if (delay_reject || delay_first) begin
           next_state = S_DELAY_RESTORE;
         end else begin
@@ -758,8 +848,6 @@ module ptp_slave
         next_state = S_DELAY_ADD;
       end
       S_DELAY_ADD: begin
-        a_source = A_DELAY;
-        b_source = B_X;
         next_state = S_DELAY_WRITE;
       end
       S_DELAY_WRITE: begin
@@ -773,9 +861,6 @@ module ptp_slave
 
       // Offset on the selected port
       S_MEASURE: begin
-        a_source = A_P_NS;
-        b_source = B_DELAY;
-        alu_sub = 1'b1;
         if (job_port != servo_port || !delay_valid[job_port]) begin
           next_state = S_IDLE;
         end else begin
@@ -793,8 +878,6 @@ module ptp_slave
       end
       S_OFFSET: begin
         sync_write = 1'b1;
-        b_source = B_X;
-        alu_sub = x[31];
         next_state = S_ABS_WRITE;
       end
       S_ABS_WRITE: begin
@@ -803,9 +886,6 @@ module ptp_slave
         next_state = S_COMPARE;
       end
       S_COMPARE: begin
-        a_source = A_THRESHOLD;
-        b_source = B_X;
-        alu_sub = 1'b1;
         next_state = S_DECIDE;
       end
       S_DECIDE: begin
@@ -828,15 +908,10 @@ module ptp_slave
         next_state = S_STEP_FRAC;
       end
       S_STEP_FRAC: begin
-        a_source = A_X;
-        b_source = B_STEP_FRAC;
         next_state = S_STEP_NS;
       end
       S_STEP_NS: begin
         x_source = X_STEP_FRAC;
-        a_source = A_P_NS;
-        b_source = B_STEP_INT;
-        alu_carry = sum[28];
         next_state = S_STEP_NS_WRITE;
       end
       S_STEP_NS_WRITE: begin
@@ -862,9 +937,6 @@ module ptp_slave
 
       // PI servo on the rate
       S_INTEGRAL: begin
-        a_source = A_INTEGRAL;
-        b_source = B_X;
-        alu_sub = negative;
         next_state = S_INTEGRAL_WRITE;
       end
       S_INTEGRAL_WRITE: begin
@@ -873,9 +945,6 @@ module ptp_slave
         next_state = S_SHIFT;
       end
       S_PROPORTIONAL: begin
-        a_source = A_INTEGRAL;
-        b_source = B_X;
-        alu_sub = negative;
         next_state = S_TOTAL_WRITE;
       end
       S_TOTAL_WRITE: begin
@@ -883,9 +952,6 @@ module ptp_slave
         next_state = S_RATE;
       end
       S_RATE: begin
-        a_source = A_NOMINAL;
-        b_source = B_X;
-        alu_sub = 1'b1;
         next_state = S_RATE_WRITE;
       end
       S_RATE_WRITE: begin
@@ -912,10 +978,16 @@ module ptp_slave
   logic [31:0] job_delay;
   logic [31:0] seconds_in_ns;
   logic [17:0] conversion_rate;
+  logic [31:0] normalize_a;
+  logic [31:0] normalize_b;
 
   assign job_delay_quad = delay_quad[job_port];
   assign job_delay = {{2{job_delay_quad[31]}}, job_delay_quad[31:2]};
   assign conversion_rate = nominal_rate[31:14];
+
+  // S_NORM_CHECK: one second up, a billion ns back, or nothing
+  assign normalize_a = !sum[31] ? p_seconds : (p_ns[31] ? p_ns : 32'd0);
+  assign normalize_b = !sum[31] ? 32'd1 : (p_ns[31] ? BILLION : 32'd0);
 
   always_comb begin
     case (p_seconds[1:0])
@@ -926,37 +998,29 @@ module ptp_slave
     endcase
   end
 
-  always_comb begin
-    case (a_source)
-      A_P_NS: alu_a = p_ns;
-      A_P_SECONDS: alu_a = p_seconds;
-      A_SUM_DOUBLE: alu_a = {sum[30:0], 1'b0};
-      A_NOMINAL: alu_a = nominal_rate;
-      A_DELAY: alu_a = job_delay_quad;
-      A_THRESHOLD: alu_a = step_threshold;
-      A_X: alu_a = x;
-      A_INTEGRAL: alu_a = {{8{integral[23]}}, integral};
-      default: alu_a = 32'd0;
-    endcase
-  end
+  assign alu_a = ({32{operation.a_select[A_P_NS]}} & p_ns)
+               | ({32{operation.a_select[A_P_SECONDS]}} & p_seconds)
+               | ({32{operation.a_select[A_SUM_DOUBLE]}} & {sum[30:0], 1'b0})
+               | ({32{operation.a_select[A_NOMINAL]}} & nominal_rate)
+               | ({32{operation.a_select[A_DELAY]}} & job_delay_quad)
+               | ({32{operation.a_select[A_THRESHOLD]}} & step_threshold)
+               | ({32{operation.a_select[A_X]}} & x)
+               | ({32{operation.a_select[A_INTEGRAL]}} & {{8{integral[23]}}, integral})
+               | ({32{operation.a_select[A_NORMALIZE]}} & normalize_a);
 
-  always_comb begin
-    case (b_source)
-      B_X: alu_b = x;
-      B_PRODUCT: alu_b = {14'd0, x[31:14]};
-      B_Q_NS: alu_b = {2'b00, q_ns};
-      B_Q_SECONDS: alu_b = q_seconds;
-      B_BILLION: alu_b = BILLION;
-      B_ONE: alu_b = 32'd1;
-      B_SECONDS_NS: alu_b = seconds_in_ns;
-      B_MULTIPLY: alu_b = (count[3:0] < 4'd13 && age[count[3:0]]) ? {14'd0, conversion_rate} : 32'd0;
-      B_STEP_FRAC: alu_b = {4'd0, rate[22:0], 5'd0};
-      B_STEP_INT: alu_b = {23'd0, rate[31:23]};
-      B_DELAY: alu_b = job_delay;
-      B_START: alu_b = PRODUCT_START;
-      default: alu_b = 32'd0;
-    endcase
-  end
+  assign alu_b = ({32{operation.b_select[B_X]}} & x)
+               | ({32{operation.b_select[B_PRODUCT]}} & {14'd0, x[31:14]})
+               | ({32{operation.b_select[B_Q_NS]}} & {2'b00, q_ns})
+               | ({32{operation.b_select[B_Q_SECONDS]}} & q_seconds)
+               | ({32{operation.b_select[B_BILLION]}} & BILLION)
+               | ({32{operation.b_select[B_ONE]}} & 32'd1)
+               | ({32{operation.b_select[B_SECONDS_NS]}} & seconds_in_ns)
+               | ({32{operation.b_select[B_MULTIPLY] & multiplier_bit}} & {14'd0, conversion_rate})
+               | ({32{operation.b_select[B_STEP_FRAC]}} & {4'd0, rate[22:0], 5'd0})
+               | ({32{operation.b_select[B_STEP_INT]}} & {23'd0, rate[31:23]})
+               | ({32{operation.b_select[B_DELAY]}} & job_delay)
+               | ({32{operation.b_select[B_START]}} & PRODUCT_START)
+               | ({32{operation.b_select[B_NORMALIZE]}} & normalize_b);
 
   assign alu_sum = {1'b0, alu_a} + {1'b0, alu_b ^ {32{alu_sub}}} + {32'd0, alu_sub | alu_carry};
 
@@ -1200,10 +1264,13 @@ module ptp_slave
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= S_IDLE;
+      operation <= '0;
     end else if (!ptp_enable) begin
       state <= S_IDLE;
+      operation <= '0;
     end else begin
       state <= next_state;
+      operation <= operation_of(next_state);
     end
   end
 
@@ -1270,8 +1337,12 @@ module ptp_slave
     end
   end
 
-  // Loop counter for the multiplier and the shifter
-  logic count_clk;
+  // Loop counter for the multiplier and the shifter. The multiplier bit for the next
+  // count is picked from age along with it, to keep the 13:1 select off the adder.
+  logic       count_clk;
+  logic [4:0] count_down;
+
+  assign count_down = count - 5'd1;
 
   clock_gate u_count_gate (
     .clk(clk),
@@ -1284,10 +1355,12 @@ module ptp_slave
     if (!rst_n) begin
       count <= '0;
       shift_left <= 1'b0;
+      multiplier_bit <= 1'b0;
     end else begin
       case (state)
         S_MUL_START: begin
           count <= 5'd12;
+          multiplier_bit <= age[12];
         end
         S_DECIDE: begin
           count <= ki_distance;
@@ -1298,7 +1371,8 @@ module ptp_slave
           shift_left <= kp_shift < 5'd12;
         end
         default: begin
-          count <= count - 5'd1;
+          count <= count_down;
+          multiplier_bit <= count_down[3:0] < 4'd13 && age[count_down[3:0]];
         end
       endcase
     end
