@@ -112,7 +112,8 @@ module jitter_buffer
   assign sample_stall = burst_start | burst_read | frame_reload | (|reload_settle);
   assign smp_ready = running & ~sample_stall & ~header_busy;
 
-  // Stage A: sample as received, with its context's offset and enable
+  // Stage A: sample as received, with its context's enable and the low half of period
+  // plus offset. Adding the low half here, carry included, halves stage B's add.
   logic a_valid;
   logic [CTX_BITS-1:0] a_ctx;
   logic [31:0] a_period;
@@ -120,7 +121,8 @@ module jitter_buffer
   logic [31:0] a_data;
   logic a_mono;
   logic a_end;
-  logic [31:0] a_offset;
+  logic [16:0] a_low_sum;
+  logic [15:0] a_offset_high;
   logic a_enable;
   logic [CTX_BITS-1:0] offset_ctx;
   logic [31:0] input_offset;
@@ -166,7 +168,8 @@ module jitter_buffer
       a_data <= '0;
       a_mono <= 1'b0;
       a_end <= 1'b0;
-      a_offset <= '0;
+      a_low_sum <= '0;
+      a_offset_high <= '0;
       a_enable <= 1'b0;
     end else begin
       a_ctx <= smp_ctx;
@@ -175,12 +178,13 @@ module jitter_buffer
       a_data <= smp_data;
       a_mono <= smp_mono;
       a_end <= smp_period_end;
-      a_offset <= input_offset;
+      a_low_sum <= {1'b0, smp_period[15:0]} + {1'b0, input_offset[15:0]};
+      a_offset_high <= input_offset[31:16];
       a_enable <= input_enable;
     end
   end
 
-  // Stage B: period plus offset
+  // Stage B: period plus offset, upper half
   logic b_valid;
   logic [CTX_BITS-1:0] b_ctx;
   logic [31:0] b_sum;
@@ -220,7 +224,7 @@ module jitter_buffer
       b_enable <= 1'b0;
     end else begin
       b_ctx <= a_ctx;
-      b_sum <= a_period + a_offset;
+      b_sum <= {a_period[31:16] + a_offset_high + 16'(a_low_sum[16]), a_low_sum[15:0]};
       b_index <= a_period[6:0];
       b_channel <= a_channel;
       b_data <= a_data;
@@ -471,8 +475,6 @@ module jitter_buffer
   logic adder_invert;
   logic adder_carry;
 
-  assign adder_invert = header_state == HEADER_RESYNC_NEGATE;
-  assign adder_carry = (header_state == HEADER_SUBTRACT_PLAY) | (header_state == HEADER_RESYNC_NEGATE);
   assign adder_sum = (accumulator ^ {32{adder_invert}}) + operand + 32'(adder_carry);
 
   // Selected context state
@@ -591,7 +593,8 @@ module jitter_buffer
     end
   end
 
-  // Header state
+  // Header state. The adder's invert and carry are registered with it, decoded from
+  // the state being entered, to keep the state decode off the adder.
   logic header_clk;
 
   clock_gate u_header_gate (
@@ -604,16 +607,25 @@ module jitter_buffer
   always_ff @(posedge header_clk or negedge rst_n) begin
     if (!rst_n) begin
       header_state <= HEADER_IDLE;
+      adder_invert <= 1'b0;
+      adder_carry <= 1'b0;
     end else begin
+      adder_invert <= 1'b0;
+      adder_carry <= 1'b0;
       case (header_state)
         HEADER_IDLE: header_state <= HEADER_SELECT;
         HEADER_SELECT: header_state <= HEADER_ADD_ADJUST;
         HEADER_ADD_ADJUST: header_state <= HEADER_ADD_OFFSET;
-        HEADER_ADD_OFFSET: header_state <= HEADER_SUBTRACT_PLAY;
+        HEADER_ADD_OFFSET: begin
+          header_state <= HEADER_SUBTRACT_PLAY;
+          adder_carry <= 1'b1;
+        end
         HEADER_SUBTRACT_PLAY: header_state <= HEADER_DECIDE;
         HEADER_DECIDE: begin
           if (work_enable && !duplicate && !start_in_window && resync_due) begin
             header_state <= HEADER_RESYNC_NEGATE;
+            adder_invert <= 1'b1;
+            adder_carry <= 1'b1;
           end else begin
             header_state <= HEADER_WRITE;
           end
