@@ -116,7 +116,8 @@ module jitter_buffer
   // plus offset. Adding the low half here, carry included, halves stage B's add.
   logic a_valid;
   logic [CTX_BITS-1:0] a_ctx;
-  logic [31:0] a_period;
+  logic [15:0] a_period_high;
+  logic [6:0]  a_index;
   logic [4:0] a_channel;
   logic [31:0] a_data;
   logic a_mono;
@@ -163,7 +164,8 @@ module jitter_buffer
   always_ff @(posedge stage_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       a_ctx <= '0;
-      a_period <= '0;
+      a_period_high <= '0;
+      a_index <= '0;
       a_channel <= '0;
       a_data <= '0;
       a_mono <= 1'b0;
@@ -173,7 +175,8 @@ module jitter_buffer
       a_enable <= 1'b0;
     end else begin
       a_ctx <= smp_ctx;
-      a_period <= smp_period;
+      a_period_high <= smp_period[31:16];
+      a_index <= smp_period[6:0];
       a_channel <= smp_channel;
       a_data <= smp_data;
       a_mono <= smp_mono;
@@ -224,8 +227,8 @@ module jitter_buffer
       b_enable <= 1'b0;
     end else begin
       b_ctx <= a_ctx;
-      b_sum <= {a_period[31:16] + a_offset_high + 16'(a_low_sum[16]), a_low_sum[15:0]};
-      b_index <= a_period[6:0];
+      b_sum <= {a_period_high + a_offset_high + 16'(a_low_sum[16]), a_low_sum[15:0]};
+      b_index <= a_index;
       b_channel <= a_channel;
       b_data <= a_data;
       b_mono <= a_mono;
