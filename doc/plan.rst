@@ -196,8 +196,11 @@ stage still feeds the second alone. The registers are cleared
 asynchronously in any case. The open gates matter to a simulation that starts with the
 reset already low, where an asynchronous clear happens only on a clock edge, and they cost
 nothing in operation. ``gates_open`` leaves the second stage apart from the reset's own
-buffer tree, so it reaches the gates within their enable budget. Release 2.0's gates load
-their registers before any reader uses them and stay as they were.
+buffer tree, so it reaches the gates within their enable budget. The configuration
+ring's load gates from release 2.0 take ``gates_open`` in the same way, because the units
+read the ring's core registers from the release on (the PTP servo copies the nominal rate
+into the wallclock's rate while PTP is off). The other gates of release 2.0 load their
+registers before any reader uses them and stay as they were.
 
 After the release every enable comes from cleared registers, so each gate stays closed
 until its group's load condition arises. The synchronous clears are part of the enables:

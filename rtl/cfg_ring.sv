@@ -101,6 +101,7 @@ module cfg_ring
       .serial_out(tx_chain[ctx]),
       .clk(clk),
       .rst_n(rst_n),
+      .gates_open(gates_open),
       .load(config_load),
       .scan_en(scan_en),
       .value(cfg_tx[ctx*T_WIDTH +: T_WIDTH])
@@ -117,6 +118,7 @@ module cfg_ring
       .serial_out(rx_chain[ctx]),
       .clk(clk),
       .rst_n(rst_n),
+      .gates_open(gates_open),
       .load(config_load),
       .scan_en(scan_en),
       .value(cfg_rx[ctx*R_WIDTH +: R_WIDTH])
@@ -132,6 +134,7 @@ module cfg_ring
     .serial_out(config_tdo),
     .clk(clk),
     .rst_n(rst_n),
+    .gates_open(gates_open),
     .load(config_load),
     .scan_en(scan_en),
     .value(cfg_global)

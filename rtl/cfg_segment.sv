@@ -9,6 +9,7 @@ module cfg_segment #(
 
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             gates_open,
   input  logic             load,
   input  logic             scan_en,
   output logic [WIDTH-1:0] value
@@ -32,12 +33,13 @@ module cfg_segment #(
 
   assign serial_out = stage[0];
 
-  // Core registers
+  // Core registers. The gate is open in reset, since the units read these registers from the
+  // release on, before the first load (the nominal rate drives the wallclock).
   logic load_clk;
 
   clock_gate u_load_gate (
     .clk(clk),
-    .enable(load),
+    .enable(gates_open | load),
     .test_enable(scan_en),
     .gated_clk(load_clk)
   );
