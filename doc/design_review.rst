@@ -319,5 +319,5 @@ started from random register states, before the first sign-off of the gated RTL.
    * - W5
      - serious
      - With the reset low from the start of a simulation, an asynchronous clear happens only on a clock edge. The bench started from random register states (seeds 1 and 2) failed 8 of its 12 runs on the gated RTL, since gated registers kept their start values until their first load; release 2.0's RTL passed.
-     - Every gate added in 2.1 is open while its domain is in reset: the inverted second stage of the domain's reset synchronizer is ORed into its enable, and falls on the releasing edge. A copy of the second stage fed from the first was refused by sign-off's crossing check (run 36).
-     - the bench from random starts, seeds 1 to 3 on the final RTL (seeds 1 to 3 and 5 to 7 on the copy); sign-off's gatesim from three random starts and all ones (runs 37 and 38)
+     - Every gate added in 2.1 is open while its domain is in reset: the inverted second stage of the domain's reset synchronizer is ORed into its enable, and falls on the releasing edge. A copy of the second stage fed from the first was refused by sign-off's crossing check (run 36). The configuration ring's load gates from 2.0 were added to them after seed 4 failed ``mono`` and ``window``: the nominal rate kept its start value and ran the wallclock before the first CONFIG update.
+     - ``make bench-random``, every run from random starts at seeds 1 to 8 (96 of 96 pass with the ring's gates open in reset); sign-off's gatesim from three random starts and all ones (runs 37 and 38)

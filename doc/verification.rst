@@ -289,6 +289,26 @@ within the run. It uses one path delay (5 us each way), the nominal rate and a
 Follow_Up 16 us after its Sync, so the share of the bound kept for a rate error is not
 used up.
 
+Random start states
+-------------------
+
+``make bench-random`` builds the bench a second time into ``build/bench_random/``, with
+every variable of the design and the bench started at a random value (Verilator's
+``--x-initial unique`` and ``--x-assign unique``), and runs the twelve runs at seeds 1 to 8
+(``+verilator+rand+reset+2``) with ``core_clk`` at 8.0 ns unless ``BENCH_PERIOD_NS`` is
+given. With a random start the reset is often low from time 0, so an asynchronous clear
+happens only on a clock edge, and a register behind a gate that stays closed in reset
+keeps its start value. A run passes when it exits normally, its last line is
+``BENCH PASS`` and its log holds no error, and the target fails on any other run,
+including a crash or a missing log.
+
+At seed 4 the ``mono`` and ``window`` runs of release 2.1 failed with "mclk_ref rose
+443 ns from the media tick". The configuration ring's registers had kept their start
+values, and the nominal rate ran the wallclock at 3.96 ns a cycle until the first CONFIG
+update, so the media period around that update was 21.27 us long and the bench
+calibrated on it. With the ring's load gates open in reset (row W5 of the design review)
+all 96 runs pass.
+
 Run lengths
 -----------
 

@@ -38,6 +38,7 @@ step sfd-latency make -s sfd-latency $grade
 step ir-mbist make -s ir-mbist $grade
 step mbist make -s mbist-sim $grade
 step selftest make -s selftest $grade
+step bench-random make -s bench-random
 
 # Sign-off reads what the steps above built; its verdict is its last line. SIGNOFF_FLAGS adds --record
 # or --release.

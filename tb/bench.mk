@@ -11,7 +11,7 @@ RTL_FILES = $(RTL_DIR)/awaji_pkg.sv $(filter-out $(RTL_DIR)/awaji_pkg.sv,$(wildc
 TB_FILES = tb/awaji_tb_pkg.sv tb/jtag_host.sv tb/rmii_phy.sv tb/tdm_codec.sv tb/awaji_tb.sv
 TB_INCLUDES = $(wildcard tb/*.svh)
 
-.PHONY: bench bench-build
+.PHONY: bench bench-build bench-random
 
 bench-build: $(BENCH_DIR)/awaji_tb
 
@@ -33,3 +33,45 @@ bench: bench-build
 	done; \
 	end=$$(date +%s.%N); \
 	printf 'all runs     %6.2f s\n' $$(echo "$$end - $$start" | bc)
+
+# The same runs from random register states: every flop and memory starts at Verilator's random value for
+# the seed, and each seed runs every run. A run passes only if it exits cleanly, its last line is BENCH PASS
+# and its log holds no error, so a crash or a missing log fails. The grade of 125 MHz is the default here.
+BENCH_RANDOM_DIR ?= build/bench_random
+BENCH_RANDOM_SEEDS ?= 1 2 3 4 5 6 7 8
+BENCH_RANDOM_JOBS ?= 4
+BENCH_RANDOM_PERIOD_NS := $(if $(filter command line environment,$(origin BENCH_PERIOD_NS)),$(BENCH_PERIOD_NS),8.0)
+
+$(BENCH_RANDOM_DIR)/awaji_tb: $(RTL_FILES) $(TB_FILES) $(TB_INCLUDES) tb/models/kit_cells.sv
+	mkdir -p $(BENCH_RANDOM_DIR)
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+	  --x-initial unique --x-assign unique \
+	  --top-module awaji_tb --Mdir $(BENCH_RANDOM_DIR)/obj -o ../awaji_tb \
+	  tb/models/kit_cells.sv $(SRAM_MODELS) $(RTL_FILES) $(TB_FILES) > $(BENCH_RANDOM_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_RANDOM_DIR)/build.log; exit 1)
+
+bench-random: $(BENCH_RANDOM_DIR)/awaji_tb
+	@for seed in $(BENCH_RANDOM_SEEDS); do rm -rf $(BENCH_RANDOM_DIR)/seed_$$seed; mkdir -p $(BENCH_RANDOM_DIR)/seed_$$seed; done
+	@for seed in $(BENCH_RANDOM_SEEDS); do for run in $(BENCH_RUNS); do echo $$seed $$run; done; done \
+	  | xargs -P $(BENCH_RANDOM_JOBS) -n 2 sh -c ' \
+	    seed=$$0; run=$$1; dir=$(BENCH_RANDOM_DIR)/seed_$$seed; \
+	    t0=$$(date +%s.%N); \
+	    $(BENCH_RANDOM_DIR)/awaji_tb +verilator+rand+reset+2 +verilator+seed+$$seed +test=$$run \
+	      +period_ns=$(BENCH_RANDOM_PERIOD_NS) > $$dir/$$run.log 2>&1; \
+	    code=$$?; \
+	    t1=$$(date +%s.%N); \
+	    last=$$(grep -v "^- " $$dir/$$run.log | grep -v "^\s*$$" | tail -1); \
+	    verdict=PASS; \
+	    if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE "^BENCH FAIL|^ERROR |%Error|%Fatal" $$dir/$$run.log; then verdict=FAIL; fi; \
+	    printf "%-5s %-12s %7.2f s  %s  %s\n" $$seed $$run $$(echo "$$t1 - $$t0" | bc) $$verdict "$$last (exit $$code)" \
+	      > $$dir/$$run.verdict'
+	@failed=0; total=0; \
+	echo "seed  run             time  verdict, last line"; \
+	for seed in $(BENCH_RANDOM_SEEDS); do for run in $(BENCH_RUNS); do \
+	  total=$$((total + 1)); \
+	  file=$(BENCH_RANDOM_DIR)/seed_$$seed/$$run.verdict; \
+	  if [ -s $$file ]; then cat $$file; else printf "%-5s %-12s          FAIL  no verdict\n" $$seed $$run; fi; \
+	  grep -q "  PASS  " $$file 2>/dev/null || failed=$$((failed + 1)); \
+	done; done; \
+	echo "bench-random: $$failed of $$total runs failed at $(BENCH_RANDOM_PERIOD_NS) ns, seeds $(BENCH_RANDOM_SEEDS)"; \
+	test $$failed = 0

@@ -150,9 +150,12 @@ are dynamic mW at the typical corner in the workload run.
   sign-off's notes give. It found nothing on runs 28, 32 and 37 and has not been seen to flag a
   bad layout. Only the script that reads its report was seen to fail.
 - From random register states (Verilator's random reset, seed 4) the `mono` and `window`
-  runs fail on the NCO's start ("mclk_ref rose 443 ns from the media tick"), on release
-  2.0's RTL and 2.1's alike; seeds 1 to 3 and 5 to 7 pass every run on 2.1, and sign-off's
-  gate simulation from its three random starts and from all ones passes.
+  runs fail on release 2.0's and 2.1's RTL ("mclk_ref rose 443 ns from the media tick"),
+  since the configuration ring's load gates stay closed in a reset that is low from the
+  start and the nominal rate keeps its start value. The RTL after release 2.1 opens those
+  gates in reset, and `make bench-random` passes at seeds 1 to 8; run 37's layout still
+  has the RTL before the fix. Silicon clears these registers asynchronously, as does
+  sign-off's gate simulation, which passes from its three random starts and from all ones.
 - Findings P3 and P9 of the design review stay host rules and P10 a listed weakness, each
   with its reason in the review table. P16 (the memory test draws more than the workload)
   and W4 are covered by the MBIST IR check.
@@ -188,6 +191,7 @@ how the two trees are built and patched, and how run 31 signed release 1.1 off a
 |---|---|
 | `make ci` | the landing checks: reference model tests, sign-off's function checks on `rtl/` and `tb/` at 125 MHz, sign-off's bench check at three core periods, the flow of `rtl/` through placement, sign-off's early checks, the floorplan and scan check and equivalence; ends with `N passed, N failed` |
 | `make bench` | the testbench in Verilator, every run |
+| `make bench-random` | every run of the testbench from random register states at seeds 1 to 8, core_clk 8.0 ns unless `BENCH_PERIOD_NS` is given, one line per run; fails on any failed run |
 | `make bench-periods` | sign-off's bench check at core_clk periods of 7.5, 8.0 and 8.4745 ns, each with its own reports in `build/signoff/bench_PERIOD`, and each window run's burst sweep summary |
 | `make model-test`, `make model` | the reference model's tests, and the two Murphi protocol models (outside CI; needs `rumur`) |
 | `make flow` | synthesis and layout through detailed placement, and the placed picture |
