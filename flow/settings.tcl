@@ -124,8 +124,10 @@ set sram_clock_lead_min 0.3
 set sram_clock_lead_max 1.2
 # The tree is built for a lead this large, which leaves room for routing and fill
 set sram_clock_lead_target 0.5
-# Repair margins behind the tree; hold at the SRAM inputs needs about 0.1 ns
-set setup_margin 0.0
+# Repair margins behind the tree. Setup is repaired to 0.4 ns, the margin that core_clk keeps at
+# sign-off, because without it the reset nets and long wires came out of the repairs anywhere from
+# 0.1 to 0.8 ns above zero from one netlist to the next. Hold at the SRAM inputs needs about 0.1 ns.
+set setup_margin 0.4
 set hold_margin 0.1
 # Scan shift gets a smaller hold margin, since every buffer there also slows an operating path
 set shift_hold_margin 0.05
@@ -144,8 +146,9 @@ set detail_route_slack_floor -0.1
 # at the slow corner and 0.88 times at the fast one, as sign-off does for maximum and minimum RC
 set extraction_scale {slow 1.12 fast 0.88}
 
-# The ECO on the routed design repairs every endpoint within these margins
-set eco_setup_margin 0.05
+# The ECO on the routed design repairs every endpoint within these margins. Setup keeps 0.3 ns,
+# the least that core_clk keeps on the filled database.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.03
 # and first trims the hold delay of the TDM inputs to their need: delay cells go from each input's worst
 # hold path, longest first, while its hold slack keeps the tree's margin plus a guard for the rerouted
