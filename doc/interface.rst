@@ -811,6 +811,15 @@ the units to drain, tests each group (about 5,125 cycles each), resets the datap
 4 cycles and then releases the core and sets done. A one-group run takes about
 70,700 cycles (0.60 ms) and group 4 about 86,000 cycles (0.73 ms).
 
+The request of a start rises at the TCK rising edge that ends Update-DR and reaches the
+core through a two-stage synchronizer. The run starts at the sixth core clock edge after
+that TCK edge, or at the seventh when the TCK edge falls within the setup and hold
+window of the synchronizer's first stage. At that edge the core is held and done is
+cleared, and the fail bits are cleared one edge later. So ``status[2]`` falls at the
+seventh core edge after the TCK edge and ``status[3]`` at the eighth, each one edge
+later in the case above. At 125 MHz the seventh edge comes 48 to 56 ns after the TCK
+edge.
+
 =======  =============================================
 group    macros (indices)
 =======  =============================================
