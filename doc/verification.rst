@@ -4,7 +4,10 @@ Verification
 The chip-level testbench (``tb/awaji_tb.sv``, top module ``awaji_tb``) drives
 ``awaji_chip`` from its pins only, as the board and the network would. It was written
 from the interface description and the specification, not from the RTL, and it never
-looks inside ``dut``. Each run is chosen with ``+test=NAME``, takes the core clock
+looks inside ``dut``. The one exception is a defective macro for the memory test.
+``tb/awaji_tb.sv`` binds a module into the kit's model of the 512x32 SRAM, the macro of
+both frame FIFOs, which holds one cell of its memory (word 300, bit 5) at 1 while the
+``mbist`` run asks for it. It reaches the model's array, not the RTL. Each run is chosen with ``+test=NAME``, takes the core clock
 period from ``+period_ns``, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
 error. Every run has a watchdog in simulated time that names the step it was waiting
 for.
@@ -87,7 +90,8 @@ run             covers                                             review     pa
                                                                               alone synchronized
 ``redundancy``  loss on A only and on B only, packets with the     R2         no gap in playout, no foreign
                 other network's addresses, a wrong UDP port or                packet played, duplicates counted
-                source
+                source; context 1's packets carry 15 CSRCs and a
+                4-word header extension
 ``ptp``         grandmaster from 1.7e9 s across a second, 5 us     R3,        both path delays within 150 ns,
                 and 45 us paths with Sync on A then B, loss of A   cases 2, 5 media count, ``mclk_ref``, ``ptp_pps``
                 and its return, RTP timestamps against the master             and timestamps on the master's grid,
@@ -119,11 +123,16 @@ run             covers                                             review     pa
                                                                               Sync after the release, A's
                                                                               exchange on, servo locked on A,
                                                                               both path delays within 150 ns
-``mbist``       MBIST group 4 (every macro) started from full      R10        no frame leaves while held, done
-                traffic through the TAP, polled, result in the                without fails, template words 0 and
-                register, STATUS and pins; the transmit context               7 read zero, traffic resumes with
-                disabled while held and enabled after the                     the rewritten templates
-                templates are written again
+``mbist``       MBIST group 3 with a stuck cell in both frame      R10        group 3 fails macros 9 and 10
+                FIFOs before any traffic; group 4 (every macro)               alone (register, STATUS, pins);
+                started from full traffic through the TAP,                    the done and failed pins fall at
+                polled, result in the register, STATUS and pins;              the 7th and 8th core edge after
+                the transmit context disabled while held and                  the start's TCK edge; no frame
+                enabled after the templates are written again; a              leaves while held, done without
+                packet after the test that repeats a sequence                 fails, template words 0 and 7
+                number from before it                                         read zero, traffic resumes with
+                                                                              the rewritten templates, the
+                                                                              repeated number plays
 ``reload``      streams running before the first PTP lock, then    case 4,    no packet mixes the two counts,
                 the lock and the frame-count reload, after which   P12, P17   nothing stored before plays, the
                 context 0 resynchronizes; then a step of the                  context plays again, its packet
@@ -294,7 +303,7 @@ Run lengths
 
 With the RTL of this writing, Verilator simulates about 0.7 to 0.9 ms of chip time per
 second of wall time (80,000 to 105,000 core cycles a second), nearly all of it in the
-design. The runs take 26.2 ms of chip time in all at 8.0 ns and 26.4 ms at 8.4745 ns.
+design. The runs take 26.9 ms of chip time in all at 8.0 ns and 27.1 ms at 8.4745 ns.
 Sign-off asks for 40 s of wall time for the twelve runs together. On an idle machine its
 bench check took 37 to 54 s for these runs at 8.0 ns over eight runs, and 41 to 48 s for
 release 1.1's bench over three (``runs/bench_periods.rst``), so the budget is met on some
@@ -321,7 +330,8 @@ run             chip time    mostly spent on
                              the sweep
 ``resets``      1.88 ms      TRST at six points of a CONFIG update, traffic after each
 ``port_reset``  3.03 ms      both port resets and the lock again
-``mbist``       1.86 ms      the test of all groups (0.65 to 0.75 ms) and the drain
+``mbist``       2.54 ms      the test of group 3 before any traffic (0.57 ms), then the
+                             test of all groups (0.65 to 0.75 ms) and the drain
 ``reload``      3.81 ms      the resynchronization (64 periods), up to 0.31 ms for the
                              15-period packet cycle, and 0.34 ms from the master's step
                              to the set
@@ -348,7 +358,15 @@ FSYNC to the first output bit   0 cycles when the bit is on the lane before FSYN
 frame count reload after        at the FSYNC after the done pin rises; it was modelled at
 MBIST                           the poll that sees done, which at 8.2 to 8.3 ns let a packet
                                 fall between the two
+MBIST start at the pins         core edges counted from the request's TCK edge with the
+                                period in whole picoseconds
 ==============================  ============================================================
+
+The bench rounds ``+period_ns`` to picoseconds twice (it adds 0.5 before a conversion
+that rounds already), so 7.5 and 8.0 ns run as 7.501 and 8.001 ns, and 8.4745 ns as
+8.475 ns. The error is 133 and 125 ppm, within the range above. It also makes the core
+edges drift against TCK at 7.5 and 8.0 ns, where exact multiples would keep them at two
+or three fixed phases.
 
 The chip launches slot 0 bit 31 three to four core cycles after the last rising BCLK edge
 of the previous frame (row S6), and the codec drives FSYNC half a BCLK after that edge,
@@ -412,7 +430,8 @@ survivor   mutant                                                        why no 
 =========  ============================================================  ====================================================
 8          ``request_last`` inverted in the MBIST handshake's            the memory test starts one cycle later, which the
            ``request_rise``                                              interface gives only as "about"
-13         ``bist_addr[8]`` stuck at 0 in the March state                an address bit that matters only in a faulty macro
+13         ``bist_addr[8]`` stuck at 0 in the March state                the address held between marches, which no macro
+                                                                         sees (section Mutant copies)
 19         ``low_carry[2]`` of the wallclock inverted                    4 ns at the second's rollover, below the one-cycle
                                                                          resolution of the timestamps at the pins
 94         ``burst_step[2]`` stuck at 1 in the playout's ``fill_now``    the frame buffer is also written in the first half of
@@ -435,27 +454,143 @@ caught 24 of 30 and 17 of 20, against 26 and 14, so the mutant check stands open
 ``tb/pending``. Two of the survivors are release 2.0's: the MBIST handshake's
 ``request_last`` (survivor 6, was 8) and the wallclock's ``low_carry[2]`` (19), and the
 control set again leaves ``burst_step[2]`` in ``fill_now`` (95, was 94). The others are
-new to the draw, and each passed all twelve runs:
+new to the draw. Each passed all twelve runs of that bench, and the table gives what is
+known of the new ones and of survivor 6:
 
 =========  ============================================================  ====================================================
 survivor   mutant                                                        what is known
 =========  ============================================================  ====================================================
-4          the jitter buffer's ``merge_last`` never reset                from the bench's zero start it holds its reset value;
-                                                                         no run resets the datapath with a merge pending
-9          the MBIST controller's ``bist_clear`` inverted                the collars' fail flags are cleared when the test
-                                                                         does not ask it, and no run plants a fault
+4          the jitter buffer's ``merge_last`` never reset                equivalent: it is loaded before every read, and with
+                                                                         0 at the first edge of any reset; the ``mbist`` run
+                                                                         now checks the merge state after the datapath reset
+6          ``request_last`` inverted in the MBIST handshake's            caught by the ``mbist`` run, which checks the
+           ``request_rise``                                              start's core edge at the pins
+9          the MBIST controller's ``bist_clear`` inverted                caught by the ``mbist`` run's stuck cell in both
+                                                                         frame FIFOs
 10         ``!set_done`` stuck at 1 in the PTP servo's ``step_now``      every measurement steps the wallclock instead of
                                                                          slewing it, which keeps it within the bench's bounds
 15         ``rate_triple[7]`` of the NCO stuck at 0                      a low bit of the rate, whose error stays within
                                                                          the bench's tolerance on the media clock
-102        ``payload_started`` inverted in its own set (control)         not traced
+102        ``payload_started`` inverted in its own set (control)         caught by the ``redundancy`` run's packets with
+                                                                         CSRCs, whose header is decided before the payload
 103        ``job_from_event`` stuck at 0 as the Sync condition           not traced
            (control)
 =========  ============================================================  ====================================================
 
-The reasons in the last column come from reading the RTL, not from a run with each
-mutant; survivors 102 and 103 were not traced. A better test would answer each, but the
-bench is locked and an extra bench does not count at a release.
+For survivors 4, 6, 9 and 102 the last column comes from runs with a copy of the RTL
+with each mutant (below). The others come from reading the RTL, and 103 was not traced.
+
+Mutant copies
+~~~~~~~~~~~~~
+
+Each copy is the RTL with one change made by hand as sign-off describes the mutant, and
+the bench was built from it with ``tb/bench.mk``. The table gives the runs at 8.0 ns.
+Copies 4b, 13b and 13c are not in the draw. They show what the new checks see and what the old survivor 13
+does.
+
+======  ================================================  ==============  ===========================================
+copy    change                                            run             result
+======  ================================================  ==============  ===========================================
+4       ``merge_last`` without its reset                  ``mbist``       passes
+4b      each context's last sequence number and map       ``mbist``       fails: 192 errors, the packet with a
+        kept through the datapath reset                                   number from before the hold is dropped
+                                                                          ("frame 102 period 90 channel 0 (context
+                                                                          3, timestamp 74): plays 00000000")
+6       ``request_rise`` of the MBIST handshake uses      ``mbist``       fails: "MBIST start: status[2] fell at
+        ``request_last`` uninverted                                       core edge 8 after the TCK edge that ends
+                                                                          Update-DR, expected 7", and ``status[3]``
+                                                                          at edge 9
+9       the collars see ``bist_clear`` inverted           ``mbist``       fails: "MBIST with a stuck cell in both
+                                                                          frame FIFOs fails 00000000000, expected
+                                                                          11000000000", in STATUS and at the pins
+                                                                          too, so ``status[3]`` has no fall to time
+102     ``payload_started`` toggles where it would hold   ``redundancy``  fails: 232 errors, the first "frame 36
+                                                                          period 24 channel 8 (context 1, timestamp
+                                                                          4): plays 00000000, expected 0a510000"
+13      ``bist_addr[8]`` at 0 in the March state's        ``mbist``       fails: "MBIST fails 11111111111"
+        assignment
+13b     ``bist_addr[8]`` cleared outside the March state  ``mbist``       passes
+13c     the March ends each element at address 255        ``mbist``       fails: "MBIST with a stuck cell in both
+                                                                          frame FIFOs fails 00000000000, expected
+                                                                          11000000000"
+======  ================================================  ==============  ===========================================
+
+Survivor 4 is an equivalent mutant. ``merge_last`` holds the merge result of the header
+under way: it is loaded in the header's offset step and read only in its decision two
+steps later, so no value from before a reset is ever read. During any reset the
+datapath's clock gates are open and the merge inputs come from registers held at 0 (no
+number seen, number 0), so the flop loads 0 at the first core edge of the reset even
+without a reset of its own. The datapath reset must still empty each context's merge
+state (interface description, section Resets), and the ``mbist`` run now checks that.
+Before the start it waits until a packet of context 3 has been in for 10 us, and the
+first packet after the test carries that packet's sequence number. It must play. With
+the merge state kept (copy 4b) it is dropped as a duplicate, and its six periods are
+silent on all 32 channels.
+
+For survivor 6 the interface description now states the start exactly (section Memory
+test). The zero-delay simulation has no setup window, so the first stage of the
+synchronizer always takes the first core edge after the request's TCK edge, and the run
+requires exactly the seventh edge for ``status[2]`` and the eighth for ``status[3]``.
+Only a core edge at the very picosecond of the TCK edge may count either way. The done
+pin must be high before the start for its fall to show, which is one reason for the
+group 3 test that now opens the run.
+
+Survivor 9 leaves the collars' clear asserted in every cycle, so no fail bit can ever be
+set. The kit's behavioural macros never read back wrong, so only a planted fault can show
+it. The group 3 test runs before any traffic with the stuck cell in both frame FIFO
+macros (index 9 and 10), and the register, STATUS and the pins must show exactly those
+two. The group 4 test that follows must then clear both fail bits at its start
+(``status[3]`` at the eighth edge) and end without fails. The cell sits at word 300, in
+the upper half, so a March that never reached addresses 256 to 511 would miss it, as copy
+13c shows.
+
+In survivor 102 the hold input of ``payload_started`` is inverted, so after each frame
+start the flag toggles every cycle and is high only in every other cycle once the
+payload has started. With a copy of the RTL that prints the unpacker's state beside the
+unmutated flag, we saw two changes in the ``phase``, ``window`` and ``workload`` runs, and
+compared the samples of each frame with the same prints on the unmutated RTL. The
+unpacker primes in the first
+cycle in which the header is accepted and the flag is high, one cycle late in about half
+of the packets, which only delays their sample writes. The stop that is meant for a packet
+without payload fires at the end of its input, where for the bench's packets the unpacker
+has already finished. Only 8 packets of the two-channel context of the ``window`` run lost
+their samples (two each), and that run passes all the same, so they fell where it allows
+silence. When the jitter
+buffer accepts the header before the payload starts, the copy primes before the payload,
+on the byte count left from the previous frame, and when that count is negative it
+stops at once. The chip decides on the header first for a packet whose CSRCs or header
+extension delay the payload, so context 1 of the ``redundancy`` run now sends 15 CSRCs and
+a 4-word extension. In the printing copy 15 of those packets were primed before their
+payload and 10 of them played nothing.
+
+Survivor 13 of the earlier draw was misread. Sign-off names pin A of the ``$mux`` in the
+March state's branch, which is the hold input, so the bit is cleared only outside the
+March state. The March reaches every address, and only the address held between marches
+changes, which no macro sees while its memory enable is low (copy 13b). With bit 8 at 0 in
+the March assignment itself (copy 13), the upper half aliases onto the lower one and the
+second pass of each element reads what the first pass wrote, so every macro fails.
+
+The bench cannot place a TAP access in the first core cycle after a datapath reset, as
+row R6 of the design review asks for the other resets. TCK runs free at 10 MHz, so an
+update lands on a 100 ns grid that is fixed against the end of the memory test, and no
+check of that cycle was added.
+
+The unmutated RTL passes all twelve runs at 7.5, 8.0 and 8.4745 ns, and the ``mbist`` and
+``redundancy`` runs at 8.0 ns with sign-off's all-ones start as well
+(``+verilator+seed+1 +verilator+rand+reset+1``). Copies 4b, 6, 9 and 102 fail their run
+at each of the three periods and with the all-ones start, with the messages above (4b
+with 160 errors at 8.4745 ns, where the first replayed period still falls in the window
+that the run leaves unchecked after the test), and copy 4 passes in every case.
+Sign-off's mutated netlist of run 37, built with this bench as its mutant check builds it
+and run with the all-ones start at 8.0 ns, gives the same verdicts. With
+``+signoff_mutant`` at 6 and 9 the ``mbist`` run fails and at 102 the ``redundancy`` run
+fails, each with the first error of its copy, while 4 and the netlist without a mutant
+pass. The check itself was not run, so the draw's new count is not known yet.
+
+The new checks cost the ``mbist`` run 0.66 to 0.68 ms of chip time (1.86 to 2.54 ms at
+8.0 ns), nearly all of it the group 3 test (0.57 ms at 8.0 ns) and its reads. The rest
+is the wait for a packet of context 3 before the start. The CSRCs leave the
+``redundancy`` run at 1.68 ms.
 
 Layout checks
 -------------
@@ -591,10 +726,9 @@ Some faults make no difference at the pins within what the interface description
 so no run can see them:
 
 * the memory test's address while no macro is enabled, and an address bit that would only
-  matter in a faulty macro (the behavioural macros never fail, and every bank, FIFO and
-  template word is written before it is read),
-* a one-cycle delay of the memory test start in its handshake (the interface gives that
-  timing only as "about"),
+  matter in a faulty macro other than the frame FIFOs (the behavioural macros never fail
+  apart from the stuck cell of the ``mbist`` run, and every bank, FIFO and template word
+  is written before it is read),
 * a wallclock error of 4 ns that arises only at the second's rollover, below the
   resolution of the timestamps at the pins (one core cycle),
 * a frame FIFO's frame-in-progress flag set one cycle early, before the parser can take
