@@ -11,7 +11,8 @@ RTL_FILES = $(RTL_DIR)/awaji_pkg.sv $(filter-out $(RTL_DIR)/awaji_pkg.sv,$(wildc
 TB_FILES = tb/awaji_tb_pkg.sv tb/jtag_host.sv tb/rmii_phy.sv tb/tdm_codec.sv tb/awaji_tb.sv
 TB_INCLUDES = $(wildcard tb/*.svh)
 
-.PHONY: bench bench-build bench-random
+.PHONY: bench bench-build
+.PHONY: bench-random
 
 bench-build: $(BENCH_DIR)/awaji_tb
 
