@@ -115,11 +115,48 @@ Power
 
 Sign-off's ``power_mw`` is 16.63 mW on run 37's layout, against 46.49 mW for release 2.0
 and the target of at most 32.5 mW (``runs/power_2_0.rst`` and ``runs/power_2_1.rst``, and
-the README's section Release 2.1). The flops clocked every cycle fell from 26.91 to 3.47
+the tables below). The flops clocked every cycle fell from 26.91 to 3.47
 mW (6,278 to 826 flops), and the tree from 14.52 to 6.44 mW, since the leaf buffers behind
 closed gates no longer toggle; the 282 gates draw 0.51 mW. The MBIST groups draw 37.7 to
 52.6 mW in the IR check, so the memory test, not the workload, is the chip's worst static
 drop (review row W4).
+
+The tables below come from ``make power-table`` on the sign-off folders of runs 32
+(``runs/power_2_0.rst``) and 37 (``runs/power_2_1.rst``). Figures are dynamic mW at the
+typical corner in the workload run.
+
+=========================  =========  ======  =========  ======
+class                      2.0 cells  2.0 mW  2.1 cells  2.1 mW
+=========================  =========  ======  =========  ======
+flops clocked every cycle  6,278      26.91   826        3.47
+flops behind a clock gate  6,577      0.95    12,030     2.28
+clock gates                79         0.12    282        0.51
+clock tree buffers         2,717      14.52   3,627      6.44
+pads                       401        2.81    401        2.79
+SRAMs                      11         0.33    11         0.33
+logic                      46,812     0.71    46,275     0.68
+leakage (all cells)                   0.13               0.13
+total                                 46.49              16.63
+=========================  =========  ======  =========  ======
+
+=======================================================  ======  ======
+unit                                                     2.0 mW  2.1 mW
+=======================================================  ======  ======
+clock tree                                               14.52   6.44
+RMII MACs and CRC-32 (two)                               6.46    1.62
+jitter buffer                                            5.97    0.95
+PTP slave and wallclock                                  5.32    0.99
+receive parser                                           2.65    0.32
+packetizer                                               2.27    0.26
+media clock NCO                                          1.39    0.58
+frame FIFOs (two)                                        1.21    0.20
+TDM input and frame count                                1.02    0.45
+playout                                                  0.60    0.36
+MBIST controller                                         0.39    0.00
+SRAM wrappers and collars (eleven)                       0.62    0.47
+configuration ring, TAP, clocks and resets, status pins  0.41    0.39
+core glue and pads                                       3.53    3.47
+=======================================================  ======  ======
 
 The flow's estimate (``make power-estimate``) gave 18.32 mW placed, 24.51 mW after the
 tree and 26.59 mW on the finished layout before fill. Against sign-off's 16.63 mW on that
