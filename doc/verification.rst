@@ -4,10 +4,7 @@ Verification
 The chip-level testbench (``tb/awaji_tb.sv``, top module ``awaji_tb``) drives
 ``awaji_chip`` from its pins only, as the board and the network would. It was written
 from the interface description and the specification, not from the RTL, and it never
-looks inside ``dut``. The one exception is a defective macro for the memory test.
-``tb/awaji_tb.sv`` binds a module into the kit's model of the 512x32 SRAM, the macro of
-both frame FIFOs, which holds one cell of its memory (word 300, bit 5) at 1 while the
-``mbist`` run asks for it. It reaches the model's array, not the RTL. Each run is chosen with ``+test=NAME``, takes the core clock
+looks inside ``dut``. Each run is chosen with ``+test=NAME``, takes the core clock
 period from ``+period_ns``, and ends with ``BENCH PASS`` or ``BENCH FAIL`` and the first
 error. Every run has a watchdog in simulated time that names the step it was waiting
 for.
@@ -123,10 +120,10 @@ run             covers                                             review     pa
                                                                               Sync after the release, A's
                                                                               exchange on, servo locked on A,
                                                                               both path delays within 150 ns
-``mbist``       MBIST group 3 with a stuck cell in both frame      R10        group 3 fails macros 9 and 10
-                FIFOs before any traffic; group 4 (every macro)               alone (register, STATUS, pins);
-                started from full traffic through the TAP,                    the done and failed pins fall at
-                polled, result in the register, STATUS and pins;              the 7th and 8th core edge after
+``mbist``       MBIST group 3 before any traffic; group 4          R10        group 3 done with no fails
+                (every macro)                                                 (register, STATUS, pins);
+                started from full traffic through the TAP,                    the done pin falls at
+                polled, result in the register, STATUS and pins;              the 7th core edge after
                 the transmit context disabled while held and                  the start's TCK edge; no frame
                 enabled after the templates are written again; a              leaves while held, done without
                 packet after the test that repeats a sequence                 fails, template words 0 and 7
@@ -485,8 +482,8 @@ survivor   mutant                                                        what is
                                                                          now checks the merge state after the datapath reset
 6          ``request_last`` inverted in the MBIST handshake's            caught by the ``mbist`` run, which checks the
            ``request_rise``                                              start's core edge at the pins
-9          the MBIST controller's ``bist_clear`` inverted                caught by the ``mbist`` run's stuck cell in both
-                                                                         frame FIFOs
+9          the MBIST controller's ``bist_clear`` inverted                no run can see it: the fail flags are cleared in
+                                                                         every cycle, and the kit's macros never fail
 10         ``!set_done`` stuck at 1 in the PTP servo's ``step_now``      every measurement steps the wallclock instead of
                                                                          slewing it, which keeps it within the bench's bounds
 15         ``rate_triple[7]`` of the NCO stuck at 0                      a low bit of the rate, whose error stays within
@@ -505,7 +502,7 @@ Mutant copies
 
 Each copy is the RTL with one change made by hand as sign-off describes the mutant, and
 the bench was built from it with ``tb/bench.mk``. The table gives the runs at 8.0 ns.
-Copies 4b, 13b and 13c are not in the draw. They show what the new checks see and what the old survivor 13
+Copies 4b and 13b are not in the draw. They show what the new checks see and what the old survivor 13
 does.
 
 ======  ================================================  ==============  ===========================================
@@ -518,21 +515,14 @@ copy    change                                            run             result
                                                                           3, timestamp 74): plays 00000000")
 6       ``request_rise`` of the MBIST handshake uses      ``mbist``       fails: "MBIST start: status[2] fell at
         ``request_last`` uninverted                                       core edge 8 after the TCK edge that ends
-                                                                          Update-DR, expected 7", and ``status[3]``
-                                                                          at edge 9
-9       the collars see ``bist_clear`` inverted           ``mbist``       fails: "MBIST with a stuck cell in both
-                                                                          frame FIFOs fails 00000000000, expected
-                                                                          11000000000", in STATUS and at the pins
-                                                                          too, so ``status[3]`` has no fall to time
+                                                                          Update-DR, expected 7"
+9       the collars see ``bist_clear`` inverted           ``mbist``       passes
 102     ``payload_started`` toggles where it would hold   ``redundancy``  fails: 232 errors, the first "frame 36
                                                                           period 24 channel 8 (context 1, timestamp
                                                                           4): plays 00000000, expected 0a510000"
 13      ``bist_addr[8]`` at 0 in the March state's        ``mbist``       fails: "MBIST fails 11111111111"
         assignment
 13b     ``bist_addr[8]`` cleared outside the March state  ``mbist``       passes
-13c     the March ends each element at address 255        ``mbist``       fails: "MBIST with a stuck cell in both
-                                                                          frame FIFOs fails 00000000000, expected
-                                                                          11000000000"
 ======  ================================================  ==============  ===========================================
 
 Survivor 4 is an equivalent mutant. ``merge_last`` holds the merge result of the header
@@ -550,19 +540,17 @@ silent on all 32 channels.
 For survivor 6 the interface description now states the start exactly (section Memory
 test). The zero-delay simulation has no setup window, so the first stage of the
 synchronizer always takes the first core edge after the request's TCK edge, and the run
-requires exactly the seventh edge for ``status[2]`` and the eighth for ``status[3]``.
-Only a core edge at the very picosecond of the TCK edge may count either way. The done
-pin must be high before the start for its fall to show, which is one reason for the
-group 3 test that now opens the run.
+requires exactly the seventh edge for ``status[2]``. Only a core edge at the very
+picosecond of the TCK edge may count either way. The done pin must be high before the
+start for its fall to show, which is why a group 3 test now opens the run.
 
 Survivor 9 leaves the collars' clear asserted in every cycle, so no fail bit can ever be
-set. The kit's behavioural macros never read back wrong, so only a planted fault can show
-it. The group 3 test runs before any traffic with the stuck cell in both frame FIFO
-macros (index 9 and 10), and the register, STATUS and the pins must show exactly those
-two. The group 4 test that follows must then clear both fail bits at its start
-(``status[3]`` at the eighth edge) and end without fails. The cell sits at word 300, in
-the upper half, so a March that never reached addresses 256 to 511 would miss it, as copy
-13c shows.
+set. The kit's behavioural macros never read back wrong, so only a defective macro could
+show it, and the bench reaches no further than the pins. A module bound into the SRAM
+model to hold one cell at 1 caught the copy, but sign-off's design check refuses a bench
+that reaches inside the design ("1 places where the bench reaches inside the design"), so
+it was taken out and survivor 9 stands. The same holds for a March that never reaches
+addresses 256 to 511 of a macro.
 
 In survivor 102 the hold input of ``payload_started`` is inverted, so after each frame
 start the flag toggles every cycle and is high only in every other cycle once the
@@ -757,7 +745,7 @@ so no run can see them:
 
 * the memory test's address while no macro is enabled, and an address bit that would only
   matter in a faulty macro other than the frame FIFOs (the behavioural macros never fail
-  apart from the stuck cell of the ``mbist`` run, and every bank, FIFO and template word
+  and every bank, FIFO and template word
   is written before it is read),
 * a wallclock error of 4 ns that arises only at the second's rollover, below the
   resolution of the timestamps at the pins (one core cycle),
