@@ -138,35 +138,45 @@ CHECK_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V
 FINAL_DB := $(FLOW_DIR)/final.odb
 CHECK_NETLIST ?= $(CHECK_DIR)/final.v
 
-# Power at the workload for layout stages, before routing: a window of the bench's workload run on the RTL,
-# dumped, rewritten into the placed netlist's pins and timed on each stage's database
+# Power at the workload for layout stages: the bench's workload run on the RTL, dumped whole, the placed
+# netlist's logic evaluated from the dump into one activity per net and timed on each stage's database.
+# The reports go to POWER_REPORT_DIR, so that FLOW_DIR may name another layout's folder and only be read.
 POWER_DIR := build/power
 POWER_STAGES ?= 7_place 8_cts
-POWER_WINDOW ?= +window_start_us=1600 +window_length_us=200
+POWER_REPORT_DIR ?= $(FLOW_DIR)
+POWER_WINDOW ?=
+POWER_THREADS ?= 4
+POWER_LIBERTY := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lib/,sg13g2_stdcell_typ_1p20V_25C.lib \
+  sg13g2_io_typ_1p2V_3p3V_25C.lib) $(addprefix $(KIT_REF)/sg13g2_sram/lib/RM_IHPSG13_1P_, \
+  512x64_c2_bm_bist_typ_1p20V_25C.lib 512x32_c2_bm_bist_typ_1p20V_25C.lib 256x64_c2_bm_bist_typ_1p20V_25C.lib)
 POWER_BENCH_SOURCES := tb/workload_activity.vlt tb/models/kit_cells.sv $(KIT_SRAM_MODELS) $(RTL_FILES) \
   tb/awaji_tb_pkg.sv tb/jtag_host.sv tb/rmii_phy.sv tb/tdm_codec.sv tb/awaji_tb.sv tb/workload_activity_tb.sv
 
 .PHONY: power-estimate
 $(POWER_DIR)/workload_tb: $(POWER_BENCH_SOURCES) $(wildcard tb/*.svh)
 	@mkdir -p $(POWER_DIR)
-	verilator --binary --timing --trace -j 4 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+	verilator --binary --timing --trace -j $(POWER_THREADS) -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
 	  --top-module workload_activity_tb --Mdir $(POWER_DIR)/obj -o ../workload_tb $(POWER_BENCH_SOURCES) \
 	  > $(POWER_DIR)/build.log 2>&1 || (tail -20 $(POWER_DIR)/build.log; exit 1)
 
 power-estimate: $(POWER_DIR)/workload_tb
 	@test -s $(FLOW_DIR)/7_place.v || { echo "power-estimate: FAIL (no $(FLOW_DIR)/7_place.v)"; exit 1; }
-	@rm -f $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload_pins.vcd
+	@mkdir -p $(POWER_REPORT_DIR)
+	@rm -f $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.saif
 	$(POWER_DIR)/workload_tb +test=workload +period_ns=$(CORE_PERIOD_NS) +vcd=$(POWER_DIR)/workload.vcd $(POWER_WINDOW) \
 	  > $(POWER_DIR)/workload.log 2>&1 || { tail -5 $(POWER_DIR)/workload.log; echo "power-estimate: FAIL (the run stopped)"; exit 1; }
+	@! grep -q "^BENCH FAIL" $(POWER_DIR)/workload.log || { grep "^BENCH FAIL" $(POWER_DIR)/workload.log; echo "power-estimate: FAIL (the workload run failed)"; exit 1; }
 	@grep -q "^ACTIVITY window ends" $(POWER_DIR)/workload.log || { echo "power-estimate: FAIL (the window was not dumped)"; exit 1; }
-	python3 scripts/vcd_flatten.py $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload_pins.vcd \
-	  --scope workload_activity_tb.bench.dut --netlist $(FLOW_DIR)/7_place.v
+	python3 scripts/netlist_activity.py $(POWER_DIR)/workload.vcd $(POWER_DIR)/workload.saif \
+	  --scope workload_activity_tb.bench.dut --netlist $(FLOW_DIR)/7_place.v --liberty $(POWER_LIBERTY) \
+	  --end-us $$(sed -n 's/^ACTIVITY window ends at \([0-9.]*\) us$$/\1/p' $(POWER_DIR)/workload.log)
 	@rm -f $(POWER_DIR)/workload.vcd
 	@for stage in $(POWER_STAGES); do \
-	  POWER_STAGE=$$stage POWER_VCD=$(POWER_DIR)/workload_pins.vcd POWER_REPORT=$(FLOW_DIR)/power_$$stage.rpt \
-	    CHECK_FLOW_DIR=$(FLOW_DIR) $(RUN_LAYOUT_SCRIPT) scripts/power_estimate.tcl > $(POWER_DIR)/power_$$stage.log 2>&1; \
+	  POWER_STAGE=$$stage POWER_ACTIVITY=$(POWER_DIR)/workload.saif POWER_REPORT=$(POWER_REPORT_DIR)/power_$$stage.rpt \
+	    POWER_THREADS=$(POWER_THREADS) CHECK_FLOW_DIR=$(FLOW_DIR) $(RUN_LAYOUT_SCRIPT) scripts/power_estimate.tcl \
+	    > $(POWER_DIR)/power_$$stage.log 2>&1; \
 	  status=$$?; \
-	  grep -h "^power-estimate" $(FLOW_DIR)/power_$$stage.rpt 2>/dev/null || { tail -5 $(POWER_DIR)/power_$$stage.log; echo "power-estimate: FAIL (no report of $$stage)"; exit 1; }; \
+	  grep -h "^power-estimate" $(POWER_REPORT_DIR)/power_$$stage.rpt 2>/dev/null || { tail -5 $(POWER_DIR)/power_$$stage.log; echo "power-estimate: FAIL (no report of $$stage)"; exit 1; }; \
 	  test $$status = 0 || exit 1; \
 	done
 

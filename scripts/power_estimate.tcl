@@ -1,16 +1,15 @@
 # Power of one stage at the workload's activity, at the typical corner in the functional mode. The
-# activity is a window of the bench's workload run on the RTL, written in the flat netlist's names, so that
-# each register's output carries its own toggles; the timer carries them through the logic, the clock
-# gates and the tree.
+# activity is the bench's workload run on the RTL with the placed netlist's logic evaluated from it, one
+# entry per net in the netlist's names; the timer carries it through the cells that later stages add.
 
 source flow/settings.tcl
-set_thread_count 4
+set_thread_count $::env(POWER_THREADS)
 
 if {[info exists ::env(CHECK_FLOW_DIR)]} {
   set build $::env(CHECK_FLOW_DIR)
 }
 set stage $::env(POWER_STAGE)
-set vcd $::env(POWER_VCD)
+set activity $::env(POWER_ACTIVITY)
 set report_file $::env(POWER_REPORT)
 set scope workload_activity_tb/bench/dut
 set minimum_annotated 0.95
@@ -20,7 +19,7 @@ set typ_libs [list $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib $platform/lib/
 foreach macro {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
   lappend typ_libs $kit/sg13g2_sram/lib/${macro}_typ_1p20V_25C.lib
 }
-foreach file [list $database $vcd constraints/func.sdc {*}$typ_libs] {
+foreach file [list $database $activity constraints/func.sdc {*}$typ_libs] {
   if {![file isfile $file] || [file size $file] == 0} {
     error "missing or empty input: $file"
   }
@@ -55,21 +54,30 @@ proc annotation_counts {} {
   return $counts
 }
 
-read_vcd -scope $scope $vcd
+read_saif -scope $scope $activity
+
+# Tie cells added after placement, such as the spare groups' own, would otherwise take the default
+# activity of an input
+foreach cell [get_cells -quiet -hierarchical -filter {ref_name =~ sg13g2_tie*}] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter {direction == output}] {
+    set_power_activity -pins $pin -activity 0 -duty [expr {[get_property $pin lib_pin_name] eq "L_HI" ? 1 : 0}]
+  }
+}
+
 set counts [annotation_counts]
 set pins [tcl::mathop::+ {*}[dict values $counts]]
 if {!$pins} {
   error "no pin counted in the annotation report"
 }
-set annotated [expr {[dict exists $counts vcd] ? [dict get $counts vcd] : 0}]
+set annotated [expr {[dict exists $counts saif] ? [dict get $counts saif] : 0}]
 
-# Every register output should carry the dump's activity; the rest of the logic follows from them
+# Every register output should carry the run's own activity
 set outputs 0
 set register_annotated 0
 foreach pin [all_registers -edge_triggered -output_pins] {
   if {[get_property $pin lib_pin_name] ne "Q"} continue
   incr outputs
-  if {[lindex [get_property $pin activity] 2] eq "vcd"} {
+  if {[lindex [get_property $pin activity] 2] eq "saif"} {
     incr register_annotated
   }
 }
@@ -88,8 +96,8 @@ foreach group {Sequential Combinational Clock Macro Pad Total} {
 }
 
 set text "Power at the workload, stage $stage, typical corner, functional mode, [expr {$clocked ? "propagated clocks" : "ideal clocks"}], $wires\n"
-append text "Activity: $vcd (scope $scope)\n"
-append text [format "Pins annotated from the dump: %d of %d; register outputs %d of %d (%.1f%%)\n\n" $annotated $pins \
+append text "Activity: $activity (scope $scope)\n"
+append text [format "Pins annotated from the run: %d of %d; register outputs %d of %d (%.1f%%)\n\n" $annotated $pins \
   $register_annotated $outputs [expr {100.0 * $share}]]
 append text [format "%-14s %9s\n" group mW]
 foreach group {Sequential Combinational Clock Macro Pad Total} {

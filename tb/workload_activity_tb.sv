@@ -1,15 +1,25 @@
-// The bench's workload run on a netlist, with a VCD of a window of its steady traffic for the flow's
-// power estimate
+// The bench's workload run with a VCD of the chip for the flow's power estimate, by default the whole
+// run, as sign-off's power check counts it
 `timescale 1ns / 1ps
 
 module workload_activity_tb;
 
-  // The steady traffic runs from about 1.57 ms to 2.57 ms at 125 MHz
-  real window_start_us = 1600.0;
-  real window_length_us = 200.0;
+  // A length of 0 dumps until the bench ends the run
+  real window_start_us = 0.0;
+  real window_length_us = 0.0;
   string vcd;
+  bit dumping;
+  bit ended;
 
   awaji_tb bench ();
+
+  task automatic end_window();
+    if (dumping && !ended) begin
+      ended = 1;
+      $dumpflush;
+      $display("ACTIVITY window ends at %.1f us", $realtime / 1000.0);
+    end
+  endtask
 
   initial begin
     if (!$value$plusargs("vcd=%s", vcd)) begin
@@ -18,13 +28,18 @@ module workload_activity_tb;
     void'($value$plusargs("window_start_us=%f", window_start_us));
     void'($value$plusargs("window_length_us=%f", window_length_us));
     #(window_start_us * 1000.0);
-    $display("ACTIVITY window from %.1f us for %.1f us", window_start_us, window_length_us);
+    $display("ACTIVITY window from %.1f us for %s", window_start_us,
+             window_length_us > 0.0 ? $sformatf("%.1f us", window_length_us) : "the rest of the run");
     $dumpfile(vcd);
     $dumpvars(0, bench.dut);
-    #(window_length_us * 1000.0);
-    $dumpflush;
-    $display("ACTIVITY window ends at %.1f us", $realtime / 1000.0);
-    $finish;
+    dumping = 1;
+    if (window_length_us > 0.0) begin
+      #(window_length_us * 1000.0);
+      end_window();
+      $finish;
+    end
   end
+
+  final end_window();
 
 endmodule
