@@ -2,16 +2,17 @@
 """Switching activity of every net of a flat netlist, from an RTL simulation's VCD, written as SAIF.
 
 usage: netlist_activity.py RTL.vcd OUT.saif --scope workload_activity_tb.bench.dut --netlist FLAT.v
-       --liberty LIB [LIB ...]
+       --liberty LIB [LIB ...] [--end-us TIME]
 
 The dump gives the sources. A register keeps its RTL name in the flat netlist, as the escaped net
 u_core.u_ptp.sum[3] that one output of its flop drives, and the flop's other output carries the
-complement. The macros, pads, clock gates and clock muxes that the RTL instantiates keep its instance
-names, so their output pins are read from the dump as well, and so are the ports. Every other net is
-evaluated from its cell's Liberty function at each time step of the dump, with no cell delay, so a net
-changes at most once per step, as in a gate simulation without delays. A net that depends on a
-source the dump lacks is left out, and the timer carries activity to it. Each flop's next state is
-held against its register at every rising edge of its clock, so that a dump of another design fails.
+complement. The SRAMs and clock gates that the RTL instantiates keep its instance names, so their
+outputs are read from the dump as well, and so are the ports. Every net that a combinational cell
+drives is evaluated from the cell's Liberty function at each time step of the dump, with no cell
+delay, so a net changes at most once per step, as in a gate simulation without delays. A net that
+depends on a source the dump lacks takes the dump's own value where the dump names it, and is left
+to the timer otherwise. Each flop's next state is held against its register at every rising edge of
+its clock, so that a dump of another design fails.
 """
 
 import argparse
