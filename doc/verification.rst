@@ -622,19 +622,38 @@ instance of the netlist without a power line, and a missing file; it was seen to
 on a report cut to its first 1,000 lines, on a figure replaced by text and on a missing
 report.
 
-``make power-estimate`` times a stage before routing at the workload's activity. The
-bench's workload run is simulated on the RTL with a 200 us window of its steady traffic
-dumped (``tb/workload_activity_tb.sv``), ``scripts/vcd_flatten.py`` rewrites each bit of
-each register into the output pin of the placed netlist's cell that drives the net of
-the register's name, and ``scripts/power_estimate.tcl`` reads that dump on each stage's
-database at the typical corner and reports the power by group. The timer carries the
-registers' activity through the logic, the clock gates and the tree, so the estimate is
-coarse in the logic, the pads and the SRAMs, whose inputs it takes as independent; it
-is meant to compare layouts, and its difference from sign-off's figure on the same
-layout is stated with each release. The rewrite fails on a dump cut short, a scope that
-the dump lacks, and a dump of which no bit names a net; the estimate fails when under 95%
-of the register outputs carry the dump's activity and when the dump's scope is missing.
-It was seen to fail on a dump cut to 300 kB, on a scope named wrongly, on a dump whose
-top scope was renamed and on one with every tenth register's cell renamed (88.6% of
-register outputs annotated).
+``make power-estimate`` times layout stages at the workload's activity. The bench's
+workload run is simulated on the RTL and dumped whole, from reset to the end of the run,
+which is the span that sign-off's power check counts (``tb/workload_activity_tb.sv``).
+``POWER_WINDOW`` can ask for a shorter window, for example
+``+window_start_us=1600 +window_length_us=200`` for 200 us of steady traffic.
+``scripts/netlist_activity.py`` puts each register's values on the output of the placed
+netlist's flop that drives the net of the register's name and their complement on the
+flop's other output. The SRAMs and clock gates that the RTL instantiates keep its
+instance names, so their outputs come from the same dump, and so do the ports. Every net
+that a combinational cell drives is evaluated from the cell's Liberty function at each
+step of the dump with no cell delay, and the activity of every net is written as SAIF.
+``scripts/power_estimate.tcl`` reads that file on each stage's database at the typical
+corner and reports the power by group. The timer carries activity only into the cells
+that later stages add, such as the tree's buffers, and tie cells are held at their
+constant. The estimate's activity is therefore close to sign-off's, which comes from the
+final netlist simulated without delays. What remains of the difference comes from the
+flow's timer and extraction (see the run record *Power estimate on run 37's layout*).
+The estimate is meant to compare layouts, and its difference from sign-off's figure on
+the same layout is stated with each release.
+
+The evaluation fails when under 95% of the logic nets can be evaluated, when the flops'
+next state, evaluated from the netlist, differs from the dump's registers at more than
+1% of their clock edges, on an x or z on a traced bit, on a dump that stops before the
+run's end or is cut short in its header, and on a scope that the dump lacks. The rule
+fails when the workload run fails or its window is not dumped. The estimate fails when
+under 95% of the register outputs carry the run's activity and when the file's scope is
+missing. These were seen to fail on a dump cut to 300 kB, on a dump cut to its first
+half (it stops at 1696.4 of 1800 us), on a scope named wrongly, on a dump whose top
+scope was renamed, on an x written onto ``core_clk``, on a netlist with every tenth
+register's net renamed (45.2% of the logic nets evaluated), on one with every two-input
+NAND and NOR swapped (the next state differs at 28.89% of the edges), on the workload
+run with ``core_clk`` at 30 ns (PTP never locks), on a window that starts after the
+run's end, on a SAIF file with every tenth flop renamed (89.2% of register outputs
+annotated) and on one whose top instance was renamed.
 

@@ -92,6 +92,7 @@ file                         contents
 ``releases.rst``             Releases, from the RTL freeze to release 2.0
 ``power_2_0.rst``            Power at the workload, release 2.0 (run 32), generated
 ``power_2_1.rst``            Power at the workload, release 2.1 (run 37), generated
+``power_estimate.rst``       The flow's power estimate on run 37's layout
 ``releases_1_0_1_1.rst``     Releases 1.0 and 1.1, their targets and release runs
 ``release_1_0_rebuild.rst``  Rebuild of release 1.0
 ``bench_bringup.rst``        Testbench bring-up on the whole chip

@@ -137,12 +137,12 @@ are dynamic mW at the typical corner in the workload run.
   buffer between, as it may for a clock of ten registers or fewer. Sign-off's clock slew
   and the clock check passed on them, but the row asks for a buffer; the flow's tree stage
   is to insert one on any gate's net that reaches a flop directly, in the next layout.
-- The flow's power estimate (`make power-estimate`), which carries the registers' activity
-  from an RTL run through the logic, read 26.59 mW on run 37's layout before fill against
-  sign-off's 16.63 mW: it overstates the logic (3.80 against 0.71 mW), the flops (8.33
-  against 5.76), the SRAMs (2.08 against 0.34), the tree (8.52 against 7.04) and the pads
-  (3.87 against 2.79). On release 2.0's layout it read 54.54 mW against 46.49. It serves to
-  compare layouts, not to sign off.
+- The flow's power estimate (`make power-estimate`) evaluates the placed netlist's logic from
+  the whole RTL workload run and reads 15.35 mW on run 37's layout before fill, against
+  sign-off's 16.63 mW. Given sign-off's own activity on every pin, the flow's timer reads
+  15.36 mW on the same layout, so the gap is not in the activity. The flow's timer gives the
+  flops 1.72 mW less internal power than sign-off's at the same activity, and the flow's
+  extraction adds 0.38 mW to the pads. It serves to compare layouts, not to sign off.
 - The TDM inputs' hold delay is trimmed in the timing ECO on the flow's extraction. The trim
   keeps 0.1 ns of hold and a guard of 0.02 ns in the flow, and sign-off's hold check is the
   backstop in every run (+0.166 ns at the fast corner in run 37).
