@@ -1,4 +1,4 @@
-// Time base cases: exact media count steps
+// Time base cases: exact media count steps, one-step Sync
 
 // Without PTP the wallclock runs from 0 by the nominal rate, so the media
 // count steps to k in cycle ceil(k x 62,500 x 2^28 / (3 x rate)), counted
@@ -82,4 +82,90 @@ task automatic check_media_steps(input logic [31:0] rate, input string what);
   note($sformatf("%s: %0d mclk_ref intervals from count %0d checked against rate word %h, %0d wrong", what, checked,
                  first_count, rate, wrong));
   if (checked < 20) fail($sformatf("%s: only %0d mclk_ref intervals to check", what, checked));
+endtask
+
+// A one-step Sync on A, then a Follow_Up with its sequenceId. That Follow_Up
+// answers no two-step Sync, so the slave must drop it and keep its lock. The
+// Sync's origin is its own departure, so it goes out only on an idle line,
+// between a pair and the next Sync, and leaves at a planned REF_CLK edge.
+localparam longint ONE_STEP_WATCH_PS = 10_000_000;
+localparam int IDLE_LINE_CYCLES = 60;
+
+bit one_step_done;
+
+// The line holds no frame that waits for its time: every Delay_Resp is out,
+// and nothing was queued or sent for longer than the inter-frame gap
+task automatic wait_idle_line_a();
+  int quiet;
+  bit answers_out;
+  longint sfd;
+  longint end_ps;
+  quiet = 0;
+  while (quiet < IDLE_LINE_CYCLES) begin
+    @(posedge rmii_ref_clk);
+    answers_out = 1;
+    foreach (gm_answer_tags[0][i]) if (!phy_sent(0, gm_answer_tags[0][i], sfd, end_ps)) answers_out = 0;
+    quiet = (answers_out && phy_a.pending() == 0 && !phy_a.sending) ? quiet + 1 : 0;
+  end
+endtask
+
+task automatic one_step_follow_up();
+  bytes_t message;
+  longint start_ps;
+  longint sfd_ps;
+  longint sent_sfd;
+  longint sent_end;
+  longint seconds;
+  longint ns;
+  longint watch_end;
+  logic [15:0] seq;
+  int sync_tag;
+  int follow_up_tag;
+  bit lost;
+  one_step_done = 0;
+
+  // After a pair on A, with the next Sync well ahead
+  while (gm_follow_up_end_ps[0] < gm_last_departure_ps || gm_next_departure_ps - $time < 40_000_000) #(1_000_000);
+  #(2_000_000);
+  if (status[0] !== 1'b1) begin
+    fail("one-step Sync: PTP not locked before it");
+    one_step_done = 1;
+    return;
+  end
+  wait_idle_line_a();
+
+  // The idle line takes the frame at the REF_CLK edge start_ps, and its SFD
+  // is at the pins 33 REF_CLK later
+  start_ps = (($time + 2_000_000) / RMII_PERIOD_PS + 1) * RMII_PERIOD_PS + RMII_PERIOD_PS / 2;
+  sfd_ps = start_ps + 33 * RMII_PERIOD_PS;
+
+  // Sync and Follow_Up with one sequenceId
+  seq = gm_seq + 16'h8000;
+  master_time(sfd_ps - gm_delay_ps[0], seconds, ns);
+  message = ptp_header(4'h0, 44, gm_domain, 16'h0000, MASTER_CLOCK_ID, 16'd1, seq, 8'd0, 8'hFD);
+  push_timestamp(message, seconds, ns);
+  sync_tag = new_tag();
+  phy_enqueue(0, ptp_frame(MASTER_MAC, master_ip[0], 1, message), sync_tag, 0, start_ps);
+  message = ptp_header(4'h8, 44, gm_domain, 16'h0000, MASTER_CLOCK_ID, 16'd1, seq, 8'd2, 8'hFD);
+  push_timestamp(message, seconds, ns);
+  follow_up_tag = new_tag();
+  phy_enqueue(0, ptp_frame(MASTER_MAC, master_ip[0], 0, message), follow_up_tag);
+
+  // status[0] must stay high until well after the Follow_Up
+  watch_end = -1;
+  lost = 0;
+  while (!lost && (watch_end < 0 || $time < watch_end)) begin
+    @(posedge core_clk);
+    lost = status[0] !== 1'b1;
+    if (watch_end < 0 && phy_sent(0, follow_up_tag, sent_sfd, sent_end)) watch_end = sent_end + ONE_STEP_WATCH_PS;
+  end
+  if (lost) begin
+    fail($sformatf("one-step Sync: PTP lock lost at %0d ns, after a Follow_Up with the sequenceId of the one-step Sync %0d",
+                   $time / 1000, seq));
+  end else if (!phy_sent(0, sync_tag, sent_sfd, sent_end) || sent_sfd != sfd_ps) begin
+    fail($sformatf("one-step Sync: SFD at %0d ps, planned %0d ps", sent_sfd, sfd_ps));
+  end else begin
+    note($sformatf("one-step Sync %0d on A at %0d ns and a Follow_Up with its sequenceId: lock held", seq, sfd_ps / 1000));
+  end
+  one_step_done = 1;
 endtask
