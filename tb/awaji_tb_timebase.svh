@@ -1,4 +1,4 @@
-// Time base cases: exact media count steps, one-step Sync
+// Time base cases: exact media count steps, first set near the master, one-step Sync
 
 // Without PTP the wallclock runs from 0 by the nominal rate, so the media
 // count steps to k in cycle ceil(k x 62,500 x 2^28 / (3 x rate)), counted
@@ -168,4 +168,91 @@ task automatic one_step_follow_up();
     note($sformatf("one-step Sync %0d on A at %0d ns and a Follow_Up with its sequenceId: lock held", seq, sfd_ps / 1000));
   end
   one_step_done = 1;
+endtask
+
+// A grandmaster whose time is 1 us ahead of the wallclock, started while PTP
+// is enabled and no set has been made. The first measurement must set the
+// wallclock although the offset is under the step threshold, so mclk_ref
+// moves onto the master's grid. The wallclock runs from 0 by the nominal
+// rate, so the first mclk_ref rise dates its start. The second Sync leaves
+// once both ports have their first Delay_Resp, so that it makes that
+// measurement.
+localparam longint FIRST_SET_OFFSET_NS = 1_000;
+
+bit first_set_done;
+
+function automatic longint first_answer_end(input int port, input longint after_ps);
+  longint request_ps;
+  longint answer_sfd;
+  longint answer_end;
+  request_ps = -1;
+  foreach (delay_req_sfd_ps[port][i]) if (request_ps < 0 && delay_req_sfd_ps[port][i] > after_ps) request_ps = delay_req_sfd_ps[port][i];
+  foreach (gm_answer_request_ps[port][i]) begin
+    if (request_ps >= 0 && gm_answer_request_ps[port][i] == request_ps &&
+        phy_sent(port, gm_answer_tags[port][i], answer_sfd, answer_end)) return answer_end;
+  end
+  return -1;
+endfunction
+
+task automatic first_set_near_master();
+  logic [31:0] rate;
+  logic [31:0] master_base;
+  longint master_shift;
+  longint first_rise;
+  longint started_ps;
+  longint departure;
+  longint follow_up_end;
+  longint deadline;
+  longint launch;
+  longint error_ps;
+  logic [31:0] count;
+  first_set_done = 0;
+  rate = 32'(global_field(G_NOMINAL_RATE, 32));
+
+  // Master 1 us ahead of the wallclock
+  while (rise_after(config_update_ps) < 0) #(1_000_000);
+  first_rise = rise_after(config_update_ps);
+  started_ps = first_rise - (media_step_cycle(rate, 1) + MCLK_DELAY_CYCLES) * core_period_ps;
+  gm_seconds0 = 0;
+  gm_ns0 = FIRST_SET_OFFSET_NS - started_ps / 1000;
+  gm_running = 1;
+  gm_next_departure_ps = $time + 1_000_000;
+  ->gm_departure_moved;
+  departure = gm_next_departure_ps;
+
+  // First exchange on both ports, then the measuring Sync
+  deadline = $time + 2 * gm_interval_ps;
+  while ((first_answer_end(0, departure) < 0 || first_answer_end(1, departure) < 0) && $time < deadline) #(1_000_000);
+  if (first_answer_end(0, departure) < 0 || first_answer_end(1, departure) < 0) begin
+    fail("first set near the master: no Delay_Req exchange on both ports after the first Sync");
+    first_set_done = 1;
+    return;
+  end
+  gm_next_departure_ps = $time + 1_000_000;
+  ->gm_departure_moved;
+  departure = gm_next_departure_ps;
+  while ((follow_up_after(0, departure, 0) < 0 || follow_up_after(1, departure, 0) < 0) && $time < deadline) #(1_000_000);
+  follow_up_end = follow_up_after(0, departure, 0);
+  if (follow_up_after(1, departure, 0) > follow_up_end) follow_up_end = follow_up_after(1, departure, 0);
+  if (follow_up_after(0, departure, 0) < 0 || follow_up_after(1, departure, 0) < 0) begin
+    fail("first set near the master: no Follow_Up on both ports after the exchanges");
+    first_set_done = 1;
+    return;
+  end
+
+  // The first mclk_ref rise after the set and the media count's reload
+  while (rise_after(follow_up_end + 5_000_000) < 0) #(1_000_000);
+  master_base = 32'(gm_seconds0 * 48000);
+  master_shift = gm_ns0 * 1000;
+  launch = rise_after(follow_up_end + 5_000_000) - MCLK_DELAY_CYCLES * core_period_ps;
+  count = count_at(master_base, master_shift, launch + 62_500_000 / 6);
+  error_ps = launch - count_tick_ps(master_base, master_shift, count);
+  note($sformatf("first set near the master: wallclock %0d ns behind the master, mclk_ref %0d ns from its grid after the first measurement (bound %0d ns)",
+                 FIRST_SET_OFFSET_NS, error_ps / 1000, SET_BOUND_PS / 1000));
+  if (error_ps > SET_BOUND_PS || error_ps < -SET_BOUND_PS) begin
+    fail($sformatf("first set near the master: mclk_ref rises %0d ns from the master's grid after the first measurement, which must set the wallclock (bound %0d ns)",
+                   error_ps / 1000, SET_BOUND_PS / 1000));
+  end
+  gm_running = 0;
+  first_set_done = 1;
 endtask
