@@ -38,6 +38,8 @@ file                       model                   what it drives and checks
                                                    and frame count models, ``mclk_ref`` check.
 ``awaji_tb_streams.svh``   scoreboards             stream senders, receive and transmit scoreboards, the
                                                    checks of IGMP reports and Delay_Req frames.
+``awaji_tb_timebase.svh``  time base cases         exact media count steps, a one-step Sync with a stray
+                                                   Follow_Up, the first set near the master's time.
 =========================  ======================  ==========================================================
 
 Every sample carries a tag: the low 11 bits of its period, its channel and a check byte.
@@ -90,11 +92,15 @@ run             covers                                             review     pa
                 source
 ``ptp``         grandmaster from 1.7e9 s across a second, 5 us     R3,        both path delays within 150 ns,
                 and 45 us paths with Sync on A then B, loss of A   cases 2, 5 media count, ``mclk_ref``, ``ptp_pps``
-                and its return, RTP timestamps against the master             and timestamps on the master's grid,
-                                                                              servo on B after the loss but not
-                                                                              within one loss timeout, back on A
+                and its return, RTP timestamps against the master,            and timestamps on the master's grid,
+                a one-step Sync on A and a Follow_Up with its                 servo on B after the loss but not
+                sequenceId (section Time base cases)                          within one loss timeout, back on A;
+                                                                              lock held through the one-step Sync
 ``igmp``        report rounds on both ports, groups per port,      R5         every expected group twice at the
-                disabled context and other port's groups absent               interval within 5 %
+                disabled context and other port's groups absent;              interval within 5 %; ``mclk_ref``
+                a grandmaster started 1 us ahead of the                       within 100 ns of the master's grid
+                wallclock before any set (section Time base                   after the first measurement
+                cases)
 ``mono``        stereo context disabled and enabled as mono after  R4         partner channel silent, the mono
                 the window was filled with stereo data; a                     channels play
                 3-channel context from the start
@@ -102,8 +108,9 @@ run             covers                                             review     pa
                 1000, sequence jump, sender restart and resync,    P2,        128 periods after late samples, late
                 early packets inside and beyond the window, late   cases 1, 3 packets counted; each swept period
                 packets around the bursts of eight periods in a               whole or silent on both channels,
-                row, then 135 periods of loss; the burst sweep                both outcomes seen
-                below
+                row, then 135 periods of loss; the burst sweep                both outcomes seen; every ``mclk_ref``
+                below; a rate word next to nominal for the exact              interval as the exact steps give
+                media count steps (section Time base cases)
 ``resets``      a CONFIG scan that starts two TCK after the first  R6         the scan during the transfer shifts
                 write's Update-DR and outlives its transfer, with             nothing (TDO constant), B stays on
                 port B off in the scanned vector; TRST alone in               and the next write reads back the
@@ -289,6 +296,60 @@ within the run. It uses one path delay (5 us each way), the nominal rate and a
 Follow_Up 16 us after its Sync, so the share of the bound kept for a rate error is not
 used up.
 
+Time base cases
+---------------
+
+Three cases check the time base where the pins show its arithmetic exactly. Each runs
+within a wait that its run already had, so none adds chip time.
+
+The ``window`` run checks the media count's steps. Without PTP the wallclock runs from 0
+by the nominal rate from the configuration write on, so the media count steps to k in
+cycle ceil(k x 62,500 x 2^28 / (3 x rate)) after it, plus the fixed delay of the count
+and of ``mclk_ref``. The bench places each rise's count with the media model of its
+calibration and requires every interval between consecutive rises, in core cycles, to
+equal the difference of those steps. No cycle offset enters, so an extra flop in front of
+``mclk_ref`` changes nothing. The run takes a rate word next to nominal whose triple has
+bit 7 set and with which the count reaches some count from 24 to 96 less than
+2^7 x 2^-28 per elapsed cycle past a cycle boundary. An NCO increment short by that bit
+(0.02 ppm) then reaches that count a cycle late. The 200 ns tolerance of the ``mclk_ref``
+check would need about 10 s of running to notice such a rate error, and a check to one
+core cycle without a chosen rate about 0.4 s.
+
+=========  ============  ==============  ===================  ==================
+period     nominal word  rate word used  count next to a      intervals checked
+                                         cycle boundary
+=========  ============  ==============  ===================  ==================
+7.5 ns     78041893      780418D6        27                   177
+8.0 ns     80041893      80041855        63                   177
+8.4745 ns  8799999A      87999955        38                   178
+=========  ============  ==============  ===================  ==================
+
+The bench rounds ``+period_ns`` to whole picoseconds after adding half of one, so 7.5 and
+8.0 ns run at 7.501 and 8.001 ns, as sign-off's clock item reports, and the nominal words
+follow those periods. The words used lie within 3.4e-8 of nominal.
+
+The ``ptp`` run checks that a Follow_Up is accepted only with the sequenceId of its port's
+last two-step Sync (interface description, section PTP messages). Within its 150 us of
+locked traffic, after a pair on A and at least 40 us before the next Sync, the
+grandmaster sends a one-step Sync on A and then a Follow_Up with the same sequenceId. The
+Sync carries its own departure as its origin, so it goes out only once the line has been
+idle for 1.2 us with every Delay_Resp sent, at a planned REF_CLK edge, and the run fails
+if its SFD comes at another time. ``status[0]`` must stay high until 10 us after the
+Follow_Up. A slave that paired that Follow_Up would take a time difference of about
+1.7e9 s, hold back a set as after a master step and drop its lock.
+
+The ``igmp`` run checks that the first measurement after PTP is enabled sets the
+wallclock even when the offset is under the step threshold (section Servo, port selection
+and lock). The run has PTP enabled and at first no grandmaster, so the wallclock runs
+from 0 by the nominal rate, and the first ``mclk_ref`` rise after the configuration write
+dates its start to a cycle. The bench then starts a grandmaster at 0 s whose time is
+1,000 ns ahead of the wallclock. It sends the first Sync at once and the second as soon
+as both ports have their Delay_Resp, so that the second Sync's Follow_Up makes the first
+measurement. The first ``mclk_ref`` rise from 5 us after that Follow_Up must lie within
+100 ns of the master's grid after three core cycles, as after any set, and without a set
+it stays about 1,000 ns off. The grandmaster stops after the case, about 0.5 ms before
+the run's report checks end.
+
 Run lengths
 -----------
 
@@ -444,18 +505,65 @@ survivor   mutant                                                        what is
                                                                          no run resets the datapath with a merge pending
 9          the MBIST controller's ``bist_clear`` inverted                the collars' fail flags are cleared when the test
                                                                          does not ask it, and no run plants a fault
-10         ``!set_done`` stuck at 1 in the PTP servo's ``step_now``      every measurement steps the wallclock instead of
-                                                                         slewing it, which keeps it within the bench's bounds
-15         ``rate_triple[7]`` of the NCO stuck at 0                      a low bit of the rate, whose error stays within
-                                                                         the bench's tolerance on the media clock
+10         ``!set_done`` stuck at 1 in the PTP servo's ``step_now``      the first measurement after PTP is enabled sets the
+                                                                         wallclock only beyond the step threshold, and every
+                                                                         run's first offset was near 1.7e9 s; now caught
+15         ``rate_triple[7]`` of the NCO stuck at 0                      an NCO increment 0.02 ppm short, within the bench's
+                                                                         tolerance on the media clock; now caught
 102        ``payload_started`` inverted in its own set (control)         not traced
-103        ``job_from_event`` stuck at 0 as the Sync condition           not traced
-           (control)
+103        ``job_from_event`` stuck at 0 as the Sync condition           the pending Sync is no longer cleared when a Sync or
+           (control)                                                     its Follow_Up is taken, which only a Follow_Up with
+                                                                         the sequenceId of a one-step Sync or a second
+                                                                         Follow_Up shows; now caught
 =========  ============================================================  ====================================================
 
-The reasons in the last column come from reading the RTL, not from a run with each
-mutant; survivors 102 and 103 were not traced. A better test would answer each, but the
-bench is locked and an extra bench does not count at a release.
+The reasons given for survivors 4 and 9 come from reading the RTL, not from a run with
+each mutant, and survivor 102 was not traced. Survivors 10, 15 and 103 are caught by the time
+base cases, and survivor 19 can't be, as below. Each of these four was run on a copy of
+the RTL with the mutant, built with ``tb/bench.mk``:
+
+=========  ==========  ====================================================  ===========================
+survivor   run         copy with the mutant at 7.5, 8.0 and 8.4745 ns        unmutated RTL, same periods
+=========  ==========  ====================================================  ===========================
+10         ``igmp``    fails: "first set near the master: mclk_ref rises     passes, the rise -9, -3 and
+                       1005 ns from the master's grid after the first        -6 ns from the grid
+                       measurement, which must set the wallclock (bound
+                       100 ns)" at 8.0 ns, 1,003 and 1,001 ns at 7.5 and
+                       8.4745 ns
+15         ``window``  fails: "window (edge at count 63): mclk_ref rose      passes, no interval wrong
+                       2604 cycles after the rise before it, at count 63,
+                       where rate word 80041855 gives 2603" at 8.0 ns, with
+                       the intervals at counts 63, 64, 126 and 127 wrong;
+                       12 wrong from count 27 at 7.5 ns, 18 from count 19
+                       at 8.4745 ns
+103        ``ptp``     fails: "one-step Sync: PTP lock lost at 1193017 ns,   passes, lock held
+                       after a Follow_Up with the sequenceId of the
+                       one-step Sync 32778" at 8.0 ns (1,192,977 and
+                       1,193,029 ns at 7.5 and 8.4745 ns), then "PTP lost
+                       its lock when A failed"
+19         ``ptp``     passes                                                passes
+=========  ==========  ====================================================  ===========================
+
+Survivor 19 inverts bit 2 of ``low_carry``, the sum of the nanoseconds' low six bits and
+the rate's integer part plus one. It is used only in the cycle in which the nanoseconds
+wrap at a second while the fraction carries, and then puts the wallclock 4 ns behind (1 ns
+after the wrap instead of 5 in the run below). ``ptp_pps`` still rises in that cycle, and
+the media count does not follow the wallclock between sets. The servo then pulls the
+wallclock back over the next Syncs, and because the NCO integrates the same rate, the
+media clock ends up 4 ns off the master's grid, well within the 100 ns that the interface
+allows. The pins would show the error exactly only as a one-cycle move, in about half
+the cases, of the ``ptp_pps`` fall 10 ms after the second against the ``mclk_ref`` rise
+of the same instant (count N x 48,000 + 480). The ``ptp`` run crosses a second 1.7 ms
+after its start and no run lasts 10 ms beyond one.
+
+To see what the pins show, the mutated copy and an unmutated one, each with a print at
+the wrap and a trace of every output pin added (not kept in the repository), ran the
+``ptp`` run at the three periods. At 8.0 and 8.4745 ns the servo's rate (80043285 and
+87996E08) gave no fraction carry in the cycle of the wrap, so the mutant changed nothing
+and every pin matched. At 7.5 ns (rate 7803DFE6) the carry came, the STATUS reads on
+``jtag_tdo`` differed from 1.961 ms on, and 18 ``mclk_ref`` edges, 7 of them rises, came
+one core cycle early from 2.210 ms to the end of the run. ``ptp_pps`` matched, and the run
+passed.
 
 Layout checks
 -------------
@@ -595,8 +703,8 @@ so no run can see them:
   template word is written before it is read),
 * a one-cycle delay of the memory test start in its handshake (the interface gives that
   timing only as "about"),
-* a wallclock error of 4 ns that arises only at the second's rollover, below the
-  resolution of the timestamps at the pins (one core cycle),
+* a wallclock error of 4 ns that arises only at the second's rollover when the fraction
+  carries, which the servo turns into a 4 ns move of the media clock (section Mutants),
 * a frame FIFO's frame-in-progress flag set one cycle early, before the parser can take
   or drop any word of that frame.
 
