@@ -341,6 +341,14 @@ bit 7 set and with which the count reaches some count from 24 to 96 less than
 check would need about 10 s of running to notice such a rate error, and a check to one
 core cycle without a chosen rate about 0.4 s.
 
+The same run checks every ``mclk_ref`` fall against its rise. The phase passes half the
+media period in cycle ceil((k + 1/2) x 62,500 x 2^28 / (3 x rate)) of the period that
+starts count k, and the fall must come exactly that many cycles after the rise (176 falls
+at 8.0 ns). A copy of the RTL with bit 14 of the phase held at 0 in the compare of
+``mclk_level`` (survivor 14 of the draw on the final RTL) keeps ``mclk_ref`` high about
+0.5 us longer and fails every fall ("mclk_ref fell 10921365 ps after its rise at count 2,
+where rate word 80041855 gives 1302 cycles").
+
 =========  ============  ==============  ===================  ==================
 period     nominal word  rate word used  count next to a      intervals checked
                                          cycle boundary

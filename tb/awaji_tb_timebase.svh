@@ -11,6 +11,18 @@ function automatic longint media_step_cycle(input logic [31:0] rate, input longi
   return (count * MEDIA_SPAN + triple - 1) / triple;
 endfunction
 
+// The phase passes half a media period, where mclk_ref falls, in cycle
+// ceil((k + 1/2) x 62,500 x 2^28 / (3 x rate)) of the period that starts count k
+function automatic longint media_half_cycle(input logic [31:0] rate, input longint count);
+  longint triple;
+  triple = 3 * longint'(rate);
+  return (count * MEDIA_SPAN + MEDIA_SPAN / 2 + triple - 1) / triple;
+endfunction
+
+longint mclk_fall_log[$];
+
+always @(negedge mclk_ref) if (checks_on) mclk_fall_log.push_back($time);
+
 // A rate word next to nominal whose triple has bit 7 set, and with which the
 // media count reaches some count in [first, last] less than 2^7 x 2^-28 per
 // elapsed cycle past a cycle boundary. An NCO increment short by that bit
@@ -82,6 +94,38 @@ task automatic check_media_steps(input logic [31:0] rate, input string what);
   note($sformatf("%s: %0d mclk_ref intervals from count %0d checked against rate word %h, %0d wrong", what, checked,
                  first_count, rate, wrong));
   if (checked < 20) fail($sformatf("%s: only %0d mclk_ref intervals to check", what, checked));
+  check_media_halves(rate, what);
+endtask
+
+// Each mclk_ref fall against its rise, half a media period later to the cycle
+task automatic check_media_halves(input logic [31:0] rate, input string what);
+  int checked;
+  int wrong;
+  int fall;
+  checked = 0;
+  wrong = 0;
+  fall = 0;
+  for (int i = 0; i + 1 < mclk_rise_log.size(); i++) begin
+    longint rise_ps;
+    longint count;
+    longint cycles;
+    longint expected;
+    rise_ps = mclk_rise_log[i];
+    count = longint'(media_at(rise_ps + 62_500_000 / 6));
+    while (fall < mclk_fall_log.size() && mclk_fall_log[fall] <= rise_ps) fall++;
+    if (fall >= mclk_fall_log.size()) break;
+    if (count < 2 || mclk_fall_log[fall] >= mclk_rise_log[i + 1]) continue;
+    cycles = (mclk_fall_log[fall] - rise_ps) / core_period_ps;
+    expected = media_half_cycle(rate, count) - media_step_cycle(rate, count);
+    checked++;
+    if ((mclk_fall_log[fall] - rise_ps) % core_period_ps != 0 || cycles != expected) begin
+      wrong++;
+      fail($sformatf("%s: mclk_ref fell %0d ps after its rise at count %0d, where rate word %h gives %0d cycles",
+                     what, mclk_fall_log[fall] - rise_ps, count, rate, expected));
+    end
+  end
+  note($sformatf("%s: %0d mclk_ref falls checked against their rises, %0d wrong", what, checked, wrong));
+  if (checked < 20) fail($sformatf("%s: only %0d mclk_ref falls to check", what, checked));
 endtask
 
 // A one-step Sync on A, then a Follow_Up with its sequenceId. That Follow_Up
