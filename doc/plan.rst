@@ -607,6 +607,13 @@ outputs fell to +0.040 ns and the SRAM reads to +0.421 ns, and timing-driven glo
 placement had put a buffer on 576 of the 640 ``A_DOUT`` nets. The SRAM reads, the
 registered outputs and the TDM inputs therefore have a timing design of their own, below.
 
+Release 2.1 keeps core_clk at least 0.4 ns above its setup requirement at sign-off and
+0.3 ns on the filled database. The repairs after the clock tree and at global routing work
+to 0.4 ns of setup slack and the timing ECO to 0.3 ns. When they aimed at zero, two
+netlists that differed in a few gates of the configuration ring came out of routing at
++0.477 and +0.243 ns, and their recovery at +1.294 and +0.096 ns, because what the
+placement left above zero stayed as it was (runs 41 and 42).
+
 SRAM read
 ~~~~~~~~~
 
@@ -648,6 +655,11 @@ the outputs keep +1.170 ns (``status[0]``) to +1.523 ns (``ptp_pps``) of setup a
 corner. Sign-off's clock check holds registers on
 port paths near the clock's mean arrival, so its configurations list these six flops as
 clocked apart for pin timing.
+
+The early branch costs each of these flops about 2 ns at its input, so they take no logic
+in front of them. ``mclk_ref`` copies ``mclk_level``, a core register on the ordinary tree
+that holds the compare with half the period, since the compare behind the phase adders had
+left run 37 with +0.251 ns into the pad flop.
 
 TDM inputs
 ~~~~~~~~~~
