@@ -103,8 +103,9 @@ run             covers                                             review     pa
                 wallclock before any set (section Time base                   after the first measurement
                 cases)
 ``mono``        stereo context disabled and enabled as mono after  R4         partner channel silent, the mono
-                the window was filled with stereo data; a                     channels play
-                3-channel context from the start
+                the window was filled with stereo data; a                     channels play; every packet of
+                3-channel context from the start; transmit                    transmit context 3 sent during
+                context 3 sending through both CONFIG writes                  each scan good, none missing
 ``window``      offset of 48 periods with a sender offset of       R9, P1,    every period in its place, no replay
                 1000, sequence jump, sender restart and resync,    P2,        128 periods after late samples, late
                 early packets inside and beyond the window, late   cases 1, 3 packets counted; each swept period
@@ -403,7 +404,7 @@ run             chip time    mostly spent on
 ``ptp``         2.78 ms      the lock (about 0.65 ms) and one to two loss timeouts of
                              65,536 core cycles for the port switch
 ``igmp``        0.98 ms      the report interval (0.52 ms), two reports of every group
-``mono``        1.21 ms      stereo packets ahead of time, then one channel playing
+``mono``        1.34 ms      stereo packets ahead of time, then one channel playing
 ``window``      3.84 ms      more than 128 periods (2.7 ms) after the late packets and
                              the sweep
 ``resets``      1.88 ms      TRST at six points of a CONFIG update, traffic after each
@@ -710,6 +711,23 @@ and every pin matched. At 7.5 ns (rate 7803DFE6) the carry came, the STATUS read
 ``jtag_tdo`` differed from 1.961 ms on, and 18 ``mclk_ref`` edges, 7 of them rises, came
 one core cycle early from 2.210 ms to the end of the run. ``ptp_pps`` matched, and the run
 passed.
+
+Survivor 5 of the draw on the current RTL holds the load gate of transmit context 3's
+configuration segment open (``enable`` stuck at 1). Its core registers then load from the
+shift stages in every core cycle, so during a CONFIG scan the context runs on whatever
+bits pass through the stages, instead of keeping its configuration until the Update-DR
+(section Configuration access). No run sent on context 3, so no pin showed it. The
+``mono`` run now sends context 3 (channels 8 to 11, one period a packet, both ports)
+through both of its CONFIG writes, which change only receive context 3. Every packet of
+the context must still pass the packet checks against the configuration before the
+write, and each port must deliver at least one packet fewer than the packet times in the
+scan. At 8.0 ns the unmutated RTL sends 6 good packets a port in each 121 us scan
+(bound 4). A copy of the RTL whose context 3 segment alone has ``load`` tied to 1 in the
+ring (``.load(config_load | (ctx == 3))``) fails the run with "mono: receive context 3
+disabled: port A sent 1 packets of context 3 during the CONFIG scan (1 good), expected
+at least 4, all good", then the same on port B and in the second write, and a sequence
+gap after it. The template writes for context 3 add 0.12 ms to the run (1.34 ms at
+8.0 ns).
 
 Layout checks
 -------------
