@@ -726,8 +726,10 @@ scan. At 8.0 ns the unmutated RTL sends 6 good packets a port in each 121 us sca
 ring (``.load(config_load | (ctx == 3))``) fails the run with "mono: receive context 3
 disabled: port A sent 1 packets of context 3 during the CONFIG scan (1 good), expected
 at least 4, all good", then the same on port B and in the second write, and a sequence
-gap after it. The template writes for context 3 add 0.12 ms to the run (1.34 ms at
-8.0 ns).
+gap after it. The unmutated RTL passes the run at 7.5, 8.0 and 8.4745 ns, and all twelve
+runs at 8.0 ns. Sign-off's mutated netlist with ``+signoff_mutant=5`` has not yet been
+run with this bench. The template writes for context 3 add 0.12 ms to the run (1.34 ms
+at 8.0 ns).
 
 Layout checks
 -------------
