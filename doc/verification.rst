@@ -388,13 +388,15 @@ the run's report checks end.
 Run lengths
 -----------
 
-With the RTL of this writing, Verilator simulates about 0.7 to 0.9 ms of chip time per
-second of wall time (80,000 to 105,000 core cycles a second), nearly all of it in the
-design. The runs take 26.9 ms of chip time in all at 8.0 ns and 27.1 ms at 8.4745 ns.
-Sign-off asks for 40 s of wall time for the twelve runs together. On an idle machine its
-bench check took 37 to 54 s for these runs at 8.0 ns over eight runs, and 41 to 48 s for
-release 1.1's bench over three (``runs/bench_periods.rst``), so the budget is met on some
-runs and missed on others.
+The runs took 26.2 ms of chip time in all at 8.0 ns and 26.4 ms at 8.4745 ns before the
+``mbist`` and ``mono`` runs grew by 0.8 ms in this release. Sign-off
+asks for 40 s of wall time for the twelve runs together. With release 2.0's RTL,
+Verilator simulated about 0.7 to 0.9 ms of chip time per second of wall time. Sign-off's
+bench check then took 37 to 54 s for these runs at 8.0 ns over eight runs on an idle
+machine, and 41 to 48 s for release 1.1's bench over three (run record Bench at three
+core periods), so the budget was met on some runs and missed on others. The gated RTL of
+release 2.1 runs at about 0.4 ms a second (50,000 core cycles), as the section Clock
+gates and the run time below describes.
 
 Waits for an event end on that event, with the old fixed wait as the deadline, and a
 STATUS read that needs a fresh snapshot asks for one first instead of reading twice. The
@@ -423,6 +425,83 @@ run             chip time    mostly spent on
                              15-period packet cycle, and 0.34 ms from the master's step
                              to the set
 ==============  ===========  ============================================================
+
+Clock gates and the run time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The clock gates of release 2.1 about double the wall time, while every run keeps its
+chip time to the nanosecond. Run 37 took 76 s for the twelve runs under the load of the
+whole sign-off run. We measured the runs two at a time on the shared machine at 8.0 ns,
+and counted instructions with callgrind, which the load does not move:
+
+==============  =========  =======  ==========  =========  =======  ==========  =========
+\                          wall time                       instructions
+--------------  ---------  ------------------------------  ------------------------------
+run             chip time  2.0      2.1 before  2.1 after  2.0      2.1 before  2.1 after
+==============  =========  =======  ==========  =========  =======  ==========  =========
+``workload``    2.617 ms   4.5 s    6.7 s       5.9 s      19.4 G   40.5 G      38.1 G
+``tap``         0.812 ms   1.0 s    2.1 s       1.9 s      5.4 G    11.7 G      10.9 G
+``phase``       1.726 ms   3.0 s    4.6 s       4.4 s      12.1 G   26.4 G      24.8 G
+``redundancy``  1.681 ms   3.0 s    4.6 s       4.3 s      12.0 G   26.0 G      24.5 G
+``ptp``         2.780 ms   5.0 s    7.5 s       7.2 s      19.9 G   43.5 G      41.0 G
+``igmp``        0.980 ms   1.4 s    2.5 s       2.4 s      6.8 G    14.7 G      13.8 G
+``mono``        1.214 ms   2.2 s    3.2 s       3.2 s      8.6 G    18.5 G      17.4 G
+``window``      3.841 ms   7.1 s    8.1 s       7.6 s      27.8 G   57.2 G      53.6 G
+``resets``      1.879 ms   2.6 s    4.7 s       4.8 s      13.1 G   28.5 G      26.7 G
+``port_reset``  3.027 ms   4.9 s    8.7 s       8.5 s      22.2 G   48.5 G      45.7 G
+``mbist``       1.858 ms   2.7 s    5.2 s       4.9 s      13.2 G   28.9 G      27.2 G
+``reload``      3.814 ms   5.7 s    10.8 s      10.3 s     27.0 G   58.9 G      55.4 G
+all             26.23 ms   43.2 s   68.7 s      65.3 s     187.3 G  403.5 G     379.2 G
+==============  =========  =======  ==========  =========  =======  ==========  =========
+
+Release 2.0's columns use the bench from before the change below. Its wall times are
+the best of two repeats and those of release 2.1 the best of six, since a single run on
+this machine took up to twice its best time. Sign-off's own bench check of the gated RTL
+before the change reported 68 s.
+
+The time goes into Verilator's scheduling, once per time step, and not into the work of
+the clocked registers. Sign-off models the kit's gate cell as a latch whose output is
+ANDed with the clock. Verilator evaluates all logic that can change a clock ahead of the
+flops, so every latch, the enable logic before it and the registers that feed that logic
+move into its active region, and the latches are evaluated again whenever a bench
+process resumes. Each gated clock is a trigger of its own, which gives 293 rising-edge
+triggers against 90 with release 2.0's RTL, and all triggers are computed three to four
+times per time step. The active region holds 833 guarded blocks against 302, and the NBA
+region 639 against 183. A time step at a falling core edge, where no flop is clocked,
+still costs half as much as one at a rising edge. The ``tap`` run's profile, by the kind
+of generated code:
+
+========================================  ===========  ===========  ===========
+instructions of the ``tap`` run            2.0          2.1 before   2.1 after
+========================================  ===========  ===========  ===========
+trigger evaluation                        1.12 G       2.96 G       2.69 G
+active region, guards                     0.56 G       1.86 G       1.52 G
+active region, latches and enable logic   0.52 G       1.77 G       1.69 G
+NBA region, combinational logic           0.48 G       1.72 G       1.72 G
+NBA region, guards                        0.26 G       1.28 G       1.28 G
+registers, both regions                   1.47 G       1.02 G       1.02 G
+bench processes and their scheduling      0.70 G       0.70 G       0.59 G
+other                                     0.27 G       0.37 G       0.42 G
+all                                       5.39 G       11.67 G      10.92 G
+========================================  ===========  ===========  ===========
+
+The scan cycles of the ``tap`` run wait on negedge core_clk, and that trigger gives
+Verilator a second evaluation pass at every falling core edge of every run. A copy of the
+bench whose clock fires an event at its falling edge while the bench drives the scan pins,
+and whose scan cycles wait on that event, gave logs equal line for line in all twelve runs
+at 8.0 ns and needed 6.0% fewer instructions (the columns "2.1 after"). It replaces a line
+of the bench, which may only grow, so it is not taken.
+
+The rest is set by the gates and by sign-off's model of the cell, so the budget of 40 s
+is not met on this machine. A diagnostic copy of the model with a flop on the falling
+clock edge in place of the latch ran the ``tap`` run in 1.44 s against 2.10 s and the
+``workload`` run in 4.23 s against 7.60 s in single runs, which puts 31 to 44% of the
+time in the latch form alone. Note that the bench applies 8,001 ps for ``+period_ns=8.0``,
+since the cast to whole picoseconds rounds after 0.5 has been added. An exact 8,000 ps
+period would put the RMII and TCK edges on core edges and save another 13.5% of the
+instructions (328.0 G for the twelve runs), but it changes the timing of every run's
+stimulus and stops the drift that now sweeps core_clk's phase against the other clocks,
+so the period was left as it is.
 
 Core clock period
 -----------------
