@@ -818,6 +818,33 @@ runs at 8.0 ns. Sign-off's mutated netlist with ``+signoff_mutant=5`` has not ye
 run with this bench. The template writes for context 3 add 0.12 ms to the run (1.34 ms
 at 8.0 ns).
 
+Draw on the final RTL
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL changes of the sign-off of release 2.1 (the NCO's ``mclk_level``, the PTP
+slave's registered operand selects, the jitter buffer's split adder and the configuration
+ring's load gates open in reset) moved the draw again. With the bench's ``mbist`` and
+``redundancy`` additions alone, run 45 caught 24 of 30 and 17 of 20. Two of its survivors
+were new: transmit context 3's load gate held open (5) and bit 14 of the phase held at 0
+in ``mclk_level``'s compare (14). The ``mono`` run's check of context 3 during its CONFIG
+writes and the ``window`` run's check of each ``mclk_ref`` fall catch them. With the whole
+bench, run 47 caught 27 of 30 over all modules and 18 of 20 in control logic, against 26
+and 14, and ``tb/pending`` is empty. Its survivors are:
+
+=========  ============================================================  ====================================================
+survivor   mutant                                                        why no run sees it
+=========  ============================================================  ====================================================
+4          the jitter buffer's ``merge_last`` never reset                equivalent, as above
+10         the MBIST controller's ``bist_clear`` inverted                the kit's macros never fail, and the bench may not
+                                                                         reach inside the design to make one fail
+20         the wallclock's ``low_carry[2]`` inverted                     a 4 ns error at some second rollovers, which the
+                                                                         servo moves into the media clock within its bound
+95         ``burst_step[2]`` stuck at 1 in the playout's ``fill_now``    as survivor 94 of release 2.0
+           (control)
+99         the TDM input's ``count_loaded`` never reset (control)        not traced; run 37's proof found it equivalent, and
+                                                                         this draw's proof did not decide it
+=========  ============================================================  ====================================================
+
 Layout checks
 -------------
 
