@@ -159,7 +159,7 @@ each sampled bit-clock edge, one core cycle in about ten, and are gated by that 
 
 =====================  =====  ======  ==================================================
 unit                   gates  gated   groups and enables
-                                flops
+                              flops
 =====================  =====  ======  ==================================================
 RMII MACs (each)       27     722     transmit FIFO entries at the write pointer; receive
                                       outputs on a pop; egress stamp and sent count on

@@ -34,7 +34,11 @@ release 2.0 built again from the ECO on, with the flow's extraction at the LEF's
 resistance and the TDM inputs' hold delay trimmed: run 32 is ``SIGNOFF_FLAGS=--record make
 signoff`` at 4498b0a and run 33 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone
 of 1600957. Their WNS, TNS and hold from run 27 on are the flow's for the routed stages and
-sign-off's for sign-off runs, and area is the placed cell area.
+sign-off's for sign-off runs, and area is the placed cell area. Runs 41 to RUNLAST take release 2.1 to its
+sign-off (``release_2_1_signoff.rst``): runs 41 to 43 are layouts of the changed RTL whose
+WNS and hold are the flow's after the timing ECO, run 44 that layout timed by sign-off,
+runs 45 and 47 sign-off's mutant check alone, run 46 ``SIGNOFF_FLAGS=--record make
+signoff`` and run RUNREL ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -79,6 +83,13 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 38   e53fa39  ``make signoff``, release   0.182     0.000     0.074      -         0    1.359       ``release_2_1.rst``
 39   8a84a38  CI from a clean clone        -         -         -          -         -    -           ``release_2_1.rst``
 40   df5c927  1.0 and 1.1 from commits    0.197     0.000     0.072      -         0    1.332       ``release_2_1.rst``
+41   41a574c  GDS, pipelined paths         0.178     0.000     0.088      57        0    -           ``release_2_1_signoff.rst``
+42   7f06796  GDS, ring gates open         0.096     0.000     0.085      114       0    -           ``release_2_1_signoff.rst``
+43   7f06796  ECO, repair margins          0.186     0.000     0.091      71        0    -           ``release_2_1_signoff.rst``
+44   862209d  sign-off timing, GDS         0.189     0.000     0.089      71        0    -           ``release_2_1_signoff.rst``
+45   a15b793  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
+46   RECCOMM  ``make signoff``, record    RECWNS     0.000     RECHOLD    -         0    RECAREA       ``release_2_1_signoff.rst``
+47   c00536f  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records

@@ -1,0 +1,158 @@
+Release 2.1 signed off
+======================
+
+Run 37 left release 2.1 with every sign-off check passed but the mutant check, core_clk at
++0.252 ns at sign-off and +0.156 ns on the filled database, two collar gates driving their
+flops directly (review row W1) and the bench failing two runs from one random start state.
+This record covers the RTL, bench and flow changes that followed and the runs that signed
+the release off. The die, pinout, floorplan, outline, macros, ``CONTEXTS`` = 4, modes, port
+budgets, the locked limits and the clock gating of release 2.1 stay as they were.
+
+Worst paths
+-----------
+
+Run 37's twenty worst core_clk register-to-register endpoints at sign-off (slow corner,
+sign-off's parasitics, read with ``report_checks`` on run 37's database) were:
+
+=========  ===========================================  =================================================
+slack, ns  endpoint                                     cause
+=========  ===========================================  =================================================
+0.25       ``u_media_nco.mclk_ref``                     38 cells from ``load_state[1]`` through the phase
+                                                        adders and the compare, into a flop on the early
+                                                        branch that captures 2.0 ns ahead of the tree
+0.37       ``u_ptp.sum[32]``                            the multiplier bit ``age[count]``, a 13:1 select,
+                                                        and the sequencer's operand decode ahead of the
+                                                        33-bit adder
+0.44       ``u_jitter_buffer.b_sum[31]``                a 32-bit ripple adder, period plus offset
+0.51       ``u_ptp.sum[30]``                            as ``sum[32]``
+0.54       ``u_jitter_buffer.work_adjust[31]``          the adder's invert and carry decoded from
+                                                        ``header_state`` in the same cycle
+0.55       ``u_ptp.sum[31]``                            as ``sum[32]``
+0.58       ``u_jitter_buffer.accumulator[31]``          as ``work_adjust``
+0.59       ``u_jitter_buffer.b_sum[30]``                as ``b_sum[31]``
+0.61       ``u_jitter_buffer.accumulator[30]``          as ``work_adjust``
+0.62       ``u_jitter_buffer.work_adjust[29]``          as ``work_adjust``
+0.64       ``u_ptp.sum[25]``                            as ``sum[32]``
+0.66       ``u_ptp.sum[29]``                            as ``sum[32]``
+0.68       ``u_jitter_buffer.work_adjust[30]``          as ``work_adjust``
+0.68       ``u_rx_parser.smp_period[31]``               a 32-bit incrementer
+0.69       ``u_ptp.sum[26]``                            as ``sum[32]``
+0.70       ``u_jitter_buffer.accumulator[29]``          as ``work_adjust``
+0.71       ``u_packetizer.tx_data_a[17]``               the checksum's adder
+0.75       ``u_media_nco.dividend[31]``                 ``wc_set`` steering the loader's adder
+0.75       ``u_ptp.sum[27]``                            as ``sum[32]``
+0.76       ``u_tdm_in.count_difference[31]``            a 32-bit subtraction
+=========  ===========================================  =================================================
+
+Recovery was worst at +0.31 ns, from the datapath reset's synchronizer into the jitter
+buffer's sample registers through 40 buffers.
+
+The RTL takes the causes of the first three groups off the paths, cycle for cycle at the
+pins but for ``mclk_ref``:
+
+* The NCO registers the compare of ``mclk_ref`` in an ordinary core register,
+  ``mclk_level``, and the pad flop only copies it. ``mclk_ref`` therefore rises one core
+  cycle after the media count steps (interface description, section Media count,
+  mclk_ref and ptp_pps).
+* The PTP slave decodes the ALU's operand selects, subtract and carry from the next state
+  into flops held beside the state, and loads the multiplier bit for the next count with
+  the count. 27 flops are added.
+* The jitter buffer adds the low halves of period and offset in stage A and keeps the
+  carry, and registers the shared adder's invert and carry with ``header_state``.
+
+On the signed-off layout (run 46, the same report on sign-off's parasitics) the twenty
+worst core_clk register-to-register endpoints are:
+
+=========  ===========================================  =================================================
+slack, ns  endpoint                                     note
+=========  ===========================================  =================================================
+0.66       ``u_packetizer.sum_a[16]``                   the checksum's adder, from ``state[2]``
+0.71       ``u_packetizer.sum_a[15]``                   as ``sum_a[16]``
+0.73       ``u_media_nco.frac_phase[27]``               the 28-bit fraction accumulator
+0.75       ``u_tdm_in.count_difference[31]``            a 32-bit subtraction
+0.78       ``u_ptp.sum[32]``                            the ALU's adder, now with its operands from flops
+0.80       ``u_ptp.sum[31]``                            as ``sum[32]``
+0.80       jitter bank 3's ``u_collar.bist_fail``       the expected value across the die
+0.82       ``u_tdm_in.count_difference[29]``            as ``count_difference[31]``
+0.82       ``u_packetizer.sum_a[14]``                   as ``sum_a[16]``
+0.83       ``u_jitter_buffer.work_adjust[31]``          the shared adder, its controls now registered
+0.86       ``u_media_nco.frac_phase[26]``               as ``frac_phase[27]``
+0.86       ``u_ptp.u_wallclock.ns[28]``                 the wallclock's nanoseconds
+0.88       ``u_jitter_buffer.accumulator[31]``          as ``work_adjust``
+0.90       ``u_tdm_in.count_difference[30]``            as ``count_difference[31]``
+0.91       ``u_media_nco.frac_carry``                   as ``frac_phase[27]``
+0.92       ``u_packetizer.sum_b[15]``                   the checksum's second adder
+0.93       ``u_media_nco.dividend[30]``                 ``wc_set`` steering the loader's adder
+0.95       ``u_jitter_buffer.work_adjust[30]``          as ``work_adjust``
+0.95       ``g_port[0].u_fifo_ram`` ``A_MEN``           the packetizer's count into the macro
+0.95       ``u_ptp.u_wallclock.ns[29]``                 as ``ns[28]``
+=========  ===========================================  =================================================
+
+``mclk_ref``, ``mclk_level`` and ``b_sum`` are not among the 400 worst endpoints, which
+end at +1.34 ns. Recovery is +0.859 ns, hold +0.089 ns, and the TDM inputs' setup, which sits
+in the same group at +0.570 ns, is G2's.
+
+Layouts
+-------
+
+Run 41 (``make gds`` at 41a574c) built these changes with the clock tree stage of row W1.
+The flow read core_clk +0.477 ns and recovery +1.294 ns after the timing ECO. Run 42
+(``make gds`` at 7f06796) added the configuration ring's fix below, a few gates in the
+ring, and read core_clk +0.243 ns (the parser's ``smp_period`` incrementer) and recovery
++0.096 ns. The reset of the status flops on the early branch came through a chain of 40
+buffers that wandered over 2 mm of the die, and the MBIST controller's expected value
+reached a collar through a ``nand4_1`` with a 1.2 ns slew. The repairs behind the tree
+and in the ECO aimed at zero setup slack, so whatever was left above zero came out of the
+placement of the day. Setup is now repaired to 0.4 ns behind the tree and to 0.3 ns in the
+ECO, the margins that the release keeps at sign-off and on the filled database. Run 43
+(the same netlist with those margins, through the ECO) read core_clk +0.565 ns and
+recovery +0.812 ns, hold +0.091 ns at the fast corner, with 918 hold buffers.
+
+Run 44 (``make gds`` at 862209d) is that layout to GDS. Sign-off's timing checks on it
+(``--only timing`` with its own ``--out``) passed 8 of 8: core_clk register to register
++0.570 ns (``u_packetizer.sum_a[16]``), recovery +0.859 ns, setup +0.189 ns (TDO), hold
++0.089 ns. On the filled database the flow's extraction gives core logic +0.484 ns.
+
+Start from random register states
+---------------------------------
+
+From Verilator's random reset at seed 4 the ``mono`` and ``window`` runs failed with
+"mclk_ref rose 443 ns from the media tick", on release 2.0's RTL as on 2.1's. The NCO was
+not at fault. The configuration ring's core registers sit behind a load gate from release
+2.0 that opened only at a CONFIG update, so with the reset low from time 0 they kept their
+start values. With PTP off the servo copies ``G_NOMINAL_RATE`` into the wallclock's rate
+in every cycle, and at seed 4 that rate was 0x3F55E204, so the wallclock and the NCO ran
+at 3.96 ns a cycle until the first CONFIG update at 127 us. The media period across the
+update was 21.27 us, inside the calibration's window of 20.33 to 21.33 us, and the bench
+calibrated on it. The ring's load gates now take ``gates_open`` like the gates of release
+2.1 (review row W5). ``make bench-random`` runs the twelve runs from random starts at
+seeds 1 to 8, and all 96 pass.
+
+Mutants
+-------
+
+The changed RTL moved sign-off's draw. Run 45 (``--only mutants`` at a15b793, with the
+bench's ``mbist`` and ``redundancy`` additions only) caught 24 of 30 over all modules and
+17 of 20 in control logic. Its survivors over all modules were the jitter buffer's
+``merge_last`` without reset (4), transmit context 3's load gate held open (5), the MBIST
+clear inverted (10), ``!set_done`` held in ``step_now`` (11), bit 14 of the phase held at 0
+in ``mclk_level``'s compare (14, new with the NCO change) and the wallclock's
+``low_carry[2]`` inverted (20). The verification plan, section Mutants, gives each test and
+each survivor's reason with the copy of the RTL that shows it.
+
+Clock gates and the tree
+------------------------
+
+The clock tree stage buffers every gate's net that reaches a flop, latch or macro clock
+pin, and stops when one is left after its repairs. The clock check fails on such a net and
+was seen to fail on run 37's netlist, on the collar gates of frame FIFO B and transmit bank
+3 (3 pins each).
+
+Sign-off's extraction and the fill
+----------------------------------
+
+The 'tool:' row was tried again on run 37's layout with sign-off 1.6d: the parasitics check
+(``--only parasitics`` with its own ``--out``) on a configuration that read
+``11_unfilled.def`` (``final.def`` without its 1,047,090 fill shapes) wrote slow, typical
+and fast SPEF files equal to run 37's sign-off SPEF but for the date line. The flow's
+filled extraction keeps standing in.
