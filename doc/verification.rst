@@ -268,6 +268,11 @@ interface description, section Servo, port selection and lock, a set puts the wa
 within 100 ns of the master's time, and ``mclk_ref`` then rises within 100 ns of the
 master's 48 kHz grid after three core cycles (two for the media count and one for its
 own flop). The step is well above the threshold of 2,000 ns that the run configures.
+Release 2.1 put ``mclk_level`` in front of the pad flop, so ``mclk_ref`` now rises four
+core cycles after the wallclock reaches the grid point. The case still subtracts three,
+since the bench only grows, so the error it reports reads one core cycle (8 ns at 8.0 ns)
+on the side of the wallclock being behind: -2 to 4 ns at 8.0 ns, where the RTL before the
+change gave 5 to 12 ns. The bound of 100 ns holds with that cycle included.
 
 The bench sees the set in STATUS. From the step on it takes one snapshot after the other,
 one every 43 us. Until the set the media count runs five periods ahead of the master's,
