@@ -311,12 +311,12 @@ started from random register states, before the first sign-off of the gated RTL.
      - moderate
      - The per-unit counts of flops clocked every cycle sum to 6,365, not 5,973; the core_clk units hold only about 4,465, fewer than the 4,500 to be gated; the gates' own clock pins were left out. The stated 22 mW saving was about 2.5 mW high.
      - The saving is derived per clock domain with the gates' own power: about 19.6 mW, about 27 mW in all. The target stays at most 32.5 mW.
-     - sign-off's ``power_mw`` on the 2.1 layout, 16.63 mW in run 37; ``make power-table`` on releases 2.0 and 2.1 (runs 32 and 37)
+     - sign-off's ``power_mw`` on the 2.1 layout, 16.63 mW in run 37 and 16.56 mW on the signed-off layout (run 46); ``make power-table`` on releases 2.0 and 2.1 (runs 32 and 37)
    * - W4
      - moderate
      - Release 2.0's MBIST IR check ran group 2 at 70.0 mW against the workload's 46.49 mW, so the workload's IR run does not bound the worst static drop.
      - The claim is dropped. The MBIST IR check is named as the worst static drop and holds each group to 1.6%.
-     - ``make checks`` (``ir-mbist``) on the 2.1 layout, 0.70% at worst in run 37 (runs 37 and 38)
+     - ``make checks`` (``ir-mbist``) on the 2.1 layout, 0.70% at worst in run 37 and 0.83% (group 0, VSS) on the signed-off layout (run 46)
    * - W5
      - serious
      - With the reset low from the start of a simulation, an asynchronous clear happens only on a clock edge. The bench started from random register states (seeds 1 and 2) failed 8 of its 12 runs on the gated RTL, since gated registers kept their start values until their first load; release 2.0's RTL passed.
