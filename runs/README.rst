@@ -88,7 +88,7 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 43   7f06796  ECO, repair margins          0.186     0.000     0.091      71        0    -           ``release_2_1_signoff.rst``
 44   862209d  sign-off timing, GDS         0.189     0.000     0.089      71        0    -           ``release_2_1_signoff.rst``
 45   a15b793  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
-46   RECCOMM  ``make signoff``, record    RECWNS     0.000     RECHOLD    -         0    RECAREA       ``release_2_1_signoff.rst``
+46   2708df8  ``make signoff``, record    0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
 47   c00536f  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 

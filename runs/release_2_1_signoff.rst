@@ -148,6 +148,44 @@ pin, and stops when one is left after its repairs. The clock check fails on such
 was seen to fail on run 37's netlist, on the collar gates of frame FIFO B and transmit bank
 3 (3 pins each).
 
+Sign-off
+--------
+
+Run 46 (``SIGNOFF_FLAGS=--record SIGNOFF_CORES=10 make signoff`` at 2708df8, in a work
+tree whose flow stages equalled run 44's, so ``make gds`` rebuilt nothing) passed every
+project check and wrote the record. Sign-off passed 27 checks and failed the mutant check
+on its pending row alone: the bench of that commit caught 26 of 30 and 18 of 20, so the
+row in ``tb/pending`` had nothing left to cover ("nothing fails under the pending row
+awaji_chip_125:mutants:all: remove the row"). ``make handoff`` stopped on that verdict, as
+it must. The lock check was not applicable in that work tree, which has no lock beside it.
+
+=================================  ===========================================
+check                              run 46
+=================================  ===========================================
+setup, hold (every mode, corner)   +0.189 ns (TDO), +0.089 ns
+core_clk register to register      +0.658 ns (``u_packetizer.sum_a[16]``)
+recovery                           +0.859 ns
+power at the workload              16.56 mW (run 37: 16.63 mW)
+IR drop at the workload            0.08%
+clock slew at typical              82.2 ps at most
+coverage, lines and branches       97.8%, 95.8%
+mutants                            26 of 30, 18 of 20 (pending row open)
+bench run time                     78 s
+clock check                        282 of 282 gates drive buffers alone
+IR drop at MBIST activity          0.83% at worst (group 0, VSS)
+bench from random starts           96 of 96 runs pass
+ports, timing at 118 MHz           204 of 204; 8 of 8
+=================================  ===========================================
+
+The power stays within 0.5% of run 37's, although the repairs to 0.4 ns of setup added
+buffers: placed cell area is 1.357 mm2 against 1.359 mm2. The flow's power estimate on
+this layout before fill reads 15.21 mW, 8.1% under sign-off's 16.56 mW
+(``make power-estimate POWER_STAGES=11_unfilled``).
+
+Run 47 (``--only mutants`` at c00536f) took the whole bench, with the ``mono`` run's check
+of transmit context 3 during its CONFIG writes: 27 of 30 and 18 of 20. ``tb/pending`` then
+lost its row.
+
 Sign-off's extraction and the fill
 ----------------------------------
 
