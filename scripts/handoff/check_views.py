@@ -253,28 +253,42 @@ def check_models(checks, folder):
 
 def read_signoff(path):
     """Worst slack of each port by delay, with the endpoint of that path, the clock that each port is timed
-    against and every clock's period."""
-    slacks, clocks, periods, ended = {}, {}, {}, False
+    against, every clock's period, and each port's paths that end at registers of another clock.
+
+    The model holds each port in its own clock's group alone (scripts/handoff/port_figures.tcl): a path from an
+    input into a register clocked by another clock, timed by sign-off under set_max_delay -ignore_clock_latency
+    in its path delay group, has no arc in it. Such paths are left out of the port's worst and returned apart,
+    so that the report names them. An endpoint whose register has no clock in sign-off's sink table stays in."""
+    rows, clocks, periods, owners, ended = [], {}, {}, {}, False
     with open(path) as facts:
         for line in facts:
             fields = line.rstrip("\n").split("\t")
             if fields[0] == "slack" and fields[2] in SIGNOFF_ROLES.get(fields[1], ()):
-                # An output is the endpoint; an input is the startpoint of its endpoints' worst paths
-                delay, _, at_port, slack, end, start = fields[1:7]
-                key = (end if at_port == "1" else start, delay)
-                if float(slack) < slacks.get(key, (float("inf"), ""))[0]:
-                    slacks[key] = (float(slack), end)
+                rows.append(fields[1:7])
             elif fields[0] == "sdc" and fields[1] in ("set_input_delay", "set_output_delay") and "-clock" in fields:
                 clock = fields[fields.index("-clock") + 1].removeprefix("clocks:")
                 for port in fields[-1].split():
                     clocks[port.removeprefix("ports:")] = clock
             elif fields[0] == "clock":
                 periods[fields[1]] = float(fields[2])
+            elif fields[0] == "sink":
+                owners.setdefault(fields[2].rpartition("/")[0], set()).add(fields[1])
             elif fields[0] == "end":
                 ended = True
     if not ended:
         raise ValueError(f"{path} ends early")
-    return slacks, clocks, periods
+    slacks, foreign = {}, {}
+    for delay, _, at_port, slack, end, start in rows:
+        # An output is the endpoint; an input is the startpoint of its endpoints' worst paths
+        key = (end if at_port == "1" else start, delay)
+        if at_port != "1":
+            clocked_by = owners.get(end.rpartition("/")[0], set())
+            if clocked_by and clocks.get(start) not in clocked_by:
+                foreign.setdefault(key, []).append((float(slack), end, "/".join(sorted(clocked_by))))
+                continue
+        if float(slack) < slacks.get(key, (float("inf"), ""))[0]:
+            slacks[key] = (float(slack), end)
+    return slacks, clocks, periods, foreign
 
 
 def check_signoff(checks, folder, signoff):
@@ -284,12 +298,15 @@ def check_signoff(checks, folder, signoff):
         if not os.path.isfile(facts):
             checks.report(f"sign-off {corner}", False, f"sign-off did not time the func mode at this corner ({facts})")
             continue
-        slacks, clocks, periods = read_signoff(facts)
+        slacks, clocks, periods, foreign = read_signoff(facts)
         model = read_figures(os.path.join(folder, "checks", f"{corner}_model.txt"))
         endpoints = read_endpoints(os.path.join(folder, "checks", f"{corner}_endpoints.txt"))
         failed, unseen, hidden, worst = [], [], [], None
         for (port, delay), (direction, _, slack) in sorted(model.items()):
             clock = clocks.get(port)
+            for other_slack, other_end, other_clock in sorted(foreign.get((port, delay), [])):
+                lines.append(f"{corner:16} {port:14} {delay:5} {clock:9} {'':9} {other_slack:9.3f}  "
+                             f"left out: ends at {other_end}, clocked by {other_clock}")
             if (port, delay) not in slacks or clock not in periods:
                 # Sign-off keeps the worst path of each endpoint, so an input whose paths are beaten at every
                 # endpoint by paths from elsewhere has no figure. An output always has one.
@@ -338,6 +355,10 @@ def check_signoff(checks, folder, signoff):
             detail += f", {len(hidden)} compared at sign-off's endpoint ({', '.join(hidden)})"
         if unseen:
             detail += f", no sign-off figure for {', '.join(unseen)}"
+        crossing = sorted(f"{port} {delay}" for port, delay in foreign if (port, delay) in model)
+        if crossing:
+            detail += (f", {sum(len(foreign[key]) for key in foreign if key in model)} paths into another clock's "
+                       f"registers left out ({', '.join(crossing)})")
         if failed:
             detail += f"; {len(failed)} fail: {'; '.join(failed[:4])}" + (" ..." if len(failed) > 4 else "")
         checks.report(f"sign-off {corner}", compared > 0 and not failed, detail)
