@@ -186,11 +186,74 @@ Run 47 (``--only mutants`` at c00536f) took the whole bench, with the ``mono`` r
 of transmit context 3 during its CONFIG writes: 27 of 30 and 18 of 20. ``tb/pending`` then
 lost its row.
 
+Release run
+-----------
+
+Run 48, ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone of 8e7c00c, was cut off
+when its machine was shut down and left no result. Run 49 is the same command
+(``SIGNOFF_FLAGS=--release SIGNOFF_CORES=12 make signoff``) from a clean clone of 43e40dd,
+whose RTL, bench, constraints, flow and checks are those of 2708df8; the commits between
+changed records alone. The flow built the layout again from the RTL in 950 s, and every
+project check before sign-off passed: floorplan, finish, clock trees (282 of 282 gates
+drive buffers alone, every mode), scan shift, reset, SFD latency, MBIST IR, MBIST, the
+selftest (14 of 14 cases failed as expected) and the bench from random starts (96 of 96).
+Sign-off, in 2,296 s, ended::
+
+   SIGNOFF PASS awaji_chip_125: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its record check measured each of the 17 figures that run 46 recorded at its recorded value
+(setup 0.18944 ns, hold 0.089067 ns, power 16.557 mW, 42,606 synthesized cells, 5.2005 m
+of wire, 118,895 timed endpoints, among them), and its lock check found the locked files
+unchanged. Run 46's layout files were not kept, so the two layouts were not compared byte
+for byte; the picture that ``make readme-picture`` draws from run 49's filled DEF equals
+the committed one of run 46 byte for byte, which at 5 um a pixel would not show a single
+cell or wire moved. The mutant check caught 27 of 30 and 18 of 20, with the survivors of run 47;
+the bench took 91 s in all (a note, against 40 s). The port comparison passed 204 of 204
+and the layout at 118 MHz passed sign-off's 8 timing checks (setup +0.189 ns, hold
++0.089 ns).
+
+``make handoff`` failed. Its check of the timing models against sign-off took, for each
+input, sign-off's worst path from it over every endpoint, and at the slow and typical
+corners the worst path from ``tdm_din[0]`` (setup, 1.143 ns at the slow corner) ended at
+the scan input (``SCD``) of a configuration ring flop clocked by tck, in sign-off's path
+delay group under ``set_max_delay -ignore_clock_latency``. The model holds each port in its
+own clock's group alone, and the full timing of tdm_din[0] in core_clk reaches only its
+synchronizer (1.349 ns), so the check found no path to compare. The hand-off step had not
+run on this layout before: in run 46 it stopped on sign-off's OPEN verdict, as it must.
+7f25d49 leaves such paths out of the port's worst, by the endpoint's clock in sign-off's
+own sink table, and lists them in ``signoff_ports.rpt``: at every corner one path from each
+of tdm_din[0] to [3], tdm_bclk and tdm_fsync, each into a tck-clocked scan input. With a
+copy of sign-off's timing in which that flop's sink row named core_clk, or had no row, the
+check failed as before. ``make handoff`` at 7f25d49 on run 49's build then passed; the
+models stood within 0.006 ns of sign-off's port slacks (limit 0.160 ns) at 65 of 66
+figures a corner; jtag_tms hold has no sign-off figure, its paths being beaten at every
+endpoint that it reaches, as before.
+
+=================================  ===========================================
+check                              run 49
+=================================  ===========================================
+verdict                            ``SIGNOFF PASS``, ``--release``, 30 checks
+setup, hold (every mode, corner)   +0.189 ns (TDO), +0.089 ns
+core_clk register to register      +0.658 ns (``u_packetizer.sum_a[16]``)
+power at the workload              16.557 mW
+IR drop at the workload            0.079%
+clock slew at typical              82.2 ps at most
+coverage, lines and branches       97.8%, 95.8%
+mutants                            27 of 30, 18 of 20
+bench run time                     91 s
+bench from random starts           96 of 96 runs pass
+ports, timing at 118 MHz           204 of 204; 8 of 8
+hand-off views                     pass at 7f25d49 on this build
+=================================  ===========================================
+
 Sign-off's extraction and the fill
 ----------------------------------
 
 The 'tool:' row was tried again on run 37's layout with sign-off 1.6d: the parasitics check
 (``--only parasitics`` with its own ``--out``) on a configuration that read
 ``11_unfilled.def`` (``final.def`` without its 1,047,090 fill shapes) wrote slow, typical
-and fast SPEF files equal to run 37's sign-off SPEF but for the date line. The flow's
-filled extraction keeps standing in.
+and fast SPEF files equal to run 37's sign-off SPEF but for the date line. It was tried
+once more on run 49's layout, with the same sign-off version: a copy of the configuration
+that reads ``11_unfilled.def`` in place of ``final.def`` (1,048,485 fill shapes), checked
+with ``--only parasitics -j 2`` into a folder of its own, gave three SPEF files equal to
+run 49's but for the date line. The flow's filled extraction keeps standing in.

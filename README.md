@@ -10,8 +10,8 @@ PTP slave disciplines the wallclock, and a media-clock NCO gives the RTP sample 
 
 Release 2.1 is the current release: the 125 MHz grade (core clock 8.0 ns) with the clocks
 of the registers that load in few cycles gated, on the die, pinout and macros of release
-2.0. It is signed off: run 48 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone of
-8e7c00c) ended `SIGNOFF PASS awaji_chip_125`. Releases 1.0 and 1.1 are the 118 MHz part,
+2.0. It is signed off: run 49 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone of
+43e40dd) ended `SIGNOFF PASS awaji_chip_125`. Releases 1.0 and 1.1 are the 118 MHz part,
 and release 2.0 the ungated 125 MHz grade; their stories are in
 [Releases](runs/releases.rst), [Release 2.1](runs/release_2_1.rst) and
 [Release 2.1 signed off](runs/release_2_1_signoff.rst).
@@ -23,12 +23,13 @@ Release 2.1's finished layout, drawn by `make readme-picture` from the filled DE
 ## Targets and results
 
 Figures are sign-off's from run 46 (`SIGNOFF_FLAGS=--record make signoff` at 2708df8)
-unless the row names another run; its release run, 48 (8e7c00c), rebuilt the same layout
-byte for byte.
+unless the row names another run. The release run, 49 (43e40dd, the same RTL, bench and
+flow), built the layout again from the RTL and measured each of the 17 recorded figures at
+its recorded value; run 46's layout files were not kept, so no byte comparison was made.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` with `--release` | PASS, 30 checks, record 17 of 17 | 48, 8e7c00c |
+| sign-off verdict | `SIGNOFF PASS` with `--release` | PASS, 30 checks, record 17 of 17 | 49, 43e40dd |
 | power at the workload | at most 32.5 mW | 16.56 mW (run 37: 16.63) | 46, 2708df8 |
 | core clock, uncertainty | 8.0 ns, 3% | 8.0 ns, 0.24 ns | 46, 2708df8 |
 | logic cells | at most 64,000 | 40,009 (42,606 with buffers and ties), 282 clock gates | 46, 2708df8 |
@@ -49,13 +50,14 @@ byte for byte.
 | SFD to timestamp | at most 4 REF_CLK cycles, constant | 2 on both ports | 46, 2708df8 |
 | scan shift, MBIST, four-state reset on the final netlist | every chain, every macro, no unknown output | six chains of 2,145 flops; 11 of 11 macros; none | 46, 2708df8 |
 | RTL coverage | 90% of lines and branches | 97.8%, 95.8% | 46, 2708df8 |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 47, c00536f |
-| bench from random starts | every run, seeds 1 to 8 | 96 of 96 | 46, 2708df8 |
+| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 49, 43e40dd |
+| bench from random starts | every run, seeds 1 to 8 | 96 of 96 | 49, 43e40dd |
+| hand-off views | every view read back and held to sign-off | pass | 49's build, 7f25d49 |
 | channels, FSYNC to first bit | 32 each way; at most 6 cycles | 32 and 32; 0 | 46, 2708df8 |
 
 ## Open list
 
-- The bench's twelve runs take 78 to 109 s under load, against sign-off's 40 s (a note). The
+- The bench's twelve runs take 78 to 109 s (91 s in run 49), against sign-off's 40 s (a note). The
   clock gates' latch model costs Verilator 2.15 times the instructions of release 2.0
   (verification plan, section Run lengths).
 - tool: sign-off's extraction ignores the metal fill in the DEF (equal SPEF with and without
@@ -64,8 +66,9 @@ byte for byte.
 - Mutants 4, 10 and 20 and control mutants 95 and 99 survive, each with its reason in the
   verification plan. `merge_last` (4) is equivalent, and the MBIST clear (10) needs a
   faulty macro, which the bench may not plant.
-- The flow's power estimate reads 7.7% under sign-off on run 37's layout, since the flow's
-  timer gives the flops less internal power (`runs/power_estimate.rst`).
+- The flow's power estimate reads 8.1% under sign-off on the signed-off layout (15.21
+  against 16.56 mW, run 46), since the flow's timer gives the flops less internal power
+  (`runs/power_estimate.rst`).
 - The TDM inputs' hold trim rests on the flow's extraction, with sign-off's hold as the
   backstop. The strict antenna deck has found nothing and was never seen to flag a fault.
 - Review findings P3 and P9 stay host rules and P10 a listed weakness. The kit's extra DRC
