@@ -819,8 +819,8 @@ ring (``.load(config_load | (ctx == 3))``) fails the run with "mono: receive con
 disabled: port A sent 1 packets of context 3 during the CONFIG scan (1 good), expected
 at least 4, all good", then the same on port B and in the second write, and a sequence
 gap after it. The unmutated RTL passes the run at 7.5, 8.0 and 8.4745 ns, and all twelve
-runs at 8.0 ns. Sign-off's mutated netlist with ``+signoff_mutant=5`` has not yet been
-run with this bench. The template writes for context 3 add 0.12 ms to the run (1.34 ms
+runs at 8.0 ns. Sign-off's draw on the final RTL with this bench caught mutant 5 in the
+``mono`` run (run 49's mutant table). The template writes for context 3 add 0.12 ms to the run (1.34 ms
 at 8.0 ns).
 
 Draw on the final RTL
@@ -834,7 +834,9 @@ were new: transmit context 3's load gate held open (5) and bit 14 of the phase h
 in ``mclk_level``'s compare (14). The ``mono`` run's check of context 3 during its CONFIG
 writes and the ``window`` run's check of each ``mclk_ref`` fall catch them. With the whole
 bench, run 47 caught 27 of 30 over all modules and 18 of 20 in control logic, against 26
-and 14, and ``tb/pending`` is empty. Its survivors are:
+and 14, and ``tb/pending`` is empty. The release run, 49, drew the same mutants on the
+same RTL and bench and left the same survivors: 27 of 30 and 18 of 20 caught, with 9, 90
+and 107 proved equivalent. The survivors are:
 
 =========  ============================================================  ====================================================
 survivor   mutant                                                        why no run sees it
