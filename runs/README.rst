@@ -34,11 +34,13 @@ release 2.0 built again from the ECO on, with the flow's extraction at the LEF's
 resistance and the TDM inputs' hold delay trimmed: run 32 is ``SIGNOFF_FLAGS=--record make
 signoff`` at 4498b0a and run 33 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone
 of 1600957. Their WNS, TNS and hold from run 27 on are the flow's for the routed stages and
-sign-off's for sign-off runs, and area is the placed cell area. Runs 41 to RUNLAST take release 2.1 to its
+sign-off's for sign-off runs, and area is the placed cell area. Runs 41 to 50 take release 2.1 to its
 sign-off (``release_2_1_signoff.rst``): runs 41 to 43 are layouts of the changed RTL whose
 WNS and hold are the flow's after the timing ECO, run 44 that layout timed by sign-off,
 runs 45 and 47 sign-off's mutant check alone, run 46 ``SIGNOFF_FLAGS=--record make
-signoff`` and run RUNREL ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone.
+signoff``, run 49 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone (run 48, the
+same command at 8e7c00c, was cut off by a shutdown and left no result), and run 50 CI
+from a clean clone.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -90,6 +92,8 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 45   a15b793  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
 46   2708df8  ``make signoff``, record    0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
 47   c00536f  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
+49   43e40dd  ``make signoff``, release   0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
+50   7f25d49  CI from a clean clone        -         -         -          -         -    -           ``release_2_1_signoff.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records
@@ -111,6 +115,6 @@ file                         contents
 ``pad_capacitance.rst``      Pad net capacitance
 ``handoff_views.rst``        Hand-off views from sign-off's parasitics
 ``final_reports.rst``        Final sign-off reports of run 23, generated
-``final_reports_2_1.rst``    Final sign-off reports of run 37, generated
+``final_reports_2_1.rst``    Final sign-off reports of run 49, generated
 ``signoff.csv``              the figures that sign-off's record check compares
 ===========================  ====================================================

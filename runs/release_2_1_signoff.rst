@@ -246,6 +246,10 @@ ports, timing at 118 MHz           204 of 204; 8 of 8
 hand-off views                     pass at 7f25d49 on this build
 =================================  ===========================================
 
+Run 50 is CI from a clean clone of 7f25d49 (``.ci/run`` with ``HOME`` unset): 9 of 9
+steps passed in 1,373 s, among them sign-off's function checks (mutants 771 s, the bench
+82 s), the bench at the three core periods and from random starts at seeds 1 to 8.
+
 Sign-off's extraction and the fill
 ----------------------------------
 
