@@ -34,13 +34,14 @@ release 2.0 built again from the ECO on, with the flow's extraction at the LEF's
 resistance and the TDM inputs' hold delay trimmed: run 32 is ``SIGNOFF_FLAGS=--record make
 signoff`` at 4498b0a and run 33 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone
 of 1600957. Their WNS, TNS and hold from run 27 on are the flow's for the routed stages and
-sign-off's for sign-off runs, and area is the placed cell area. Runs 41 to 50 take release 2.1 to its
+sign-off's for sign-off runs, and area is the placed cell area. Runs 41 to 51 take release 2.1 to its
 sign-off (``release_2_1_signoff.rst``): runs 41 to 43 are layouts of the changed RTL whose
 WNS and hold are the flow's after the timing ECO, run 44 that layout timed by sign-off,
 runs 45 and 47 sign-off's mutant check alone, run 46 ``SIGNOFF_FLAGS=--record make
 signoff``, run 49 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone (run 48, the
-same command at 8e7c00c, was cut off by a shutdown and left no result), and run 50 CI
-from a clean clone.
+same command at 8e7c00c, was cut off by a shutdown and left no result), run 50 CI
+from a clean clone, and run 51 the release command again from a clean clone after the
+hand-off check's fix.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -94,6 +95,7 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 47   c00536f  sign-off mutants             -         -         -          -         -    -           ``release_2_1_signoff.rst``
 49   43e40dd  ``make signoff``, release   0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
 50   7f25d49  CI from a clean clone        -         -         -          -         -    -           ``release_2_1_signoff.rst``
+51   23d090d  ``make signoff``, release   0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records

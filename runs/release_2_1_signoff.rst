@@ -250,6 +250,15 @@ Run 50 is CI from a clean clone of 7f25d49 (``.ci/run`` with ``HOME`` unset): 9 
 steps passed in 1,373 s, among them sign-off's function checks (mutants 771 s, the bench
 82 s), the bench at the three core periods and from random starts at seeds 1 to 8.
 
+Run 51 is ``SIGNOFF_FLAGS=--release SIGNOFF_CORES=8 make signoff`` from a clean clone of
+23d090d, which differs from 43e40dd in the hand-off check and records alone. All 15 steps
+passed in 5,654 s: sign-off ended ``SIGNOFF PASS awaji_chip_125: 30 passed; not
+applicable: frozen, rebuilt, levels, faults`` with the same 17 recorded figures, 27 of 30
+and 18 of 20 mutants and the bench at 73 s, and ``make handoff``, the port comparison (204
+of 204) and timing at 118 MHz (8 of 8) passed. ``scripts/compare_builds.py`` found run
+51's ``final.def`` and ``11_unfilled.def`` equal to run 49's byte for byte, and the GDS
+equal record for record with its 549 dated records masked.
+
 Sign-off's extraction and the fill
 ----------------------------------
 

@@ -11,7 +11,8 @@ PTP slave disciplines the wallclock, and a media-clock NCO gives the RTP sample 
 Release 2.1 is the current release: the 125 MHz grade (core clock 8.0 ns) with the clocks
 of the registers that load in few cycles gated, on the die, pinout and macros of release
 2.0. It is signed off: run 49 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone of
-43e40dd) ended `SIGNOFF PASS awaji_chip_125`. Releases 1.0 and 1.1 are the 118 MHz part,
+43e40dd) ended `SIGNOFF PASS awaji_chip_125`, and run 51, the same command at 23d090d,
+passed every step of `make signoff` on a layout equal to run 49's byte for byte. Releases 1.0 and 1.1 are the 118 MHz part,
 and release 2.0 the ungated 125 MHz grade; their stories are in
 [Releases](runs/releases.rst), [Release 2.1](runs/release_2_1.rst) and
 [Release 2.1 signed off](runs/release_2_1_signoff.rst).
@@ -52,12 +53,12 @@ its recorded value; run 46's layout files were not kept, so no byte comparison w
 | RTL coverage | 90% of lines and branches | 97.8%, 95.8% | 46, 2708df8 |
 | mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 | 49, 43e40dd |
 | bench from random starts | every run, seeds 1 to 8 | 96 of 96 | 49, 43e40dd |
-| hand-off views | every view read back and held to sign-off | pass | 49's build, 7f25d49 |
+| hand-off views | every view read back and held to sign-off | pass | 51, 23d090d |
 | channels, FSYNC to first bit | 32 each way; at most 6 cycles | 32 and 32; 0 | 46, 2708df8 |
 
 ## Open list
 
-- The bench's twelve runs take 78 to 109 s (91 s in run 49), against sign-off's 40 s (a note). The
+- The bench's twelve runs take 73 to 109 s (91 s in run 49, 73 s in run 51), against sign-off's 40 s (a note). The
   clock gates' latch model costs Verilator 2.15 times the instructions of release 2.0
   (verification plan, section Run lengths).
 - tool: sign-off's extraction ignores the metal fill in the DEF (equal SPEF with and without
