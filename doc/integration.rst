@@ -225,9 +225,9 @@ in the section named.
   a context together with its new fields if the context was disabled before that update
   (sections Configuration registers and Where requests meet).
 * Choose the playout delay of each receive context (part of ``R_OFFSET``) to cover the
-  packet time plus the largest network delay on either port, and keep it below
-  128 sample periods (2.67 ms). A shorter delay lets an old copy play again after two
-  resynchronizations (sections Merge and window, and Resynchronization).
+  packet time, the largest network delay on either port and the chip's receive latency,
+  and keep it below 128 sample periods (2.67 ms). A shorter delay lets an old copy play
+  again after two resynchronizations (sections Merge and window, and Resynchronization).
 * Keep one PTP master per domain on each network, since the slave has no best master
   selection (section PTP messages).
 * Fill in every field of the Delay_Req templates except the sequenceId, including a valid

@@ -124,7 +124,7 @@ holds for the codec's whole setup time. The specification's limit on FSYNC at th
 first output bit is 6 cycles.
 
 The TDM side is aligned by the first FSYNC seen while ``G_TDM_ENABLE`` is set. An FSYNC
-that arrives at any other bit than expected realigns the frame. When no BCLK edge has
+that arrives at any other bit than expected realigns the frame. When no rising BCLK edge has
 been seen for 64 cycles, or ``G_TDM_ENABLE`` is cleared, alignment is lost and every
 ``tdm_dout`` is 0 until the next FSYNC. The loss of alignment without BCLK is the only
 case in which ``tdm_dout`` changes outside a launch cycle. Every FSYNC steps the frame count, which names
@@ -322,8 +322,10 @@ field                    bits    width meaning, units and range
                                        round at enable)
 ======================== ======= ===== ==============================================================
 
-The servo's P and I terms are in units of 2^-28 ns per cycle and each is clamped to
-2^23. Its loop gain per Sync interval of S cycles is S / 2^(16 + KP), so KP near
+The servo's P and I terms are in units of 2^-28 ns per cycle. P is clamped to 2^23 - 1.
+Each measurement adds sign(offset) x abs(offset) x 2^(12 - KI), clamped to 2^23 - 1, to I,
+which is held within -2^23 to 2^23 - 1 and is 0 after every set and while PTP is disabled.
+The loop gain per Sync interval of S cycles is S / 2^(16 + KP), so KP near
 log2(S) - 16 and KI near KP + 2 are a good start (KP = 8 and KI = 10 for eight Syncs
 a second).
 
@@ -576,7 +578,10 @@ only if
 checked in the cycle of the write. The burst for period F + 1 starts when slot 7 of
 frame F begins to leave (about 300 cycles before the FSYNC of F + 1), and P steps in
 that cycle. So a sample of period Q must arrive before slot 7 of frame Q - 1, and D
-must cover the packet time plus the network delay while staying below 128.
+must cover the packet time plus the network delay while staying below 128. A packet's
+samples are checked and written at most 1,552 cycles after the last dibit of its frame at
+the RMII pins, so the frame must end 1,552 cycles before slot 7 of frame Q - 1 begins to
+leave.
 
 The packet as a whole is judged by its first period. If that lies inside the window,
 the packet is accepted (``SC_ACCEPTED``) and the context counts as synchronized. If it
@@ -650,7 +655,8 @@ frame count of its first period.
 
 The payload is period after period, each with channels ``T_FIRST_CHANNEL`` upward,
 each sample big-endian from slot bits 31 to 8 (L24) or 31 to 16 (L16). A context may
-hold at most three due packets. A fourth drops the oldest.
+hold at most three due packets. A fourth drops the oldest. Disabling a context discards
+its due packets. A packet that the stream has already taken completes.
 
 A reload discards the packet being filled and those due but not started. A packet
 already being sent completes with its own samples. Its payload is read from the transmit
@@ -730,8 +736,11 @@ its previous Delay_Req starts a timer, and the next Delay_Req for that port is r
 between (I - 1) and I x 65,536 cycles later, where I is ``G_PTP_DELAY_INTERVAL`` (at
 once for I = 0). No new Delay_Req is raised while the previous one's egress time is
 outstanding. The sequenceId comes from one counter for both ports that starts at 0 and
-steps with every Delay_Req sent. A Delay_Req dropped by its port (disabled or in reset)
-is abandoned and the next Sync starts the timer again.
+steps with every Delay_Req that the transmit stream takes, including one that its port
+then drops or cuts. A request that is withdrawn (port disabled or reset, PTP disabled, or
+a master step) in the very cycle that the stream takes it does not step the counter. A
+Delay_Req dropped by its port (disabled or in reset) is abandoned and the next Sync starts
+the timer again.
 
 While a port's enable bit is clear, its ``G_PORT_RESET`` bit is set or the datapath reset
 at the end of a memory test holds the ports, the port's Delay_Req state is idle. A
@@ -742,7 +751,8 @@ sends its next Delay_Req within one Sync interval plus I x 65,536 cycles. The ot
 port's exchange and the servo on the selected port are not affected.
 
 The mean path delay of a port is set by its first measurement and then moves a quarter
-of the way to each new one. It starts over after every wallclock set.
+of the way to each new one. A delay sample of 2^28 ns (0.268 s) or more, or below
+-2^28 ns, is ignored. The mean path delay starts over after every wallclock set.
 
 Servo, port selection and lock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -762,9 +772,10 @@ first measurement after PTP is enabled, whenever abs(offset) exceeds
 trims the rate to nominal - sign(offset) x P - I.
 
 A measurement is one Sync and Follow_Up pair on the servo port, taken with the port's
-mean path delay. A delay sample pairs that Sync with the port's last Delay_Resp, so
-after a step of the master's time the first Sync can pair with an exchange from before
-the step. A step of 104 us then gives an 18 us path delay on a 5 us path, and a set
+mean path delay. A pair before the port's first delay sample is no measurement. A delay
+sample pairs that Sync with the port's last Delay_Resp, so after a step of the master's
+time the first Sync can pair with an exchange from before the step. A step of 104 us
+then gives an 18 us path delay on a 5 us path, and a set
 13 us ahead. The slave therefore takes no set from a measurement whose offset exceeds
 the threshold once a set has been made (a master step). It drops the path delay of both
 ports, their waiting Delay_Resp differences and their Delay_Req exchanges, and the next
@@ -783,8 +794,9 @@ after the fixed delay of the media count (two core cycles) and one more core cyc
 the output flop.
 
 ``status[0]`` and ``S_PTP_LOCKED`` are 1 while PTP is enabled, a set has been made,
-the servo port has not expired, and the last measurement on it, made at least two rate
-updates after the last set, had abs(offset) under 1,000 ns. Lock drops at a set, at an
+the servo port has not expired, and the last measurement on it, made after at least two
+rate updates since the last set (the third measurement after a set at the earliest), had
+abs(offset) under 1,000 ns. Lock drops at a set, at an
 offset of 1 us or more, at expiry of the servo port and when PTP is disabled. Disabling
 PTP also restores the nominal rate and clears the pending messages, while the wallclock
 runs on. Enabling it again sets the wallclock at the first measurement.
@@ -794,9 +806,12 @@ Media count, mclk_ref and ptp_pps
 
 The media count is floor(wallclock x 48,000 / 10^9) modulo 2^32, two cycles behind the
 wallclock and exact with no long-term drift. At a wallclock set it stops for 21 cycles
-and is then loaded from the new time. ``mclk_ref`` rises one core cycle after the media
-count steps and falls half a media period (10.4 us) later, so with PTP locked its rising
-edges sit on the master's 48 kHz grid. ``ptp_pps`` is high while the wallclock's
+and is then loaded from the new time. ``mclk_ref`` is high while the media count's phase
+lies in the first half of its period, so it rises one core cycle after the count steps
+and falls half a media period (10.4 us) later, and with PTP locked its rising edges sit on
+the master's 48 kHz grid. At a wallclock set it keeps its level until the count is loaded
+and then takes the level of the loaded phase, so the high or low time that spans a set
+can be shorter or longer. ``ptp_pps`` is high while the wallclock's
 nanoseconds are below 10,000,000, whether or not PTP is locked.
 
 After ``rst_n`` the wallclock and the media count are 0 and stand still until
