@@ -873,10 +873,11 @@ clock must run at release.
    * - ``rst_n``
      - 200 ns (10 REF_CLK periods)
      - The core, the datapath, both ports, every configuration register (to 0), the
-       wallclock, the media count and the MBIST results. The TAP and every TCK-side
-       stage keep their state.
-     - A transfer that the TCK side still holds is taken as new and completed, so no
-       CONFIG update is lost. Each receiver waits for an idle line and each transmitter
+       wallclock, the media count and the MBIST results. The TAP and the TCK-side
+       stages keep their state, but for the acknowledge synchronizer of each transfer.
+     - A transfer that the TCK side still holds, even one that the core acknowledged
+       before the reset, is taken as new and completed, so no CONFIG update or MBIST
+       start is lost. Each receiver waits for an idle line and each transmitter
        sends 48 idle dibits first.
    * - ``jtag_trst_n``
      - 200 ns (2 TCK periods)

@@ -106,8 +106,9 @@ reset                 minimum low time        what it clears and what the others
 ====================  ======================  ===============================================
 ``rst_n``             200 ns (10 REF_CLK)     the core, the datapath, both ports and the
                                               configuration registers. The TCK side keeps its
-                                              stages and any pending request, and delivers it
-                                              after the core leaves reset.
+                                              stages and any pending request, even one that
+                                              the core acknowledged before the reset, and
+                                              delivers it after the core leaves reset.
 ``jtag_trst_n``       200 ns (2 TCK)          the TAP (IDCODE selected), the shift stages and
                                               the TCK side of every handshake. The core keeps
                                               its configuration and never loads because the

@@ -43,6 +43,7 @@ module awaji_core
   logic tck;
   logic core_rst_n;
   logic tck_rst_n;
+  logic tck_core_rst_n;
   logic [1:0] port_rmii_rst_n;
   logic [1:0] port_core_rst_n;
   logic [1:0] port_soft_reset;
@@ -68,6 +69,7 @@ module awaji_core
     .core_rst_n(core_rst_n),
     .datapath_rst_n(datapath_rst_n),
     .tck_rst_n(tck_rst_n),
+    .tck_core_rst_n(tck_core_rst_n),
     .port_rmii_rst_n(port_rmii_rst_n),
     .port_core_rst_n(port_core_rst_n),
     .core_gates_open(core_gates_open),
@@ -136,6 +138,7 @@ module awaji_core
   cfg_ring u_cfg_ring (
     .tck(tck),
     .tck_rst_n(tck_rst_n),
+    .tck_core_rst_n(tck_core_rst_n),
     .clk(clk),
     .rst_n(core_rst_n),
     .gates_open(core_gates_open),

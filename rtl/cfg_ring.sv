@@ -8,6 +8,7 @@ module cfg_ring
 (
   input  logic                          tck,
   input  logic                          tck_rst_n,
+  input  logic                          tck_core_rst_n,
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          gates_open,
@@ -66,6 +67,7 @@ module cfg_ring
   handshake_tck u_config_tck (
     .tck(tck),
     .rst_n(tck_rst_n),
+    .core_rst_n(tck_core_rst_n),
     .start(dr_update & ir_config & ~config_ignored),
     .acknowledge(config_acknowledge),
     .request(config_request),
@@ -174,6 +176,7 @@ module cfg_ring
   handshake_tck u_status_tck (
     .tck(tck),
     .rst_n(tck_rst_n),
+    .core_rst_n(tck_core_rst_n),
     .start(status_wanted),
     .acknowledge(status_acknowledge),
     .request(status_request),
@@ -276,6 +279,7 @@ module cfg_ring
   handshake_tck u_template_tck (
     .tck(tck),
     .rst_n(tck_rst_n),
+    .core_rst_n(tck_core_rst_n),
     .start(dr_update & ir_template & ~template_ignored),
     .acknowledge(template_acknowledge),
     .request(template_request),
@@ -422,6 +426,7 @@ module cfg_ring
   handshake_tck u_mbist_tck (
     .tck(tck),
     .rst_n(tck_rst_n),
+    .core_rst_n(tck_core_rst_n),
     .start(dr_update & ir_mbist & mbist_start_stage & mbist_shifted & ~mbist_ignored),
     .acknowledge(mbist_acknowledge),
     .request(mbist_request),

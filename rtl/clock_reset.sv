@@ -14,6 +14,7 @@ module clock_reset (
   output logic       core_rst_n,
   output logic       datapath_rst_n,
   output logic       tck_rst_n,
+  output logic       tck_core_rst_n,
   output logic [1:0] port_rmii_rst_n,
   output logic [1:0] port_core_rst_n,
   output logic       core_gates_open,
@@ -56,6 +57,18 @@ module clock_reset (
     .test_mode(test_mode),
     .test_rst_n(rst_n),
     .rst_n(tck_rst_n),
+    .gates_open()
+  );
+
+  // The core's reset released on TCK, for the TCK side's copies of the core's acknowledges
+  reset_sync #(
+    .GATED(1'b0)
+  ) u_tck_core_reset (
+    .clk(tck),
+    .arst_n(rst_n),
+    .test_mode(test_mode),
+    .test_rst_n(rst_n),
+    .rst_n(tck_core_rst_n),
     .gates_open()
   );
 

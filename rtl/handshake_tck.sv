@@ -2,6 +2,7 @@
 module handshake_tck (
   input  logic tck,
   input  logic rst_n,
+  input  logic core_rst_n,
   input  logic start,
   input  logic acknowledge,
   output logic request,
@@ -9,19 +10,34 @@ module handshake_tck (
   output logic done
 );
 
-  // After a TCK reset the core counts as busy until its acknowledge is seen low
+  // The acknowledge synchronizer is cleared by the core's reset (rst_n, released on TCK), so
+  // that an acknowledge which the core withdrew by its reset never ends the transfer: the
+  // request then stays up until the core, out of reset, takes it and acknowledges again. The
+  // stages' input is low whenever that reset releases them, since the core's acknowledge
+  // stays low until a request is done after its own release.
   logic acknowledge_seen;
 
-  sync_bit #(
-    .RESET_VALUE(1'b1)
-  ) u_acknowledge_sync (
+  sync_bit u_acknowledge_sync (
     .clk(tck),
-    .rst_n(rst_n),
+    .rst_n(core_rst_n),
     .d(acknowledge),
     .q(acknowledge_seen)
   );
 
-  assign busy = request | acknowledge_seen;
+  // After a TCK reset the core counts as busy for two edges, until the synchronizer's output
+  // holds an acknowledge sampled after that reset
+  logic settling;
+
+  sync_bit #(
+    .RESET_VALUE(1'b1)
+  ) u_settle (
+    .clk(tck),
+    .rst_n(rst_n),
+    .d(1'b0),
+    .q(settling)
+  );
+
+  assign busy = request | acknowledge_seen | settling;
 
   always_ff @(posedge tck or negedge rst_n) begin
     if (!rst_n) begin
