@@ -655,7 +655,9 @@ frame count of its first period.
 
 The payload is period after period, each with channels ``T_FIRST_CHANNEL`` upward,
 each sample big-endian from slot bits 31 to 8 (L24) or 31 to 16 (L16). A context may
-hold at most three due packets. A fourth drops the oldest. Disabling a context discards
+hold at most three due packets. A fourth drops the oldest, and so does the FSYNC of
+period S + 127 for a due packet that starts at period S, since the transmit banks hold
+128 periods. That age limit acts only from N = 32. Disabling a context discards
 its due packets. A packet that the stream has already taken completes.
 
 A reload discards the packet being filled and those due but not started. A packet

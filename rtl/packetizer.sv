@@ -228,6 +228,12 @@ module packetizer
   // The queued packets are the ones just before it, so the oldest starts at
   // boundary - (pending + 1) x periods. Grants never fall in a frame_start or frame_tick
   // cycle, so a take and a tick never meet.
+  // The banks hold 128 periods, and the capture writes period F over period F - 128. A
+  // packet's first pair is read less than one frame after its take, and its later periods
+  // come faster than the capture moves, so a packet is sent whole from its own periods if its
+  // first period is at most 126 periods old at the take. Each frame tick therefore drops the
+  // oldest queued packet when the tick makes it 127 periods old, which happens only from 32
+  // periods a packet, and at most once a tick, since the next one is a packet younger.
   logic [CTX_BITS-1:0] audio_pointer;
   logic [CONTEXTS-1:0] ctx_queued;
   logic [CONTEXTS-1:0] ctx_fresh;
@@ -254,12 +260,28 @@ module packetizer
     logic        take;
     logic [7:0]  boundary_base;
     logic [7:0]  boundary_next;
+    logic [8:0]  oldest_span;
+    logic [8:0]  frames_to_due;
+    logic        stale;
 
     assign flush = ~ctx_enable[c] | hold | capture_hold;
     assign due = armed & (frame_count[7:0] == boundary);
     assign take = audio_take & (audio_pointer == CTX_BITS'(c));
     assign boundary_base = (armed & ~reload_tick) ? boundary : frame_count[7:0];
     assign boundary_next = boundary_base + {2'b00, ctx_periods[c]};
+
+    // At a tick the oldest queued packet, (pending + 1) x periods before the boundary, is
+    // oldest_span - frames_to_due periods behind the new frame count
+    always_comb begin
+      case (pending)
+        2'd1: oldest_span = {2'b00, ctx_periods[c], 1'b0};
+        2'd2: oldest_span = {2'b00, ctx_periods[c], 1'b0} + {3'b000, ctx_periods[c]};
+        default: oldest_span = {1'b0, ctx_periods[c], 2'b00};
+      endcase
+    end
+
+    assign frames_to_due = {1'b0, boundary - frame_count[7:0]};
+    assign stale = armed & (pending != 2'd0) & (oldest_span >= 9'd127 + frames_to_due);
 
     // A flush or a disable that still has something to clear
     assign ctx_clear[c] = (flush & (armed | (pending != 2'd0))) | (~ctx_enable[c] & ~fresh);
@@ -281,9 +303,11 @@ module packetizer
         if (!armed || due) begin
           boundary <= boundary_next;
         end
-        // With three packets queued the oldest is dropped
-        if (due && pending != 2'd3) begin
+        // With three packets queued, or with the oldest 127 periods behind, the oldest is dropped
+        if (due && pending != 2'd3 && !stale) begin
           pending <= pending + 2'd1;
+        end else if (!due && stale) begin
+          pending <= pending - 2'd1;
         end
       end else if (take) begin
         pending <= pending - 2'd1;
