@@ -16,7 +16,7 @@ FLOORPLAN_LEFS := $(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell
   $(PLATFORM_LEF)/bondpad_70x70.lef $(PLATFORM_LEF)/RM_IHPSG13_1P_512x64_c2_bm_bist.lef \
   $(PLATFORM_LEF)/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_LEF)/RM_IHPSG13_1P_512x32_c2_bm_bist.lef
 
-.PHONY: ci test model model-test bench bench-random bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff \
+.PHONY: ci test model model-test bench bench-random bench-contexts bench-periods signoff-function early floorplan-check readme-picture clean-flow signoff \
   signoff-1.1 timing-118 unit-share path-classes
 
 # The checks that every landing passes
@@ -38,6 +38,10 @@ bench:
 # Every run of the testbench from random register states at seeds 1 to 8, built once in build/bench_random
 bench-random:
 	$(MAKE) -f tb/bench.mk bench-random
+
+# The overload run on a bench built with twelve transmit contexts, in build/bench_contexts
+bench-contexts:
+	$(MAKE) -f tb/bench.mk bench-contexts
 
 # Release 2.0: the layout to GDS, the project's own checks on it, a whole sign-off run with its reports in
 # build/signoff/awaji_chip_125, the port comparison, the hand-off views and make timing-118. Each step's log

@@ -118,8 +118,13 @@ run             covers                                             review     pa
                 port B off in the scanned vector; TRST alone in               and the next write reads back the
                 traffic and at six points of a CONFIG update,                 first; traffic on both ports after
                 ``rst_n`` at six points of an update with an                  every reset, IDCODE right after
-                update as it ends, ``rst_n`` alone in mid-frame,              TRST, streams correct after both
-                both together at a random point
+                update as it ends, ``rst_n`` alone in mid-frame,              TRST, streams correct after both;
+                both together at a random point; then, from a                 after each release with no second
+                core whose registers are 0 and with TCK running,              update, ``mclk_ref`` falls and rises
+                ``rst_n`` 50, 120, 180 and 260 ns after the                   within 30 us, STATUS shows one frame
+                Update-DR of a CONFIG update (``G_NOMINAL_RATE``              on A, none on B and a media count
+                and port A) and of an MBIST start of group 3,                 above 0, and the memory test runs
+                200 to 400 ns long                                            (the last one done without fails)
 ``port_reset``  PTP locked on A; soft reset of A with its enable   R7, R8,    the other port loses no packet, the
                 cleared, in mid-frame; soft reset of B with its    P8         reset port is silent while held,
                 enable set, placed to cut a Delay_Req in its                  playout uninterrupted; a Delay_Req
@@ -149,6 +154,14 @@ run             covers                                             review     pa
                                                                               keeps its own samples, and the
                                                                               first one after starts at the frame
                                                                               the interface allows
+``overload``    only on a bench built with ``CONTEXTS`` = 12                  every packet carries the samples of
+                (``make bench-contexts``): twelve transmit                    its own periods, sequence numbers
+                contexts of 18 channels x 40 periods, L16, on A               step by one across dropped packets,
+                alone, enabled in one update (about 175% of the               each packet leaves within
+                line), for 8 ms; then 15 channels x 48 periods on             min(3N, 127 - N) periods and 60 us
+                both ports for 6 ms                                           of its last period, packets dropped
+                                                                              and one sent at least 112 periods
+                                                                              old, none on B in the first setting
 =============== ================================================== ========== ===================================
 
 The review column names rows of the design review (R1 to R14) and the cases of its
@@ -200,6 +213,26 @@ run             before the fixes                                            with
                 after starts at the reload frame 132 instead of 137 or 138  (138 or 139 allowed)
                 (at the lock 56 instead of 57)
 ==============  ==========================================================  ===========================================
+
+The ``rst_n`` cases of ``resets`` and the ``overload`` run were likewise run on the RTL
+before and after the fixes of the transfers' acknowledge synchronizers (f43597c) and of
+the due packets' age (5ef3b21), at 8.0 ns (``resets`` also at 7.5 and 8.4745 ns):
+
+==============  ==========================================================  ===========================================
+run             before the fixes                                            with the fixes
+==============  ==========================================================  ===========================================
+``resets``      fails at 120, 180 and 260 ns: ``mclk_ref`` still, no frame  passes, the 50 ns cases on both RTLs
+                counted on A, the media count 0, and the memory test not
+                running after the release (12 errors)
+``overload``    fails 3.6 ms after the enable: context 11's timestamp 60    passes: 58 packets checked on A in the
+                carries the frame whose count is 188, and packets leave     first setting with 23 dropped, 41 on each
+                1,961 us after their last period (1,349 errors)             port in the second with 7 dropped, first
+                                                                            periods up to 126 periods old at the SFD
+==============  ==========================================================  ===========================================
+
+The ``overload`` run needs twelve contexts, since four can't load the stream with packets
+of 32 periods or more, and it is not among sign-off's runs, which use the chip's own four.
+Built with four contexts it fails at once.
 
 Burst sweep
 -----------
@@ -313,7 +346,7 @@ Random start states
 
 ``make bench-random`` builds the bench a second time into ``build/bench_random/``, with
 every variable of the design and the bench started at a random value (Verilator's
-``--x-initial unique`` and ``--x-assign unique``), and runs the twelve runs at seeds 1 to 8
+``--x-initial unique`` and ``--x-assign unique``), and runs the twelve runs of sign-off's list at seeds 1 to 8
 (``+verilator+rand+reset+2``) with ``core_clk`` at 8.0 ns unless ``BENCH_PERIOD_NS`` is
 given. With a random start the reset is often low from time 0, so an asynchronous clear
 happens only on a clock edge, and a register behind a gate that stays closed in reset
@@ -422,7 +455,9 @@ run             chip time    mostly spent on
 ``mono``        1.34 ms      stereo packets ahead of time, then one channel playing
 ``window``      3.84 ms      more than 128 periods (2.7 ms) after the late packets and
                              the sweep
-``resets``      1.88 ms      TRST at six points of a CONFIG update, traffic after each
+``resets``      2.95 ms      TRST at six points of a CONFIG update, traffic after each,
+                             and the memory test's drain after the last reset in an
+                             MBIST start (0.57 ms)
 ``port_reset``  3.03 ms      both port resets and the lock again
 ``mbist``       2.54 ms      the test of group 3 before any traffic (0.57 ms), then the
                              test of all groups (0.65 to 0.75 ms) and the drain

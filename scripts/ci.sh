@@ -27,6 +27,7 @@ step model-tests make -s model-test
 step signoff-function make -s signoff-function
 step bench-periods make -s bench-periods
 step bench-random make -s bench-random BENCH_RANDOM_JOBS=8
+step bench-contexts make -s bench-contexts
 step flow make -s place
 step constraints-early make -s early
 step floorplan make -s floorplan-check

@@ -39,6 +39,7 @@ step ir-mbist make -s ir-mbist $grade
 step mbist make -s mbist-sim $grade
 step selftest make -s selftest $grade
 step bench-random make -s bench-random
+step bench-contexts make -s bench-contexts
 
 # Sign-off reads what the steps above built; its verdict is its last line. SIGNOFF_FLAGS adds --record
 # or --release.

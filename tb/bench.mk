@@ -76,3 +76,38 @@ bench-random: $(BENCH_RANDOM_DIR)/awaji_tb
 	done; done; \
 	echo "bench-random: $$failed of $$total runs failed at $(BENCH_RANDOM_PERIOD_NS) ns, seeds $(BENCH_RANDOM_SEEDS)"; \
 	test $$failed = 0
+
+# The overload run needs twelve transmit contexts, so it runs on its own build with a copy of the package
+# at CONTEXTS = 12 and is judged as a run of bench-random is
+BENCH_CONTEXTS_DIR ?= build/bench_contexts
+BENCH_CONTEXTS_PERIOD_NS ?= 8.0
+CONTEXTS_RTL_FILES = $(BENCH_CONTEXTS_DIR)/awaji_pkg.sv $(filter-out $(RTL_DIR)/awaji_pkg.sv,$(wildcard $(RTL_DIR)/*.sv))
+
+.PHONY: bench-contexts
+
+$(BENCH_CONTEXTS_DIR)/awaji_pkg.sv: $(RTL_DIR)/awaji_pkg.sv
+	mkdir -p $(BENCH_CONTEXTS_DIR)
+	@found=$$(grep -cE 'localparam int CONTEXTS = [0-9]+;' $<); \
+	if [ "$$found" != 1 ]; then \
+	  echo "bench-contexts: $< holds $$found lines with 'localparam int CONTEXTS = N;', expected exactly one" >&2; \
+	  exit 1; \
+	fi
+	sed -E 's/localparam int CONTEXTS = [0-9]+;/localparam int CONTEXTS = 12;/' $< > $@
+
+$(BENCH_CONTEXTS_DIR)/awaji_tb: $(CONTEXTS_RTL_FILES) $(TB_FILES) $(TB_INCLUDES) tb/models/kit_cells.sv
+	verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -Itb \
+	  --top-module awaji_tb --Mdir $(BENCH_CONTEXTS_DIR)/obj -o ../awaji_tb \
+	  tb/models/kit_cells.sv $(SRAM_MODELS) $(CONTEXTS_RTL_FILES) $(TB_FILES) > $(BENCH_CONTEXTS_DIR)/build.log 2>&1 \
+	  || (tail -40 $(BENCH_CONTEXTS_DIR)/build.log; exit 1)
+
+bench-contexts: $(BENCH_CONTEXTS_DIR)/awaji_tb
+	@log=$(BENCH_CONTEXTS_DIR)/overload.log; \
+	t0=$$(date +%s.%N); \
+	$(BENCH_CONTEXTS_DIR)/awaji_tb +test=overload +period_ns=$(BENCH_CONTEXTS_PERIOD_NS) > $$log 2>&1; \
+	code=$$?; \
+	t1=$$(date +%s.%N); \
+	last=$$(grep -v '^- ' $$log | grep -v '^\s*$$' | tail -1); \
+	verdict=PASS; \
+	if [ $$code -ne 0 ] || [ "$$last" != "BENCH PASS" ] || grep -qE "^BENCH FAIL|^ERROR |%Error|%Fatal" $$log; then verdict=FAIL; fi; \
+	printf '%-12s %6.2f s  %s  %s\n' overload $$(echo "$$t1 - $$t0" | bc) $$verdict "$$last (exit $$code)"; \
+	test $$verdict = PASS
