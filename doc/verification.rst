@@ -887,6 +887,29 @@ survivor   mutant                                                        why no 
                                                                          this draw's proof did not decide it
 =========  ============================================================  ====================================================
 
+The fixes of the transfers' acknowledge synchronizers and of the due packets' age moved
+the draw once more. Run 53 caught 26 of 30 and 18 of 20, with 9, 90 and 107 proved
+equivalent as before. The survivors are those above and a new one:
+
+=========  ============================================================  ====================================================
+survivor   mutant                                                        why no run sees it
+=========  ============================================================  ====================================================
+28         the next value of one valid-map flop inverted (context 2,     the flop flips at every tick of context 2's map
+           period 64, line 945 of the jitter buffer, one XOR on the      clock, so its value when period 64 plays depends on
+           flop's input in sign-off's mutated netlist)                   the parity of the ticks since its set. With no
+                                                                         packet it reads 0, the silence expected, and in
+                                                                         ``workload`` (6-period packets, 128 = 2 mod 6) the
+                                                                         parity comes out right every time
+=========  ============================================================  ====================================================
+
+A copy of the RTL with every clear of the maps setting them to 1 fails ``reload`` at the
+three periods (a period stored before the reload plays), but sign-off's mutant changes
+one flop alone. Period 64 comes round every 128 frames, so a test that is independent of
+the parity checks one period of one context at two consumptions 128 periods apart, about
+2.7 ms more of a run. A ten-packet addition to ``window`` around period 192 passed on a
+copy with sign-off's mutant at 8.0 ns, since its parity came out right as well. No such
+test is in the bench yet.
+
 Layout checks
 -------------
 

@@ -19,20 +19,20 @@ awaji_chip,wire_length_um,4.84942e+06
 awaji_chip_125,bench_fsync_to_dout_cycles,0
 awaji_chip_125,bench_rx_channels,32
 awaji_chip_125,bench_tx_channels,32
-awaji_chip_125,cell_area_um2,1.35708e+06
+awaji_chip_125,cell_area_um2,1.3436e+06
 awaji_chip_125,core_area_um2,5.10075e+06
 awaji_chip_125,die_area_um2,9.1536e+06
-awaji_chip_125,excepted_endpoints,31624
+awaji_chip_125,excepted_endpoints,31662
 awaji_chip_125,exceptions,18
-awaji_chip_125,hold_slack_ns,0.089067
+awaji_chip_125,hold_slack_ns,0.075344
 awaji_chip_125,max_delays_ns,28
 awaji_chip_125,multicycles,3
 awaji_chip_125,period_ns,8
-awaji_chip_125,power_mw,16.5566
-awaji_chip_125,setup_slack_ns,0.189438
-awaji_chip_125,synth_cells,42606
-awaji_chip_125,timed_endpoints,118895
-awaji_chip_125,wire_length_um,5.20048e+06
+awaji_chip_125,power_mw,16.49
+awaji_chip_125,setup_slack_ns,0.18591
+awaji_chip_125,synth_cells,42936
+awaji_chip_125,timed_endpoints,118975
+awaji_chip_125,wire_length_um,5.17732e+06
 awaji_chip_eco,bench_fsync_to_dout_cycles,0
 awaji_chip_eco,bench_rx_channels,32
 awaji_chip_eco,bench_tx_channels,32
