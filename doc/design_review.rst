@@ -284,8 +284,8 @@ The plan of release 2.1, which gates the clocks of the registers that load in fe
 to bring the workload's power down, was read for budget faults and for faults at mode
 changes and limits. Rows W1 to W4 and their fixes are in the specification's sections
 Clock gates and Power. They are covered by the whole sign-off runs of release 2.1 (runs 37
-and 38, and 46 and 49 for the signed-off layout) and by the project's checks named in
-each row. Row W5 was found by the bench
+and 38, 46 and 49, and 53 and 56 for the repaired layout) and by the project's checks
+named in each row. Row W5 was found by the bench
 started from random register states, before the first sign-off of the gated RTL.
 
 .. list-table::
@@ -301,7 +301,7 @@ started from random register states, before the first sign-off of the gated RTL.
      - serious
      - A ``sg13g2_slgcp_1`` driving 8 flops directly: 8 clock pins are 23.5 fF, the gate's rise transition reaches the 150 ps clock slew limit at about 35 fF, so 11 fF (about 77 um) is left for wire. Eight read registers along a 784 um macro edge span about 98 um, 37.7 fF and about 162 ps, before fill.
      - No gate drives flops directly. Each gate drives a buffered subtree that the tree builder balances through it. Where the tree builder leaves a gate on its registers' clock pins, the clock tree stage puts a clock buffer between them, and it stops if any gate still drives a flop, latch or macro clock pin after its repairs. ``make clock-check`` fails on such a direct drive, and was seen failing on run 37's netlist, on the collar gates of frame FIFO B and transmit bank 3.
-     - ``make clock-check`` on the signed-off layout: 282 of 282 gates drive buffers alone, in every mode (runs 46 and 49), where the tree stage had put a buffer behind one collar gate (jitter bank 1's, 3 pins); the check failed on run 37's netlist; sign-off's electrical and clocks checks, and the clock-check's slew at every clock-tree pin at both corners (runs 46 and 49)
+     - ``make clock-check`` on the signed-off layout: 282 of 282 gates drive buffers alone, in every mode (runs 46, 49, 53 and 56), where the tree stage had put a buffer behind one collar gate (jitter bank 1's, 3 pins); the check failed on run 37's netlist; sign-off's electrical and clocks checks, and the clock-check's slew at every clock-tree pin at both corners (runs 46, 49, 53 and 56)
    * - W2
      - moderate
      - A gate over 64 read registers or a 32-bit register drives a subtree, so its clock pin sits up to about 0.9 ns early. An enable taken from logic within about 0.5 ns of the worst path fails setup, and removing the feedback mux gives back only about 0.2 ns.
@@ -311,14 +311,14 @@ started from random register states, before the first sign-off of the gated RTL.
      - moderate
      - The per-unit counts of flops clocked every cycle sum to 6,365, not 5,973; the core_clk units hold only about 4,465, fewer than the 4,500 to be gated; the gates' own clock pins were left out. The stated 22 mW saving was about 2.5 mW high.
      - The saving is derived per clock domain with the gates' own power: about 19.6 mW, about 27 mW in all. The target stays at most 32.5 mW.
-     - sign-off's ``power_mw`` on the 2.1 layout, 16.63 mW in run 37 and 16.56 mW on the signed-off layout (run 46); ``make power-table`` on releases 2.0 and 2.1 (runs 32 and 37)
+     - sign-off's ``power_mw`` on the 2.1 layout, 16.63 mW in run 37, 16.56 mW on the layout of run 46 and 16.49 mW on the repaired layout (run 53); ``make power-table`` on releases 2.0 and 2.1 (runs 32 and 37)
    * - W4
      - moderate
      - Release 2.0's MBIST IR check ran group 2 at 70.0 mW against the workload's 46.49 mW, so the workload's IR run does not bound the worst static drop.
      - The claim is dropped. The MBIST IR check is named as the worst static drop and holds each group to 1.6%.
-     - ``make checks`` (``ir-mbist``) on the 2.1 layout, 0.70% at worst in run 37 and 0.83% (group 0, VSS) on the signed-off layout (run 46)
+     - ``make checks`` (``ir-mbist``) on the 2.1 layout, 0.70% at worst in run 37, 0.83% (group 0, VSS) on the layout of run 46 and 0.54% (group 2, VSS) on the repaired layout (run 53)
    * - W5
      - serious
      - With the reset low from the start of a simulation, an asynchronous clear happens only on a clock edge. The bench started from random register states (seeds 1 and 2) failed 8 of its 12 runs on the gated RTL, since gated registers kept their start values until their first load; release 2.0's RTL passed.
      - Every gate added in 2.1 is open while its domain is in reset: the inverted second stage of the domain's reset synchronizer is ORed into its enable, and falls on the releasing edge. A copy of the second stage fed from the first was refused by sign-off's crossing check (run 36). The configuration ring's load gates from 2.0 were added to them after seed 4 failed ``mono`` and ``window``: the nominal rate kept its start value and ran the wallclock before the first CONFIG update.
-     - ``make bench-random``, every run from random starts at seeds 1 to 8, 96 of 96 passed on the final RTL and bench (runs 46 and 49, and CI); sign-off's gatesim from three random starts and all ones (runs 46 and 49)
+     - ``make bench-random``, every run from random starts at seeds 1 to 8, 96 of 96 passed on the final RTL and bench (runs 46, 49, 53 and 56, and CI); sign-off's gatesim from three random starts and all ones (runs 46, 49, 53 and 56)

@@ -41,7 +41,12 @@ runs 45 and 47 sign-off's mutant check alone, run 46 ``SIGNOFF_FLAGS=--record ma
 signoff``, run 49 ``SIGNOFF_FLAGS=--release make signoff`` from a clean clone (run 48, the
 same command at 8e7c00c, was cut off by a shutdown and left no result), run 50 CI
 from a clean clone, and run 51 the release command again from a clean clone after the
-hand-off check's fix.
+hand-off check's fix. Runs 52 to 56 are the repair of release 2.1
+(``release_2_1_repair.rst``): run 52 the fixed RTL's layout to GDS and sign-off's timing
+and crossing checks on it, run 53 ``SIGNOFF_FLAGS=--release make signoff`` from a clean
+clone, which failed the record check alone, run 54 the record renewed on run 53's build
+(``--record --only``), run 55 CI from a clean clone, and run 56 the release command from a
+clean clone with the new record.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -96,6 +101,11 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 49   43e40dd  ``make signoff``, release   0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
 50   7f25d49  CI from a clean clone        -         -         -          -         -    -           ``release_2_1_signoff.rst``
 51   23d090d  ``make signoff``, release   0.189     0.000     0.089      -         0    1.357       ``release_2_1_signoff.rst``
+52   5ef3b21  GDS, sign-off timing        0.186     0.000     0.075      188       0    -           ``release_2_1_repair.rst``
+53   6e4522a  ``make signoff``, release   0.186     0.000     0.075      -         0    1.344       ``release_2_1_repair.rst``
+54   6e4522a  sign-off ``--record``       0.186     0.000     0.075      -         0    1.344       ``release_2_1_repair.rst``
+55   6e4522a  CI from a clean clone        -         -         -          -         -    -           ``release_2_1_repair.rst``
+56   d52c6e5  ``make signoff``, release   0.186     0.000     0.075      -         0    1.344       ``release_2_1_repair.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records
@@ -117,6 +127,6 @@ file                         contents
 ``pad_capacitance.rst``      Pad net capacitance
 ``handoff_views.rst``        Hand-off views from sign-off's parasitics
 ``final_reports.rst``        Final sign-off reports of run 23, generated
-``final_reports_2_1.rst``    Final sign-off reports of run 49, generated
+``final_reports_2_1.rst``    Final sign-off reports of run 56, generated
 ``signoff.csv``              the figures that sign-off's record check compares
 ===========================  ====================================================
