@@ -13,8 +13,8 @@ module handshake_tck (
   // The acknowledge synchronizer is cleared by the core's reset (rst_n, released on TCK), so
   // that an acknowledge which the core withdrew by its reset never ends the transfer: the
   // request then stays up until the core, out of reset, takes it and acknowledges again. The
-  // stages' input is low whenever that reset releases them, since the core's acknowledge
-  // stays low until a request is done after its own release.
+  // core's acknowledge may already be high when the stages are released. The first stage
+  // then takes it like any other change of an asynchronous input.
   logic acknowledge_seen;
 
   sync_bit u_acknowledge_sync (

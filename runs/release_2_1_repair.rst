@@ -23,9 +23,9 @@ with another update.
 
 The fix (f43597c) clears each transfer's acknowledge synchronizer from ``rst_n``, released
 on TCK by a new reset synchronizer (``u_tck_core_reset``). The request then stays up until
-the core, out of reset, takes it as new and acknowledges. The synchronizer is released
-while its input is low, because the core's acknowledge stays low until the core has done
-a request after its own release. The two busy edges after a TCK reset, which the old
+the core, out of reset, takes it as new and acknowledges. The core's acknowledge may
+already be high when the synchronizer is released. The first stage then takes it like any
+other change of an asynchronous input. The two busy edges after a TCK reset, which the old
 synchronizer gave by resetting high, now come from a two-flop chain set by the TCK reset.
 All four transfers (CONFIG, STATUS, TEMPLATE and MBIST) use the one module. The new reset
 is the pad reset through a two-flop synchronizer, as in every other domain, so the
