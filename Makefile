@@ -189,8 +189,8 @@ power-estimate: $(POWER_DIR)/workload_tb
 	done
 
 # The checks take the layout as it stands and never start the flow
-.PHONY: checks scan-sim reset-sim clock-check sfd-latency ir-mbist check-netlist
-checks: scan-sim reset-sim clock-check sfd-latency ir-mbist mbist-sim
+.PHONY: checks scan-sim reset-sim clock-check sfd-latency ir-mbist check-netlist drc-windows
+checks: scan-sim reset-sim clock-check sfd-latency ir-mbist mbist-sim drc-windows
 
 check-netlist:
 	@mkdir -p $(CHECK_DIR)
@@ -249,6 +249,17 @@ sfd-latency:
 	  +period_ns=$(CORE_PERIOD_NS) > $(CHECK_DIR)/sfd_latency.log 2> $(CHECK_DIR)/sfd_latency_simulation.log \
 	  || { tail -5 $(CHECK_DIR)/sfd_latency_simulation.log; echo "sfd-latency: FAIL (the RTL simulation stopped)"; exit 1; }
 	python3 scripts/sfd_latency.py $(CHECK_DIR)/sfd_latency.log --report $(CHECK_DIR)/sfd_latency.rpt
+
+# The kit's main and extra DRC rules on the band between the core and the pad cells, where the GDS alone
+# carries the Activ and GatPoly fill. Sign-off runs the main rules on the whole die, and at this size
+# leaves the extra ones out.
+DRC_WINDOWS_DIR := build/drc_windows
+
+drc-windows:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/drc_windows.rpt
+	@test -s $(FLOW_DIR)/final.gds || { echo "drc-windows: FAIL (no $(FLOW_DIR)/final.gds)"; exit 1; }
+	python3 scripts/drc_windows.py $(FLOW_DIR)/final.gds $(DRC_WINDOWS_DIR) $(CHECK_DIR)/drc_windows.rpt
 
 # The whole memory test of the eleven macros through the TAP, once as built and once with one read-data bit of
 # a macro held, which must fail that macro alone

@@ -67,11 +67,20 @@ def merge(def_path, sealring_path):
 
 # Activ and GatPoly fill in the band between the core and the pad cells, where nothing else is drawn on
 # those layers. The kit's own pattern sizes are kept, Activ in the inner half and GatPoly in the outer one,
-# so that the two never cross.
+# so that the two never cross. Each band is four strips along the core's sides, each with its own grid from
+# its lower left corner. The south and north strips run the band's whole width, and where a west or east
+# strip meets them, its squares or bars closer than the pattern's space to theirs are left out.
 FRONT_END_FILL = [((1, 22), 3.4, 3.4, 5.0, 5.0), ((5, 22), 5.0, 1.4, 10.0, 2.5)]
-FRONT_END_LAYERS = [(1, 0), (5, 0), (6, 0), (7, 0), (14, 0), (26, 0), (28, 0), (31, 0), (46, 21)]
+FRONT_END_LAYERS = [(1, 0), (1, 20), (5, 0), (6, 0), (7, 0), (7, 21), (14, 0), (26, 0), (28, 0), (31, 0), (32, 0),
+                    (46, 21)]
 FRONT_END_CLEARANCE = 1.5
 IO_CELLS = ("sg13g2_IOPad", "sg13g2_Corner", "sg13g2_Filler", "bondpad_")
+
+# The kit's rules on the fill itself, in um (least width, greatest width, least space): Activ:filler AFil.a1,
+# AFil.a and AFil.b, GatPoly:filler GFil.b, GFil.a and GFil.c. A space of at least FRONT_END_CLEARANCE to
+# every layer of FRONT_END_LAYERS covers AFil.c, AFil.c1, AFil.d, AFil.e, AFil.i, GFil.d, GFil.e and GFil.f.
+# GFil.j asks GatPoly fill over Activ fill to extend beyond it; the two bands never meet.
+FRONT_END_RULES = {(1, 22): (1.0, 5.0, 0.42), (5, 22): (0.7, 5.0, 0.8)}
 
 
 def front_end_fill(layout, top, core):
@@ -86,39 +95,104 @@ def front_end_fill(layout, top, core):
         sys.exit("no room between the core and the pad cells for Activ fill")
     margin = int(3 * micron)
     middle = gap // 2
+    clearance = int(FRONT_END_CLEARANCE * micron)
 
-    # Each band is four strips along the core's sides, so that the search for drawn shapes stays near them
+    # South, north, west and east strips between two rings around the core
     def strips(inner, outer):
-        box = core.enlarged(outer, outer)
-        return [db.Box(box.left, box.bottom, box.right, core.bottom - inner),
-                db.Box(box.left, core.top + inner, box.right, box.top),
-                db.Box(box.left, core.bottom - inner, core.left - inner, core.top + inner),
-                db.Box(core.right + inner, core.bottom - inner, box.right, core.top + inner)]
+        outside = core.enlarged(outer, outer)
+        inside = core.enlarged(inner, inner)
+        return [db.Box(outside.left, outside.bottom, outside.right, inside.bottom),
+                db.Box(outside.left, inside.top, outside.right, outside.top),
+                db.Box(outside.left, inside.bottom, inside.left, inside.top),
+                db.Box(inside.right, inside.bottom, outside.right, inside.top)]
 
-    bands = [strips(margin, middle - margin), strips(middle + margin, gap - margin)]
     added = []
-    for band, (layer, width, height, step_x, step_y) in zip(bands, FRONT_END_FILL):
-        count = 0
+    searched = []
+    for band, (layer, width, height, step_x, step_y) in \
+            zip([strips(margin, middle - margin), strips(middle + margin, gap - margin)], FRONT_END_FILL):
+        space = round(FRONT_END_RULES[layer][2] * micron)
+        w, h = round(width * micron), round(height * micron)
+        sx, sy = round(step_x * micron), round(step_y * micron)
+        placed = []
         for strip in band:
+            # The search for drawn shapes reaches the clearance beyond the strip, and stays near it
+            search = strip.enlarged(clearance, clearance)
+            searched.append(search)
             drawn = db.Region()
             for source in FRONT_END_LAYERS:
                 index = layout.find_layer(*source)
                 if index is not None:
-                    drawn += db.Region(top.begin_shapes_rec_overlapping(index, strip))
-            allowed = db.Region(strip) - drawn.sized(int(FRONT_END_CLEARANCE * micron))
+                    drawn += db.Region(top.begin_shapes_rec_overlapping(index, search))
+            allowed = db.Region(strip) - drawn.sized(clearance)
             boxes = db.Region()
-            y = strip.bottom
-            while y + height * micron <= strip.top:
-                x = strip.left
-                while x + width * micron <= strip.right:
-                    boxes.insert(db.Box(x, y, x + int(width * micron), y + int(height * micron)))
-                    x += int(step_x * micron)
-                y += int(step_y * micron)
-            shapes = boxes.inside(allowed)
-            top.shapes(layout.layer(*layer)).insert(shapes)
-            count += shapes.count()
-        added.append(f"{count} on {layer[0]}/{layer[1]}")
+            for y in range(strip.bottom, strip.top - h + 1, sy):
+                for x in range(strip.left, strip.right - w + 1, sx):
+                    boxes.insert(db.Box(x, y, x + w, y + h))
+            boxes.merged_semantics = False
+            placed.append(boxes.inside(allowed))
+
+        # West and east strips clear of the south and north strips' shapes by the pattern's space
+        south_north = db.Region([box.enlarged(space - 1, space - 1) for region in placed[:2]
+                                 for box in (polygon.bbox() for polygon in region.each())])
+        shapes = placed[0] + placed[1]
+        for region in placed[2:]:
+            shapes += region.not_interacting(south_north)
+        top.shapes(layout.layer(*layer)).insert(shapes)
+        added.append(f"{shapes.count()} on {layer[0]}/{layer[1]}")
+
+    problems = check_front_end_fill(layout, top, searched)
+    if problems:
+        sys.exit(f"front-end fill breaks the kit's fill rules: {'; '.join(problems)}")
     return ", ".join(added)
+
+
+# Each fill shape against the rules above; drawn shapes are searched for in the given boxes, which hold the fill
+def check_front_end_fill(layout, top, searched):
+    micron = 1.0 / layout.dbu
+    problems = []
+    fills = {}
+    for layer, (width_min, width_max, space) in FRONT_END_RULES.items():
+        fill = layer_region(layout, top, *layer)
+        fills[layer] = fill
+        raw = fill.dup()
+        raw.merged_semantics = False
+        odd = sum(1 for polygon in raw.each() if not polygon.is_box() or
+                  min(polygon.bbox().width(), polygon.bbox().height()) < round(width_min * micron) or
+                  min(polygon.bbox().width(), polygon.bbox().height()) > round(width_max * micron))
+        name = f"{layer[0]}/{layer[1]}"
+        if odd:
+            problems.append(f"{odd} {name} shapes not boxes of {width_min} to {width_max} um")
+        if fill.merged().count() != raw.count():
+            problems.append(f"{name} shapes touch or overlap")
+        close = fill.space_check(round(space * micron)).count()
+        if close:
+            problems.append(f"{close} {name} pairs closer than {space} um")
+        outside = fill.dup()
+        for search in searched:
+            outside -= db.Region(search)
+        if not outside.is_empty():
+            problems.append(f"{outside.count()} {name} shapes outside the boxes searched")
+        for source in FRONT_END_LAYERS:
+            index = layout.find_layer(*source)
+            if index is None:
+                continue
+            drawn = db.Region()
+            for search in searched:
+                drawn += db.Region(top.begin_shapes_rec_overlapping(index, search))
+            if not drawn.is_empty():
+                near = fill.separation_check(drawn, round(FRONT_END_CLEARANCE * micron)).count() + \
+                    (fill & drawn).count()
+                if near:
+                    problems.append(f"{near} {name} shapes within {FRONT_END_CLEARANCE} um of {source[0]}/{source[1]}")
+    overlap = (fills[(1, 22)] & fills[(5, 22)]).count()
+    if overlap:
+        problems.append(f"{overlap} GatPoly fill shapes over Activ fill")
+    return problems
+
+
+def layer_region(layout, top, number, datatype):
+    index = layout.find_layer(number, datatype)
+    return db.Region(top.begin_shapes_rec(index)) if index is not None else db.Region()
 
 
 def flatten_cells(layout, top, cells):

@@ -13,13 +13,14 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-ORDER = ["floorplan-check", "finish-check", "clock-check", "scan-sim", "reset-sim", "sfd-latency"]
+ORDER = ["floorplan-check", "finish-check", "drc-windows", "clock-check", "scan-sim", "reset-sim", "sfd-latency"]
 TIMEOUT_S = 900
 
 # The real input that each check's recipes edit, and the other real inputs that it reads as they are
 EDITED = {
     "floorplan-check": ("flow", "7_place.def"),
     "finish-check": ("flow", "11_finish.def"),
+    "drc-windows": ("flow", "final.gds"),
     "scan-sim": ("check", "scan/observed.txt"),
     "reset-sim": ("check", "reset_netlist.log"),
     "sfd-latency": ("check", "sfd_latency.log"),
@@ -146,6 +147,9 @@ def run_check(check, settings, run_dir, checked, extra_constraints=()):
         in_use = Path(settings.flow_dir) / "spares_in_use.txt"
         command = ["python3", "scripts/check_finish.py", str(checked), str(run_dir / "finish_check.rpt"),
                    *(["--in-use", str(in_use)] if in_use.is_file() else []), *settings.finish_lefs]
+    elif check == "drc-windows":
+        command = ["python3", "scripts/drc_windows.py", str(checked), str(run_dir / "windows"),
+                   str(run_dir / "drc_windows.rpt")]
     elif check == "scan-sim":
         for name in ("chains.json", "patterns.txt"):
             shutil.copyfile(prepared_scan(settings) / name, run_dir / name)

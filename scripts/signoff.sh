@@ -31,6 +31,7 @@ signoff_dir=build/signoff/awaji_chip_125
 step gds make -s gds $grade
 step floorplan make -s floorplan-check $grade
 step finish make -s finish-check $grade
+step drc-windows make -s drc-windows $grade
 step clock-trees make -s clock-check $grade
 step scan-shift make -s scan-sim $grade
 step reset make -s reset-sim $grade
