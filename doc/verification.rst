@@ -927,6 +927,11 @@ TopMetal2 spacing       in the power-grid stage: TopMetal2 lines wider      the 
 Gate buffers            in the clock tree stage, after its repairs: any     run 37's tree stage database, on which the stage's
                         clock gate whose own net reaches a flop, latch or   query and check, run alone, named the collar gates
                         macro clock pin                                     of frame FIFO B and transmit bank 3 (3 pins each)
+Front-end fill          in the GDS stage: the Activ and GatPoly fill of     the GDS of 1008dc6, whose strips met too closely at
+                        the band between the core and the pad cells         the band's corners: 10 Activ pairs closer than
+                        against the kit's width and space rules on fill     0.42 um and 8 GatPoly pairs closer than 0.8 um
+                        (AFil.a, AFil.a1, AFil.b, GFil.a, GFil.b, GFil.c)
+                        and 1.5 um from every drawn front-end layer
 ``floorplan-check``     the frozen core and die, core aspect, utilization   a placement with a 39.8 um gap between two macros,
                         against 53% within 1.5 points, macro places, gaps   and a placed DEF whose die was 0.48 um wider
                         and halos, pad order and sides, on the placed
@@ -934,6 +939,13 @@ Gate buffers            in the clock tree stage, after its repairs: any     run 
 ``finish-check``        decap share of the free sites (at least 50%),       DEFs with decap removed, a spare group thinned out,
                         spare share, contents, tie-offs, and every site     and a spare input taken off its tie cell
                         within 200 um of a whole spare group
+``drc-windows``         the kit's main and extra DRC rules, by its          the GDS of 1008dc6: 10 AFil.b and 8 GFil.c markers
+                        ``run_drc.py`` without density, on four windows     at the band's corners; an Activ fill square put
+                        cut from the band between the core and the pad      0.3 um beside one south of the core (two AFil.b)
+                        cells, which overlap at the corners and stop
+                        0.5 um short of the cells. A marker that reaches
+                        within 2 um of a window's edge is counted as the
+                        cut's; any other fails
 ``clock-check``         insertion delay and skew of each clock at the       a constraint limiting core_clk's clock-path slew to
                         registers, and the slew at every clock-tree pin     0.2 ns: two pins over it (0.288 and 0.376 ns on run 17);
                         at both corners in every mode, against any slew     a 2.5 ns delay on the clock gate of port 1's FIFO
@@ -966,9 +978,9 @@ Gate buffers            in the clock tree stage, after its repairs: any     run 
                         sources, against 1.6%
 ======================  ==================================================  ===================================================
 
-Every bad input in the last column except those of the two stage checks, ``mbist-sim`` and
-``ir-mbist``, and run 37's layout, is kept as a recipe in ``tests/cases/``, which turns the
-check's freshly built input into the bad one.
+Every bad input in the last column except those of the three stage checks, ``mbist-sim`` and
+``ir-mbist``, run 37's layout and the GDS of 1008dc6, is kept as a recipe in ``tests/cases/``,
+which turns the check's freshly built input into the bad one.
 ``make selftest`` runs each check on each of them after ``make checks`` and requires the
 check to fail with its own message, and ``make selftest-early`` does the same for the
 floorplan cases in CI. ``mbist-sim`` plants its fault on every run, and the IR cases were

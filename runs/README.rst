@@ -46,7 +46,11 @@ hand-off check's fix. Runs 52 to 56 are the repair of release 2.1
 and crossing checks on it, run 53 ``SIGNOFF_FLAGS=--release make signoff`` from a clean
 clone, which failed the record check alone, run 54 the record renewed on run 53's build
 (``--record --only``), run 55 CI from a clean clone, and run 56 the release command from a
-clean clone with the new record.
+clean clone with the new record. Runs 57 to 59 mend the front-end fill of the band between
+the core and the pad cells (``front_end_fill.rst``): run 57 is ``make gds`` from 1008dc6 and
+``make drc-windows`` on its GDS, which found 18 markers of the kit's extra rules (DRC column),
+run 58 the same with the mended ``flow/gds.py``, and run 59 the release command from a clean
+clone of b6f196e. Their WNS and hold are sign-off's from run 59 on the same DEF.
 
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflow  DRC  area (mm2)  record
@@ -106,6 +110,9 @@ run  commit   stage reached               WNS (ns)  TNS (ns)  hold (ns)  overflo
 54   6e4522a  sign-off ``--record``       0.186     0.000     0.075      -         0    1.344       ``release_2_1_repair.rst``
 55   6e4522a  CI from a clean clone        -         -         -          -         -    -           ``release_2_1_repair.rst``
 56   d52c6e5  ``make signoff``, release   0.186     0.000     0.075      -         0    1.344       ``release_2_1_repair.rst``
+57   1008dc6  GDS, band DRC windows        0.186     0.000     0.075      -         18   -           ``front_end_fill.rst``
+58   b6f196e  GDS, band DRC windows        0.186     0.000     0.075      -         0    -           ``front_end_fill.rst``
+59   b6f196e  ``make signoff``, release   0.186     0.000     0.075      -         0    1.344       ``front_end_fill.rst``
 ===  =======  ==========================  ========  ========  =========  ========  ===  ==========  =======================
 
 Other records
@@ -127,6 +134,6 @@ file                         contents
 ``pad_capacitance.rst``      Pad net capacitance
 ``handoff_views.rst``        Hand-off views from sign-off's parasitics
 ``final_reports.rst``        Final sign-off reports of run 23, generated
-``final_reports_2_1.rst``    Final sign-off reports of run 56, generated
+``final_reports_2_1.rst``    Final sign-off reports of run 59, generated
 ``signoff.csv``              the figures that sign-off's record check compares
 ===========================  ====================================================

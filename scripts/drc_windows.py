@@ -9,8 +9,8 @@ stops half a micron short of the core's cells and of the pad cells, so that no c
 the kit's run_drc.py with its main and extra rules and without the density rules, which a window can't judge,
 in DRC_WINDOW_PARTS processes (4 unless set) of one thread each. A marker that reaches within EDGE um of a
 window's edge may come from the cut itself: it is counted by rule and not judged. Any other marker is a fault.
-Every point of the band lies more than EDGE um inside some window, but for the band's first EDGE um beside
-the core and beside the pad cells, which only the whole-die run of the main rules judges.
+Every point of the band lies more than EDGE um inside some window, but for the band's first SHORT + EDGE um
+beside the core's cells and beside the pad cells, which only the whole-die run of the main rules judges.
 """
 
 import os

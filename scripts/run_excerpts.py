@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Short excerpts of a finished sign-off run for its record: worst paths, clock trees, IR drop and test results."""
+"""Short excerpts of a finished sign-off run for its record: worst paths, clock trees, IR drop, DRC and test results."""
 
 import argparse
 import csv
@@ -12,7 +12,7 @@ from pathlib import Path
 MODES = ("func", "shift", "mbist")
 PATHS_SHOWN = 5
 INCREMENTS_SHOWN = 3
-CHECK_REPORTS = ("scan_shift", "mbist", "reset", "sfd_latency", "clock_tree", "ir_mbist")
+CHECK_REPORTS = ("scan_shift", "mbist", "reset", "sfd_latency", "clock_tree", "ir_mbist", "drc_windows")
 NUMBER = re.compile(r"^-?\d+(\.\d+)?(e[-+]?\d+)?$")
 
 # Path lines as the timer writes them, by count of leading numbers, edge mark and text
@@ -531,6 +531,41 @@ def read_ir_mbist(path):
     return limit.group(1), groups, verdict.group(0)
 
 
+# DRC: sign-off's deck on the whole die, and the project's windows of the band between the core and the pad cells
+
+def read_drc_windows(path):
+    text = read_text(path, "check report")
+    lines = text.splitlines()
+    verdict = next((line for line in lines if line.startswith("drc-windows: ")), None)
+    windows = [line for line in lines if re.match(r"^(south|north|west|east) ", line)]
+    at_cut = next((line for line in lines if line.startswith("markers at the cut, by rule: ")), None)
+    faults = [line for line in lines if line.startswith("fault: ")]
+    if not verdict or len(windows) != 4 or at_cut is None:
+        fail(f"{path}: no verdict, four windows and markers at the cut")
+    return windows, at_cut, faults, verdict
+
+
+def drc_section(report, reports):
+    drc = check(report, "drc")
+    lines = heading("DRC", "-")
+    lines += [f"Sign-off's drc check: {drc['status']}.", ""]
+    # Paths into the build folder are given from the project's root, wherever the folder lay
+    lines += table(["item", "status", "result"],
+                   [[literal(item["name"]), item["status"], re.sub(r"\S*/(signoff/\S+)", r"build/\1", item.get("text", ""))]
+                    for item in drc["items"]])
+    if drc.get("notes"):
+        lines += code_block([f"note: {note}" for note in drc["notes"]])
+    lines += heading("The kit's main and extra rules on the band between the core and the pad cells", "~")
+    if reports["drc_windows"] is None:
+        lines += missing_line("drc_windows")
+    else:
+        windows, at_cut, faults, verdict = reports["drc_windows"]
+        shown = faults[:10] + ([f"({len(faults) - 10} more faults)"] if len(faults) > 10 else [])
+        lines += ["Window, box in um, rules in its report, markers judged and markers at the cut.", ""]
+        lines += code_block(windows + [at_cut] + shown + [verdict])
+    return lines
+
+
 # Test results
 
 def check(report, name):
@@ -698,7 +733,7 @@ def read_mbist(path):
 
 
 READERS = {"scan_shift": read_scan_shift, "mbist": read_mbist, "reset": read_reset, "sfd_latency": read_sfd_latency,
-           "clock_tree": read_clock_tree, "ir_mbist": read_ir_mbist}
+           "clock_tree": read_clock_tree, "ir_mbist": read_ir_mbist, "drc_windows": read_drc_windows}
 
 
 def missing_line(name):
@@ -816,7 +851,7 @@ def main():
         lines += heading("Final sign-off reports", "=")
         lines += summary_lines(report, arguments.run, arguments.commit, missing)
         lines += timing + clocks_section(report, reports) + ir_section(report, signoff, reports)
-        lines += checks_section(report, signoff, reports)
+        lines += drc_section(report, reports) + checks_section(report, signoff, reports)
     except (Unreadable, OSError, KeyError, TypeError, ValueError) as error:
         print(f"run_excerpts: FAIL ({error if isinstance(error, Unreadable) else repr(error)})", file=sys.stderr)
         return 1

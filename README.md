@@ -11,9 +11,11 @@ PTP slave disciplines the wallclock, and a media-clock NCO gives the RTP sample 
 Release 2.1 is the current release: the 125 MHz grade (core clock 8.0 ns) with the clocks
 of the registers that load in few cycles gated, on the die, pinout and macros of release
 2.0. Its repair brings a board reset during a TAP transfer and the long packets of an
-overloaded transmit context into line with the interface description, on a new layout,
-which is signed off: run 56 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone of
-d52c6e5) ended `SIGNOFF PASS awaji_chip_125`. Releases 1.0 and 1.1 are the 118 MHz part, and
+overloaded transmit context into line with the interface description, on a new layout. Its
+GDS keeps the kit's spacing rules on the Activ and GatPoly fill at the corners of the band
+between the core and the pad cells ([Front-end fill at the band's corners](runs/front_end_fill.rst)),
+and it is signed off: run 59 (`SIGNOFF_FLAGS=--release make signoff` from a clean clone of
+b6f196e) ended `SIGNOFF PASS awaji_chip_125`. Releases 1.0 and 1.1 are the 118 MHz part, and
 release 2.0 the ungated 125 MHz grade; their stories are in [Releases](runs/releases.rst),
 [Release 2.1](runs/release_2_1.rst), [Release 2.1 signed off](runs/release_2_1_signoff.rst)
 and [Release 2.1 repair](runs/release_2_1_repair.rst).
@@ -28,11 +30,12 @@ Figures are sign-off's and the project checks' from run 53 (`SIGNOFF_FLAGS=--rel
 signoff` from a clean clone of 6e4522a) unless the row names another run. Run 53 failed
 sign-off's record check alone, on a count that the new flops moved; run 54 recorded its
 figures, and run 56 built the same layout again (its DEF equal to run 53's byte for byte)
-and signed it off.
+and signed it off. Run 59 built it once more with the front-end fill mended (its DEF equal
+to run 58's, which equals run 57's from 1008dc6, byte for byte) and signed it off.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| sign-off verdict | `SIGNOFF PASS` with `--release` | PASS, 30 checks, the 17 recorded figures of run 54 | 56, d52c6e5 |
+| sign-off verdict | `SIGNOFF PASS` with `--release` | PASS, 30 checks, the 17 recorded figures of run 54 | 59, b6f196e |
 | power at the workload | at most 32.5 mW | 16.49 mW (run 46: 16.56) | 53, 6e4522a |
 | core clock, uncertainty | 8.0 ns, 3% | 8.0 ns, 0.24 ns | 53, 6e4522a |
 | logic cells | at most 64,000 | 40,377 (42,936 with buffers and ties), 282 clock gates | 53, 6e4522a |
@@ -45,27 +48,28 @@ and signed it off.
 | clock slew at typical | at most 150 ps | 81.3 ps | 53, 6e4522a |
 | SRAM reads (G1) | met with no logic before the read register | setup +1.139 ns, hold +1.458 ns; lead 0.538 to 0.857 ns slow | 53, 6e4522a |
 | TDM inputs (G2), registered outputs (G3) | met at both corners | setup +0.770, hold +0.131 ns; outputs +1.405 ns | 53, 6e4522a |
-| the layout at 118 MHz | sign-off's timing checks pass | 8 of 8 (setup +0.186 ns, hold +0.075 ns) | 56, d52c6e5 |
-| output ports, flow against sign-off | within 2% of the period | 204 of 204 | 56, d52c6e5 |
-| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets | 53, 6e4522a |
+| the layout at 118 MHz | sign-off's timing checks pass | 8 of 8 (setup +0.186 ns, hold +0.075 ns) | 59, b6f196e |
+| output ports, flow against sign-off | within 2% of the period | 204 of 204 | 59, b6f196e |
+| DRC, LVS, antennas | clean | 0 markers, clean, 0 nets | 59, b6f196e |
+| the kit's main and extra DRC rules on the band between the core and the pad cells (`make drc-windows`) | clean | 0 markers (1008dc6's GDS: 10 AFil.b, 8 GFil.c) | 59, b6f196e |
 | static IR drop | 1.6% | 0.075% at the workload; 0.54% at MBIST group 2 | 53, 6e4522a |
 | decap, spares | at least 50%; about 1%, 200 um | 80.2%; 1.00%, 189.9 um | 53, 6e4522a |
 | SFD to timestamp | at most 4 REF_CLK cycles, constant | 2 on both ports | 53, 6e4522a |
 | scan shift, MBIST, four-state reset on the final netlist | every chain, every macro, no unknown output | six chains of 2,147 flops; 11 of 11 macros; none | 53, 6e4522a |
 | RTL coverage | 90% of lines and branches | 97.8%, 95.8% | 53, 6e4522a |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (runs 53 and 56) | 56, d52c6e5 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 (runs 53, 56 and 59) | 59, b6f196e |
 | bench from random starts | every run, seeds 1 to 8 | 96 of 96 | 53, 6e4522a |
 | twelve transmit contexts, long packets | every packet from its own periods | `overload` passes (`make bench-contexts`) | 53, 6e4522a |
-| hand-off views | every view read back and held to sign-off | pass | 56, d52c6e5 |
+| hand-off views | every view read back and held to sign-off | pass | 59, b6f196e |
 | channels, FSYNC to first bit | 32 each way; at most 6 cycles | 32 and 32; 0 | 53, 6e4522a |
 
 ## Open list
 
-- The bench's twelve runs take 79 to 110 s (85 s in run 53, 101 s in run 56), against sign-off's 40 s (a
-  note). The clock gates' latch model costs Verilator 2.15 times the instructions of release
+- The bench's twelve runs take 79 to 110 s (85 s in run 53, 101 s in run 56, 110 s in run 59),
+  against sign-off's 40 s (a note). The clock gates' latch model costs Verilator 2.15 times the instructions of release
   2.0 (verification plan, section Run lengths).
 - tool: sign-off's extraction ignores the metal fill in the DEF (equal SPEF with and without
-  it, tried again on run 53's layout). The flow's filled extraction stands in for the
+  it, tried again on run 59's layout). The flow's filled extraction stands in for the
   filled-database row.
 - Mutants 4, 10, 20 and 28 and control mutants 95 and 99 survive, each with its reason in
   the verification plan. `merge_last` (4) is equivalent, and the MBIST clear (10) needs a
@@ -77,8 +81,13 @@ and signed it off.
   power (`runs/power_estimate.rst`).
 - The TDM inputs' hold trim rests on the flow's extraction, with sign-off's hold as the
   backstop. The strict antenna deck has found nothing and was never seen to flag a fault.
-- Review findings P3 and P9 stay host rules and P10 a listed weakness. The kit's extra DRC
-  rules are left out above 10,000 cells. The hand-off models cover the functional mode.
+- Review findings P3 and P9 stay host rules and P10 a listed weakness. The hand-off models
+  cover the functional mode.
+- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells. `make
+  drc-windows` runs them with the main rules on the band between the core and the pad cells,
+  where the GDS alone carries the Activ and GatPoly fill, but not within 2.5 um of the core's
+  cells or the pad cells. The core, the pad cells and the seal ring have not been checked
+  against the extra rules (`runs/front_end_fill.rst`).
 
 ## Building
 
