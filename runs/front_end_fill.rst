@@ -115,7 +115,9 @@ Not checked
 -----------
 
 The extra rules have been run on the band alone, not on the core, the pad cells or the
-seal ring, and not within 2.5 um of the core's cells or the pad cells. Sign-off's
+seal ring, and not within 2.5 um of the core's cells or the pad cells. A run of the extra
+deck alone on run 58's whole GDS (KLayout, deep mode, four threads) was stopped unfinished
+after 4 h 18 min and 285 CPU minutes, with no report written, so it decided nothing. Sign-off's
 extraction was tried again on run 59's layout with ``11_unfilled.def`` in place of
 ``final.def`` (``--only parasitics``, 252 s): the three SPEF files equalled run 59's but for
 the date line, so the 'tool:' row on fill in extraction stays open.

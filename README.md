@@ -83,8 +83,8 @@ to run 58's, which equals run 57's from 1008dc6, byte for byte) and signed it of
   backstop. The strict antenna deck has found nothing and was never seen to flag a fault.
 - Review findings P3 and P9 stay host rules and P10 a listed weakness. The hand-off models
   cover the functional mode.
-- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells. `make
-  drc-windows` runs them with the main rules on the band between the core and the pad cells,
+- Sign-off leaves the kit's extra DRC rules out of a release of over 10,000 cells.
+  `make drc-windows` runs them with the main rules on the band between the core and the pad cells,
   where the GDS alone carries the Activ and GatPoly fill, but not within 2.5 um of the core's
   cells or the pad cells. The core, the pad cells and the seal ring have not been checked
   against the extra rules (`runs/front_end_fill.rst`).
